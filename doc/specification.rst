@@ -161,3 +161,173 @@ waits instead.
 
 For example, at 8K with R = 20 the reference view may be at most 107 blocks ahead of the current view within a
 CTU row, and may start the next CTU row only up to column 107.
+
+Fetch pipeline
+--------------
+
+A request is taken at the port on edge 0 and its response is valid at the port register 15 edges later, one cycle
+inside the requirement of 16 for a ready row with no bank conflict.
+
+====== ============================================================================== =========================
+Edge   Stage                                                                          Placed
+====== ============================================================================== =========================
+1      port register                                                                  west edge
+2, 3   locate: disparity add, or layer-ratio multiply in two stages, then clamp       lane
+4      map to bank, address and pos_hi; scoreboard compare; hold here if not ready    lane
+5      arbitrate per bank among the lanes and the bank's writer, grant and command    crossbar, west of centre
+6      command register to bank slice input register                                  bank slice
+7      SRAM read                                                                      macro
+8      bank output register                                                          bank slice
+9      return 1: per source and lane, AND-OR of its four banks, registered            west strip beside the row
+10     return 2: across the three sources, registered                                 lane
+11     select: collocated list, long-term and no-scaling rules                        lane
+12-14  scale: tx, distScaleFactor, vector multiply in two stages, round and clip      lane
+15     response queue head, which is the port register                                west edge
+====== ============================================================================== =========================
+
+The arbiter grants in the cycle that it sees requests, but the SRAM address is driven one cycle later from the bank
+slice register beside the macro, so no arbiter path crosses the outline. Each lane receives at most one record per
+cycle, so the return network is an AND-OR and needs no multiplexer select from far away.
+
+A lane issues only with a free credit in its response queue. A credit taken at edge 5 returns when its response
+leaves the queue head at edge 16, and can be granted again at edge 17. That loop is 12 cycles, so the queue has 12
+entries and one fetch per lane per cycle is sustained with ``fetch_rsp_ready`` high. With 11 entries a lane would
+give 11 fetches in 12 cycles.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through ``mvb_reset_sync`` (two flops). Flops behind it take a
+synchronous reset and data registers have none, so every flop but the synchronizers can be a scan flop. The
+handshake outputs of each domain are ANDed after their flops with that domain's synchronized reset, so none is high
+in the cycle a reset arrives.
+
+The register port bridge has one half in each clock domain. Each domain's synchronized reset is passed to the other
+domain through a plain two-flop synchronizer, for assertion as well as release, and only that copy clears the other
+half and gates ``csr_ack``. A reset that arrived asynchronously in a running domain could otherwise change a
+register strobe inside its setup window. The minimum reset length of 25 ns covers two edges of the reset's own
+clock, two edges of the other clock for its copy, and three ``csr_clk`` cycles to return the handshake to zero.
+
+Memory BIST
+-----------
+
+``mvb_bist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all twelve macros in
+parallel with all-zero and all-one words, about 2,600 cycles. A write of 1 to ``BIST_CTRL`` starts it. The block first
+lowers every functional ready and waits until credits, held fetches, the write and spill queues and hub reads have
+drained (``busy`` in ``STATUS``), and only then switches the bank slices' multiplexers. The comparator sits in the
+slice, so only a fail bit per bank travels to ``mvb_bist``. When BIST ends, the frontiers, fill state and position are
+cleared as at a core reset, and ``windows_empty`` reads 1. A fetch after BIST waits until its row is written again.
+
+Scan and clock gating
+---------------------
+
+The design has full scan with 16 chains on ``clk`` and one on ``csr_clk``. Flops are swapped for scan flops and
+stitched by location after placement. The synchronizer flops stay plain flops, and no chain ends on a synchronizer's
+first stage. In shift mode ``scan_mode`` holds both synchronized resets inactive and ``scan_en`` opens every clock
+gate. The ASAP7 scan flop has only an inverted output, so the shift test expects every other polarity change that
+the chain order gives.
+
+Clock gates sit in ``mvb_clock_gate`` (the ASAP7 ICG cell in the netlist) at each lane, each bank slice, the fill
+engine, BIST and the register file.
+
+Clocks and timing
+-----------------
+
+================ ========= ============================================================================
+Clock            Period    Notes
+================ ========= ============================================================================
+``clk``          1.0 ns    core; stereo 8K at 120 frames/s and eight pixels per clock set it
+``csr_clk``      5.0 ns    register port, asynchronous to ``clk``
+both, shift      10 ns     scan shift
+================ ========= ============================================================================
+
+Setup is checked at SS, 0.63 V, 100 C and hold at SS and FF, with 5% OCV on cells and nets and 10% on the SRAM,
+whose timing view is typical-only. Setup uncertainty is 30 ps on ``clk``, 150 ps on ``csr_clk`` and 300 ps in
+shift; hold uncertainty is 8 ps.
+
+============ ================= =====================================================================
+Interface    External delay    Internal budget at 1.0 GHz
+============ ================= =====================================================================
+``fetch_``   350 ps            620 ps from the pin to the port register, after 30 ps uncertainty
+``mw_``      400 ps            570 ps
+``hub_``     550 ps            420 ps
+``csr_``     2.0 ns            2.85 ns on ``csr_clk``
+============ ================= =====================================================================
+
+Every port goes straight to or from a register placed at its edge, so these budgets hold a buffer and the wire
+from the pin. External delays count from the mean clock arrival at the registers. Crossings between ``clk`` and
+``csr_clk`` and the asynchronous resets are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with hold
+cut, because their synchronizers tolerate any phase but the held data must settle within one ``clk`` cycle.
+
+``clk`` has one tree. The SRAM clock pins are taken off the macro tree and hung on the register tree, and scheduled
+about 35 ps early to ease hold at their inputs (50 ps of hold at every corner plus 10% derate and 8 ps uncertainty,
+against a flop's 28 ps clock-to-output at FF). That leaves about 45 ps of the 80 ps skew limit for the flops. SLVT is
+kept to at most 32% of cells, and flops and clock buffers are LVT.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle standing upright, with the long edges west and east, because the west edge carries
+most pins and the lanes, and a narrow outline keeps every macro within about 100 um of them.
+
+================================= ================ ============================================================
+Item                              Value            Derivation
+================================= ================ ============================================================
+Macros                            16,854 um2       12 x 16.72 x 84 um
+Standard cells (estimate)         8,500 um2        about 60,000 cells at the first estimate
+Core at 56% utilization           45,275 um2       (16,854 + 8,500) / 0.56
+Core outline                      150 x 300 um     2:1, width sqrt(45,275 / 2)
+East strip                        about 100 um     4 x 16.72 um + 2 channels of 14 um + halos
+West strip                        about 50 um      lanes, crossbar, return stages, write unit, registers
+================================= ================ ============================================================
+
+The core size is recomputed from the synthesized area at RTL freeze, and the trial placement states the one it used.
+
+The macros stay unrotated, because their pins are all on one 84 um side on M4, a horizontal layer. They sit in the
+east strip as three rows of four, one row per source, with the collocated row at the north under a band of about
+16 um along the north edge that holds the fill engine and the hub pins. In each row the macros face pin to pin in two
+pairs (mirrored, then unmirrored) around two channels of at least 14 um plus halos, the middle two stand back to
+back, and the east macro is flush with the core's east edge, so no cell row shorter than 14 um is left beside a
+macro. Bank slices sit in the channel in front of their macro's pins. Lanes and the crossbar fill the west strip at
+mid-height, each source's return-1 stage sits in the west strip beside its row, the write unit is north-west of the
+lanes near ``mw_``, and the register file, bridge and BIST are in the south-west.
+
+================== ======== ====== ====================================================================
+Pins               Edge     Count  Pitch
+================== ======== ====== ====================================================================
+``fetch_``, ``mw_`` west     678    0.44 um over 300 um, on M4 and M6
+``clk``, ``rst_n``  west     2      centre of the west edge
+``hub_``            north    549    0.27 um over 150 um, on M5 and M7
+``csr_``, ``scan_`` south    113    1.3 um over 150 um
+================== ======== ====== ====================================================================
+
+M6 is the only horizontal signal layer over the macros, because their obstructions cover M1 to M4, M5 and M7 run
+north to south, and M8 and M9 carry the grid. West-going traffic from a row (up to about 900 wires: three banks' read
+data, commands and write data) therefore uses M6 over the macros and M2, M4 and M6 in the horizontal channels between
+the rows. The channels' height is set from the first global route's congestion map.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps, and M8 and M9 meshes fed by a 50 um bump array whose VDD
+and VSS bumps alternate along each row and column, with the first bump centre 25 um from the die's lower-left corner
+and each bump landing on the M9 straps under a 16 um square. The M6 straps stay off the macro rows, since the M5
+straps already reach the macros' M4 power pins.
+
+Each rail may drop 3% of 0.70 V at 1.25 times the virus power. Static drop is linear in current, so that is 2.4%
+(16.8 mV) at the virus power itself, the limit that sign-off applies.
+
+=================== ======== =======================================================================
+Part                Budget   Notes
+=================== ======== =======================================================================
+M8 and M9           4 mV     mesh between bumps
+M5 to M7            5 mV     straps and their vias
+M1 to M4            6 mV     rails, macro pins and their vias
+Reserve             1.8 mV   hot spots under the crossbar and lane scalers
+Total               16.8 mV  2.4% of 0.70 V
+=================== ======== =======================================================================
+
+The first estimate is 36 mW for the SRAMs (3 mW each, as the specification counts them) and about 45 mW of logic at
+the virus load, 2.2 W/mm2 on average at 1.25 times, with the crossbar and lane scalers as the hot spot. In a
+hierarchy the limit would be shared out between the levels, since their drops add. This block is signed off flat,
+so the whole 2.4% is its own, and the decoder top must budget its own grid on top of it.

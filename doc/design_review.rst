@@ -1,0 +1,169 @@
+Adzebill-MVB design review
+==========================
+
+The plan was read against the requirements for faults in normal operation, at limits, in errors and at mode
+changes, and its budgets were recomputed. Each row gives the failing case, its severity, the fix now in the
+specification, and the test or run that covers it. Rows D1 to D18 come from the first review of the plan and rows
+S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NAME``) and run under ``signoff run
+--only bench``; Murphi models run under ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - ``mw_`` as one in-order port with a window throttle hangs: a reference beat held for a slot blocks the
+       current view's beats behind it, and with an intra-only current picture the position never moves.
+     - high
+     - No throttle. ``mw_ready`` waits only on the write and spill queues, which drain without fetches. The
+       position comes from the current view's own ``end_of_ctu`` beats. The decoder top keeps the lead rule, and
+       a write that breaks it is made and counted.
+     - ``mvb_protocol.m`` (shared port, intra-only picture); ``+test=scoreboard`` (intra-only picture with a
+       reference view at the largest legal lead)
+   * - D2
+     - The frontier moved when the ``end_of_ctu`` beat was taken, so a fetch of the CTU's last block read the
+       SRAM before a write delayed by bank contention landed.
+     - high
+     - The frontier is (tag, CTU) and moves two cycles after the CTU's last record is granted, when the write
+       reaches the SRAM.
+     - ``mvb_pipeline.m``; ``+test=scoreboard`` (last block under contention, and across a picture change)
+   * - D3
+     - The toggle bridge kept its toggles in separate reset domains, so a reset of one domain replayed or lost an
+       access.
+     - high
+     - Level four-phase crossing returning to zero, both halves cleared by either reset, ``csr_ack`` low while
+       either domain is in reset.
+     - ``+test=resets``
+   * - D4
+     - TMVP scaling ignored the no-scaling rules (td equal to tb, long-term references, td of zero).
+     - high
+     - A select stage copies the vector when both references are long-term, td equals tb or td is zero, and
+       marks the list unavailable when exactly one is long-term.
+     - ``+test=tmvp``; mutants in the select stage
+   * - D5
+     - The kit's fakeram model ORs a write into the old word, so March C- fails and a reused slot returns the OR
+       of two records.
+     - high
+     - Every simulation uses the project's own model, named as the macro's model in the sign-off configuration.
+     - ``+test=bist``; ``+test=window`` (slot reuse past 128 blocks); BIST on the final netlist (gatesim)
+   * - D6
+     - A base layer at ratio 2 is read twice per base CTU row, so a 128 by 8 window overwrites blocks before the
+       second pass. A disparity range above 62 blocks needs writes beyond the window.
+     - high
+     - Window shape per source: 128x8, or 256x4 for a base layer up to 256 blocks wide. Disparity range at most
+       60 blocks. Wider base layers are unsupported.
+     - ``+test=layer``; ``+test=window`` (R = 60)
+   * - D7
+     - An 11-entry response queue gives 11 fetches in 12 cycles.
+     - medium
+     - 12 entries; ``fetch_rsp_ready`` drives only the head register's enable and pop pointer.
+     - ``+test=lanes``; ``FIGURE fetches_per_cycle`` of ``+test=workload``
+   * - D8
+     - The unit estimates summed to 56,000 to 60,000 cells, and "nearest 50,000" then chose two lanes, which
+       cannot sustain 2.0 fetches per cycle.
+     - medium
+     - ``LANES`` is the value nearest 50,000 cells among those that sustain 2.0 fetches per cycle.
+     - Cell count per unit at the first synthesis (specification, section Size)
+   * - D9
+     - The candidates of one prediction unit often share a bank and a record (8x8 units in a 16x16 block).
+     - medium
+     - Every lane asking for the same bank and address is granted in the same cycle.
+     - ``+test=conflicts`` (z-order stream of 8x8 units)
+   * - D10
+     - The 72-bit request could not hold a tag, positions, disparity and both lists' tb, and a 32-bit disparity in
+       the record left a 4-bit tag.
+     - medium
+     - No tag in the request (responses are in order per lane), quarter-sample disparity of 14 plus 8 bits, record
+       disparity at whole samples (13 plus 8 bits) and a 15-bit tag with position.
+     - Field tables in the interface document; ``+test=window`` (centre at x = 20 with +14 samples lands in
+       block 2)
+   * - D11
+     - A ready flop with a synchronous reset stayed high for the edge after ``rst_n`` fell, so a transfer was taken
+       and lost.
+     - medium
+     - Every handshake output is ANDed after its flop with its domain's synchronized reset.
+     - ``+test=resets`` (reset in a cycle with valid and ready high on each port)
+   * - D12
+     - BIST started in mid-traffic took the macros from fetches in flight and left the windows marked valid.
+     - medium
+     - BIST starts only after draining, and clears frontiers, fill state and position when it ends.
+     - ``+test=bist`` (start in mid-traffic, traffic after)
+   * - D13
+     - A core reset alone with hub reads outstanding left read data owed.
+     - medium
+     - The hub port is in the ``clk`` domain and reset with ``rst_n``, as the interface document states.
+     - ``+test=resets`` (core reset during a fill burst, hub model reset with it)
+   * - D14
+     - Only M6 runs west over the macros, so the return paths had about a third of the capacity first assumed.
+     - high
+     - M6 stated as the only crossing layer, channels between macro rows sized from the first global route, each
+       source's return-1 stage in the west strip.
+     - Global-route congestion map per layer of the trial placement (runs/)
+   * - D15
+     - The east strip had almost no spare width, and the channel in front of the pins left rows under 14 um.
+     - medium
+     - Pairs face pin to pin around two channels, the east macro is flush with the core edge, the strip is sized
+       with its halos.
+     - ``scripts/check_floorplan.tcl``, seen to fail on a bad floorplan
+   * - D16
+     - Hold at the SRAM inputs at FF needs about 35 ps per input, 3 to 4 buffers on each of 1,656 pins.
+     - medium
+     - Macro clock pins about 35 ps early, about 45 ps of skew left for the flops.
+     - Open: measured after the first clock tree
+   * - D17
+     - The power density was misstated and the IR split left 0.8 mV.
+     - low
+     - Figures restated; split 4, 5 and 6 mV with 1.8 mV in reserve.
+     - Open: per-layer IR maps at the first full pass
+   * - D18
+     - A disparity offset into the next CTU row needs a reference row far beyond the lead bound, so every such
+       fetch ended late.
+     - medium
+     - The offset position is clamped to the current CTU row, a stated limit of the inter-view fetch.
+     - ``+test=window`` (PU at y = 56 with +4 samples of vertical disparity)
+   * - S1
+     - TMVP paired each list with itself: a record predicted from list 1 only, with mvL1 = (64, 0) and td1 = 4,
+       gave list 0 unavailable instead of (32, 0) for tb0 = 2.
+     - high
+     - The request carries ``col_from_l0`` and ``no_backward``, and the select stage picks the collocated list N
+       by the HEVC rule, then scales with tb of X and td of N.
+     - ``+test=tmvp`` (L1-only, L0-only and bi-predicted records with both flags)
+   * - S2
+     - Collocated pictures repeat and go back in decoding order (POC 8, 4, 2, 1, 3), so a frontier ordered by the
+       collocated picture's tag held fetches that were ready or released ones that were not.
+     - high
+     - Source 0's frontier is ordered by the tag of the current picture that the fill pass serves; the collocated
+       tag is used only to check the record.
+     - ``mvb_protocol.m`` (tags 1 to 5 in that order); ``+test=fill``
+   * - S3
+     - At ratio 2 in the 256x4 shape, a base decoder within both lead bounds overwrote base rows that the second
+       enhancement row still needed, with the violation counter at zero.
+     - high
+     - The 256x4 shape has its own rule: the next base CTU row may be written at a column only after the last
+       enhancement row that reads the old one has passed it. Writes that break it are counted.
+     - ``+test=layer`` (a breaking base write is counted in ``COUNT_LEAD``)
+   * - S4
+     - A fetch did not say which picture it belongs to, so the first fetches of picture N+1, issued while picture
+       N's last CTU was still written, were judged as picture N.
+     - high
+     - The request carries a picture-set bit that selects one of two register sets of tags and addresses.
+     - ``mvb_protocol.m`` (fetches of N+1 before N ends); ``+test=fill``
+   * - S5
+     - An asynchronous reset of one domain reached synchronous-reset flops of the other, running domain inside
+       their setup window.
+     - medium
+     - Each domain's synchronized reset reaches the other through a plain two-flop synchronizer, for assertion
+       too, and only that copy clears the bridge half there and gates ``csr_ack``.
+     - Crossing check of sign-off (reset copies are synchronizers); ``+test=resets``
+   * - S6
+     - With an odd number of CTU rows, the first CTU row of the next picture shares a window half with the last
+       row of the current one (2560x1600, 25 rows), so a reference view one row ahead overwrote needed blocks.
+     - high
+     - For the 128x8 shape the address bit ``by[2]`` is inverted when the set is 1 and the row count is odd, for
+       writes and fetches alike.
+     - ``mvb_protocol.m`` (odd rows, with and without the inversion); ``+test=window`` (2560x1600)
