@@ -62,8 +62,8 @@ Status
 
 The record read must carry the expected picture tag and the block's ``pos_hi``; otherwise the window no longer (or
 not yet) holds that block and the status is absent. The expected tag is ``col_tag`` of the request's set for source 0
-and ``source1_tag`` or ``source2_tag`` for sources 1 and 2. A fetch held by the scoreboard for more than
-``LATE_LIMIT`` cycles is answered with status late.
+and ``source1_tag`` or ``source2_tag`` for sources 1 and 2. A fetch that the scoreboard has held for
+``LATE_LIMIT`` cycles leaves stage 4 in the next cycle with status late.
 
 Memory organization
 -------------------
@@ -121,8 +121,8 @@ in raster order. The needed tag is ``current_tag`` for source 0 and ``source1_ta
 all taken from the request's set. ``rst_n`` and the end of BIST make every frontier invalid.
 
 A fetch that is not ready waits in its lane's stage 4 and is tested again each cycle. Fetches behind it in the same
-lane wait too. When it has waited ``LATE_LIMIT`` cycles it leaves with status late, so a stalled upstream decoder
-cannot hang a lane.
+lane wait too. When it has waited ``LATE_LIMIT`` cycles it leaves in the next cycle with status late, so a stalled
+upstream decoder cannot hang a lane. A ``LATE_LIMIT`` of zero never releases a fetch late.
 
 Fill engine
 ~~~~~~~~~~~
@@ -135,6 +135,18 @@ with R = 0, counting rows across the picture boundary as the current view does.
 
 The current view's kept records go to the spill queue and are written to the hub at ``spill_base`` of their set,
 two records per beat. Spill has priority over fill reads, so ``mw_ready`` never waits for a fetch.
+
+Each set is filled once per arming, so the fill engine never refills a set that is still armed from its last
+pass. A pass whose set is disarmed before it ends (the current view has overtaken the fill) stops reading, writes
+what it has already read and leaves the unfinished CTU's frontier where it was. An empty pass moves the frontier to
+the picture's last CTU one cycle after it starts. The fill engine checks the lead rule once per CTU, before the CTU's
+first read, and keeps at most two hub reads outstanding. That is enough to keep a collocated CTU (8 beats) ahead of
+every current-view CTU (256 beats).
+
+Queues are short because the writers are slow. Only one beat in 16 is kept, so the write queue of each source and
+the spill queue hold three entries, and ``mw_ready`` falls when a queue would hold two or more after the edge. The
+spill engine pairs a block with its right neighbour, which follows it in z-order. A block whose neighbour lies
+outside the picture is written at once with a zero partner.
 
 Lead rule
 ~~~~~~~~~
@@ -156,6 +168,10 @@ Shape                        The write breaks the rule when
 
 For a layer, ``rc`` and ``P`` are the current position mapped into the base layer with ``scale_y`` and ``scale_x``,
 and the current CTU row is the last reader of its base row when the next current CTU row maps to another base row.
+The current view position counts the current view's ``end_of_ctu`` beats, so it does not depend on their
+``unit_x`` and ``unit_y``. For a layer, the position mapped into the base layer is the current CTU's top-left
+corner under the Locate formula, and a 256x4 view uses the 256x4 rule with its own position, as the last reader of
+every row.
 A write that breaks the rule is still made, and is counted in ``COUNT_LEAD``. The fill engine never breaks it: it
 waits instead.
 
