@@ -241,7 +241,9 @@ Resets
 
 Each reset is asserted asynchronously and released after two edges of its own clock. While ``rst_n`` is low, or for
 two ``clk`` edges after it rises, ``fetch_req_ready``, ``fetch_rsp_valid``, ``mw_ready``, ``hub_req_valid`` and
-``hub_rsp_ready`` are low. While either reset is low, ``csr_ack`` is low.
+``hub_rsp_ready`` are low. ``csr_ack`` is low while ``csr_rst_n`` is low, and from the second ``csr_clk``
+edge after ``rst_n`` falls until the core has left reset, because the core reset reaches the register port only
+through a synchronizer.
 
 ``rst_n`` alone clears the whole core domain: lanes, queues, frontiers, position, fill state, registers and
 counters. The window contents are kept but no longer trusted (``windows_empty`` is 1). A register access that is in

@@ -1,0 +1,53 @@
+# Adzebill-MVB build: synthesis, models, bench and the implementation flow
+
+NUM_CORES ?= 4
+export NUM_CORES
+
+BUILD := build/mvb
+YOSYS ?= yosys
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/mvb.toml
+
+RTL_FILES := $(shell jq -r '.files[]' design.json)
+export RTL_FILES
+
+.PHONY: synth model bench early FORCE
+.DELETE_ON_ERROR:
+
+synth: $(BUILD)/synth.v
+
+# Stage inputs are compared by content. Each stage depends on a list of its inputs' sha256 sums, and the
+# list is rewritten only when a sum changes, so a fresh checkout with new dates rebuilds nothing.
+# A stage adds its inputs as prerequisites of $(BUILD)/STAGE.sums, the previous stage's output among them.
+$(BUILD)/%.sums: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+
+FORCE:
+
+# synthesis
+$(BUILD)/synth.sums: design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl flow/cells/mvb_clock_gate_asap7.v
+
+$(BUILD)/synth.v: $(BUILD)/synth.sums
+	$(YOSYS) -q -l $(BUILD)/synth.log -c flow/synth.tcl
+	@cat $(BUILD)/synth_units.rpt
+
+# models and bench
+model:
+	$(MAKE) -C models
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench --out build/signoff-bench
+
+# constraints before routing, on the placed database by default
+EARLY_DB ?= $(BUILD)/4_dpl.odb
+
+early: $(EARLY_DB)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(EARLY_DB)
+
+# physical design
+PNR_SDC = constraints/mvb_func.sdc
+PNR_THREADS = $(NUM_CORES)
+
+-include flow/pnr.mk

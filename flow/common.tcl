@@ -1,0 +1,50 @@
+# Shared OpenROAD setup, sourced after read_db or alone to start from the netlist
+source flow/config.tcl
+
+if {[info exists ::env(NUM_CORES)]} {
+  set_thread_count $::env(NUM_CORES)
+}
+
+# platform and macro LEFs, unless a checkpoint brought them
+if {[[ord::get_db] getTech] eq "NULL"} {
+  read_lef $tech_lef
+  foreach lef [cell_lefs] {
+    read_lef $lef
+  }
+  foreach macro $macro_names {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+}
+
+# Liberty per corner
+# The kit's Liberty files put timing groups on some output pins, which OpenSTA reports line by line.
+# The macros have a typical view only, and it stands in at every corner (the SDC derates it by 10%).
+suppress_message STA 1212
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [liberty_files $corner] {
+    read_liberty -corner $corner $lib
+  }
+  foreach macro $macro_names {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+
+# netlist, unless a checkpoint brought the design
+if {[ord::get_db_block] eq "NULL"} {
+  read_verilog $build_dir/synth.v
+  link_design $design_name
+}
+set_dont_use $dont_use_cells
+
+# parasitics estimate
+source $platform_dir/setRC.tcl
+
+# Clock nets are estimated on M5, which the tree is routed on. The platform's clock figure is
+# nearly three times its resistance.
+set_wire_rc -clock -layer $clock_wire_layer
+
+# M8 and M9 carry only the supply straps. The platform gives them no resistance, which stops the
+# drop analysis, so they get the small value sign-off uses.
+set_layer_rc -layer M8 -resistance 0.01
+set_layer_rc -layer M9 -resistance 0.01

@@ -1,0 +1,69 @@
+# Adzebill-MVB flow settings, by stage
+
+# platform
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set design_name mvb
+set build_dir build/mvb
+
+# Vt flavours in order of preference. The first gives the flops and ties.
+set vt_flavours {LVT RVT SLVT}
+set vt_cell_tags {LVT L RVT R SLVT SL}
+
+# corners the flow repairs at
+set corners {SS FF}
+
+# macros
+set macro_names {fakeram_256x128}
+
+# Cells kept out of every stage. DFFHQx4 and DFFLQx4 have no scan twin and would block the scan swap.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+
+# kit file lists
+proc liberty_files {corner} {
+  set files {}
+  foreach vt $::vt_flavours {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $::lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  return $files
+}
+
+proc cell_lefs {} {
+  set files {}
+  foreach vt $::vt_flavours {
+    lappend files $::platform_dir/lef/asap7sc7p5t_28_[dict get $::vt_cell_tags $vt]_1x_220121a.lef
+  }
+  return $files
+}
+
+# synthesis
+set synth_corner SS
+set synth_units {
+  u_lane       mvb_lane
+  u_xbar       mvb_xbar
+  u_bank       mvb_bank
+  u_write      mvb_write
+  u_fill       mvb_fill
+  u_scoreboard mvb_scoreboard
+  u_regs       mvb_regs
+  u_csr_bridge mvb_csr_bridge
+  u_bist       mvb_bist
+}
+set clock_gate_map flow/cells/mvb_clock_gate_asap7.v
+
+# ABC maps against 800 ps, which leaves the 1000 ps cycle room for clock-to-output, setup, uncertainty and wires
+set synth_delay_ps 800
+
+# ABC sees every gate drive about four BUFx2 inputs
+set synth_driver BUFx2_ASAP7_75t_L
+set synth_load_ff 3.9
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+set synth_buffer {BUFx2_ASAP7_75t_L A Y}
+
+# parasitics estimate
+set clock_wire_layer M5
