@@ -51,3 +51,21 @@ PNR_SDC = constraints/mvb_func.sdc
 PNR_THREADS = $(NUM_CORES)
 
 -include flow/pnr.mk
+
+-include flow/backend.mk
+
+# continuous integration: bench and lock, the flow through global placement, early sign-off and the floorplan check
+CI_STEPS := bench place_global ci-early check-floorplan check-floorplan-fault
+
+.PHONY: ci ci-early
+ci-early: $(BUILD)/4_gpl.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(BUILD)/4_gpl.odb --out build/signoff-early
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "ci: $$step FAILED"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -210,6 +210,36 @@ leaves the queue head at edge 16, and can be granted again at edge 17. That loop
 entries and one fetch per lane per cycle is sustained with ``fetch_rsp_ready`` high. With 11 entries a lane would
 give 11 fetches in 12 cycles.
 
+Size
+----
+
+The first synthesis of the full RTL (``make synth``, Yosys with ASAP7 LVT, RVT and SLVT at SS) gave these counts.
+
+================== ========= ======== =========== ==============================================
+Unit               Copies    Cells    Area um2    Notes
+================== ========= ======== =========== ==============================================
+``mvb_lane``       3         41,678   5,829       eight multipliers each, 12-entry queue
+``mvb_xbar``       1         10,655   1,667       command, return-1 and return-2 registers
+``mvb_bank``       12        10,116   17,923      includes the twelve macros (16,854 um2)
+``mvb_write``      1         8,422    1,119       lead rule with its layer mapping
+``mvb_fill``       1         7,219    1,001
+``mvb_scoreboard`` 1         469      63
+``mvb_regs``       1         2,331    360         counters and two picture sets
+``mvb_csr_bridge`` 1         650      94
+``mvb_bist``       1         285      45          comparators sit in the bank slices
+Total                        81,833   28,104      SLVT 12.3% of cells
+================== ========= ======== =========== ==============================================
+
+About 11,300 of the cells are the inverters that go with ASAP7's inverted-output flops, and scan, the clock tree and
+hold buffers come on top (the hold buffers at the SRAM inputs alone were estimated at 5,500 to 8,500 cells).
+
+``LANES`` is 3. Every lane sustains one fetch per cycle, so two lanes reach 2.0 fetches per cycle only with no bank
+conflict and no bubble at all, which a real stream of prediction units never gives (we did not run two lanes, since the
+limit is reached only in that ideal case). Four lanes would add about
+14,000 cells and move the count further from 50,000. Three lanes are therefore the count nearest 50,000 among those
+that sustain 2.0, and the planned size is corrected to about 82,000 cells plus the macros. The first estimate of
+60,000 undercounted the lane's multipliers (about 6,900 cells each) and the inverters of the flops.
+
 Resets
 ------
 
