@@ -53,6 +53,17 @@ module mvb
     .reset_n   (reset_n)
   );
 
+  // The handshake outputs are gated by a synchronizer of their own. The core reset drives every
+  // control flop through a deep buffer tree, which would leave no time for the port budgets.
+  logic port_reset_n;
+
+  mvb_reset_sync u_port_reset (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .reset_n   (port_reset_n)
+  );
+
   mvb_reset_sync u_csr_reset (
     .clk       (csr_clk),
     .rst_n     (csr_rst_n),
@@ -201,6 +212,9 @@ module mvb
   logic [6:0]             spill_ctu_col;
   logic [3:0]             spill_block;
   logic                   write_idle;
+  logic                   write_mw_ready;
+  logic                   fill_hub_req_valid;
+  logic                   fill_hub_rsp_ready;
   logic                   fill_idle;
 
   mvb_write u_write (
@@ -211,7 +225,7 @@ module mvb
     .quiesce          (quiesce),
     .clear            (windows_clear),
     .mw_valid         (mw_valid),
-    .mw_ready         (mw_ready),
+    .mw_ready         (write_mw_ready),
     .mw_data          (mw_data),
     .wr_valid         (wr_valid[2:1]),
     .wr_bank          (wr_bank[2:1]),
@@ -241,13 +255,13 @@ module mvb
     .quiesce          (quiesce),
     .clear            (windows_clear),
     .position         (position),
-    .hub_req_valid    (hub_req_valid),
+    .hub_req_valid    (fill_hub_req_valid),
     .hub_req_ready    (hub_req_ready),
     .hub_req_write    (hub_req_write),
     .hub_req_addr     (hub_req_addr),
     .hub_req_wdata    (hub_req_wdata),
     .hub_rsp_valid    (hub_rsp_valid),
-    .hub_rsp_ready    (hub_rsp_ready),
+    .hub_rsp_ready    (fill_hub_rsp_ready),
     .hub_rsp_rdata    (hub_rsp_rdata),
     .wr_valid         (wr_valid[0]),
     .wr_bank          (wr_bank[0]),
@@ -273,6 +287,8 @@ module mvb
   logic [LANES-1:0]                  lane_grant;
   logic [LANES-1:0][RECORD_BITS-1:0] lane_record;
   logic [LANES-1:0]                  lane_idle;
+  logic [LANES-1:0]                  lane_fetch_req_ready;
+  logic [LANES-1:0]                  lane_fetch_rsp_valid;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     mvb_lane u_lane (
@@ -282,9 +298,9 @@ module mvb
       .cfg            (cfg),
       .quiesce        (quiesce),
       .req_valid      (fetch_req_valid[lane]),
-      .req_ready      (fetch_req_ready[lane]),
+      .req_ready      (lane_fetch_req_ready[lane]),
       .req_data       (fetch_req_data[REQ_BITS*lane +: REQ_BITS]),
-      .rsp_valid      (fetch_rsp_valid[lane]),
+      .rsp_valid      (lane_fetch_rsp_valid[lane]),
       .rsp_ready      (fetch_rsp_ready[lane]),
       .rsp_data       (fetch_rsp_data[RSP_BITS*lane +: RSP_BITS]),
       .query_source   (query_source[lane]),
@@ -353,6 +369,13 @@ module mvb
       .mismatch    (bist_mismatch[bank])
     );
   end
+
+  // handshake outputs, low from the cycle a core reset arrives
+  assign fetch_req_ready = lane_fetch_req_ready & {LANES{port_reset_n}};
+  assign fetch_rsp_valid = lane_fetch_rsp_valid & {LANES{port_reset_n}};
+  assign mw_ready = write_mw_ready & port_reset_n;
+  assign hub_req_valid = fill_hub_req_valid & port_reset_n;
+  assign hub_rsp_ready = fill_hub_rsp_ready & port_reset_n;
 
   assign block_idle = (&lane_idle) & write_idle & fill_idle;
 
