@@ -136,7 +136,8 @@ with R = 0, counting rows across the picture boundary as the current view does.
 The current view's kept records go to the spill queue and are written to the hub at ``spill_base`` of their set,
 two records per beat. Spill has priority over fill reads, so ``mw_ready`` never waits for a fetch.
 
-Each set is filled once per arming, so the fill engine never refills a set that is still armed from its last
+A fill pass ends when the current view leaves its picture, whether it is running or has not yet started, so a
+re-armed set is never filled ahead of the other set's pass. Each set is filled once per arming, so the fill engine never refills a set that is still armed from its last
 pass. A pass whose set is disarmed before it ends (the current view has overtaken the fill) stops reading, writes
 what it has already read and leaves the unfinished CTU's frontier where it was. An empty pass moves the frontier to
 the picture's last CTU one cycle after it starts. The fill engine checks the lead rule once per CTU, before the CTU's

@@ -47,10 +47,14 @@ module mvb_bist
 
   // clock gate
   logic bist_clk;
+  logic bist_enable;
+
+  // The gate also opens while reset_n is low, because the reset below is synchronous.
+  assign bist_enable = running | start | !reset_n;
 
   mvb_clock_gate u_bist_gate (
     .clk         (clk),
-    .enable      (running | start),
+    .enable      (bist_enable),
     .test_enable (scan_en),
     .gated_clk   (bist_clk)
   );
@@ -82,7 +86,7 @@ module mvb_bist
   assign last_address = descending ? address == '0 : address == '1;
   assign next_descending = element == 3'd2 || element == 3'd3;
 
-  always_ff @(posedge bist_clk or negedge reset_n) begin
+  always_ff @(posedge bist_clk) begin
     if (!reset_n) begin
       state <= IDLE;
       element <= '0;

@@ -4,8 +4,6 @@
 // Each half is cleared by its own synchronized reset and by a synchronized copy of the other one, so an access
 // cut by the core reset is started again by the csr half once that reset ends.
 
-// The synchronized resets are also sampled as data by the reset copies, so this lint warning is expected.
-/* verilator lint_off SYNCASYNCNET */
 module mvb_csr_bridge (
   input  logic        csr_clk,
   input  logic        csr_reset_n,
@@ -24,7 +22,6 @@ module mvb_csr_bridge (
   output logic [31:0] reg_wdata,
   input  logic [31:0] reg_rdata
 );
-/* verilator lint_on SYNCASYNCNET */
 
   // reset copies
   logic core_reset_csr_n;
@@ -75,12 +72,8 @@ module mvb_csr_bridge (
   assign csr_start = !request_q && !csr_ack_q && csr_req_q && !ack_csr;
   assign csr_capture = request_q && !csr_ack_q && ack_csr;
 
-  always_ff @(posedge csr_clk or negedge csr_reset_n) begin
-    if (!csr_reset_n) begin
-      csr_req_q <= 1'b0;
-      request_q <= 1'b0;
-      csr_ack_q <= 1'b0;
-    end else if (!core_reset_csr_n) begin
+  always_ff @(posedge csr_clk) begin
+    if (!csr_reset_n || !core_reset_csr_n) begin
       csr_req_q <= 1'b0;
       request_q <= 1'b0;
       csr_ack_q <= 1'b0;
@@ -112,7 +105,7 @@ module mvb_csr_bridge (
     end
   end
 
-  always_ff @(posedge csr_clk or negedge csr_reset_n) begin
+  always_ff @(posedge csr_clk) begin
     if (!csr_reset_n) begin
       csr_rdata <= '0;
     end else if (csr_capture) begin
@@ -124,22 +117,20 @@ module mvb_csr_bridge (
   assign csr_ack = csr_ack_q & csr_reset_n & core_reset_csr_n;
 
   // core half
+  logic valid_q;
   logic ack_q;
   logic core_start;
 
-  assign core_start = !reg_valid && !ack_q && request_core;
+  assign core_start = !valid_q && !ack_q && request_core;
 
-  always_ff @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      reg_valid <= 1'b0;
-      ack_q <= 1'b0;
-    end else if (!csr_reset_core_n) begin
-      reg_valid <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_n || !csr_reset_core_n) begin
+      valid_q <= 1'b0;
       ack_q <= 1'b0;
     end else begin
-      reg_valid <= core_start;
+      valid_q <= core_start;
 
-      if (reg_valid) begin
+      if (valid_q) begin
         ack_q <= 1'b1;
       end else if (!request_core) begin
         ack_q <= 1'b0;
@@ -147,7 +138,7 @@ module mvb_csr_bridge (
     end
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       reg_write <= 1'b0;
       reg_addr <= '0;
@@ -166,6 +157,7 @@ module mvb_csr_bridge (
     end
   end
 
+  assign reg_valid = valid_q & reset_n;
   assign ack_level = ack_q & reset_n;
 
 endmodule

@@ -49,10 +49,14 @@ module mvb_regs
 
   // configuration bank
   logic config_clk;
+  logic config_enable;
+
+  // The reset is synchronous, so the gate must also open while reset_n is low.
+  assign config_enable = write_strobe | !reset_n;
 
   mvb_clock_gate u_config_gate (
     .clk         (clk),
-    .enable      (write_strobe),
+    .enable      (config_enable),
     .test_enable (scan_en),
     .gated_clk   (config_clk)
   );
@@ -70,7 +74,7 @@ module mvb_regs
   logic [1:0][31:0]           col_base;
   logic [1:0][31:0]           spill_base;
 
-  always_ff @(posedge config_clk or negedge reset_n) begin
+  always_ff @(posedge config_clk) begin
     if (!reset_n) begin
       current_width <= '0;
       current_height <= '0;
@@ -132,7 +136,7 @@ module mvb_regs
   // armed bits
   logic [1:0] armed;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       armed <= '0;
     end else begin
@@ -165,7 +169,7 @@ module mvb_regs
   end
 
   // BIST start pulse
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       bist_start <= 1'b0;
     end else begin
@@ -185,7 +189,7 @@ module mvb_regs
   logic [COUNTERS-1:0][INCREMENT_BITS-1:0] increment;
   logic [COUNTERS-1:0][31:0]               counter;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       increment <= '0;
       counter <= '0;
