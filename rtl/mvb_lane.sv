@@ -53,15 +53,16 @@ module mvb_lane
     logic       lt1;
   } tmvp_t;
 
-  // magnitude of tx for abs(td) from 1 to 128
-  function automatic logic [128:0][14:0] tx_table();
-    tx_table[0] = '0;
-    for (int distance = 1; distance <= 128; distance++) begin
-      tx_table[distance] = 15'((16384 + distance / 2) / distance);
+  // magnitude of tx, indexed by td as an 8-bit signed value
+  function automatic logic [255:0][14:0] tx_table();
+    for (int code = 0; code < 256; code++) begin
+      int distance;
+      distance = (code < 128) ? code : 256 - code;
+      tx_table[code] = (distance == 0) ? 15'd0 : 15'((16384 + distance / 2) / distance);
     end
   endfunction
 
-  localparam logic [128:0][14:0] TX_TABLE = tx_table();
+  localparam logic [255:0][14:0] TX_TABLE = tx_table();
 
   function automatic logic [8:0] clamp_block(logic signed [12:0] value, logic [8:0] low, logic [8:0] high);
     if (value > $signed({4'b0000, high}))
@@ -72,15 +73,37 @@ module mvb_lane
       return value[8:0];
   endfunction
 
-  // saturates a rounded magnitude to a 16-bit signed vector component
-  function automatic logic [15:0] signed_component(logic [20:0] magnitude, logic negative);
-    logic [15:0] limited;
-    if (negative) begin
-      limited = (magnitude > 21'd32768) ? 16'h8000 : magnitude[15:0];
-      return 16'(-limited);
-    end else begin
-      return (magnitude > 21'd32767) ? 16'h7FFF : magnitude[15:0];
+  // One level of 3:2 carry-save adders over the first count rows, modulo 2^31
+  function automatic logic [16:0][30:0] compress(logic [16:0][30:0] rows, int count);
+    int groups;
+    groups = count / 3;
+    compress = '0;
+    for (int group = 0; group < 6; group++) begin
+      if (group < groups) begin
+        compress[2 * group] = rows[3 * group] ^ rows[3 * group + 1] ^ rows[3 * group + 2];
+        compress[2 * group + 1] = ((rows[3 * group] & rows[3 * group + 1]) | (rows[3 * group] & rows[3 * group + 2]) |
+                                   (rows[3 * group + 1] & rows[3 * group + 2])) << 1;
+      end
     end
+    for (int row = 0; row < 17; row++) begin
+      if (row >= 3 * groups && row < count)
+        compress[2 * groups + row - 3 * groups] = rows[row];
+    end
+  endfunction
+
+  // reduces count rows to two
+  function automatic logic [1:0][30:0] carry_save(logic [16:0][30:0] rows, int count);
+    logic [16:0][30:0] level;
+    int remaining;
+    level = rows;
+    remaining = count;
+    for (int step = 0; step < 6; step++) begin
+      if (remaining > 2) begin
+        level = compress(level, remaining);
+        remaining = 2 * (remaining / 3) + remaining % 3;
+      end
+    end
+    carry_save = {level[1], level[0]};
   endfunction
 
   logic       in_valid;
@@ -93,7 +116,7 @@ module mvb_lane
   logic [3:0] owed_q;
   logic       credit_ok;
 
-  assign req_ready = ready_q & reset_n;
+  assign req_ready = ready_q;
   assign in_valid = req_valid & req_ready;
 
   // skid and port registers
@@ -193,10 +216,8 @@ module mvb_lane
   logic signed [14:0]              offset_y;
   logic signed [15:0]              shifted_x;
   logic signed [15:0]              shifted_y;
-  logic [28:0]                     product_x;
-  logic [28:0]                     product_y;
-  logic signed [POSITION_BITS-1:0] position_x;
-  logic signed [POSITION_BITS-1:0] position_y;
+  logic [1:0][POSITION_BITS-1:0]   position_x;
+  logic [1:0][POSITION_BITS-1:0]   position_y;
   logic [8:0]                      high_x;
   logic [8:0]                      high_y;
   logic [8:0]                      low_y;
@@ -213,12 +234,32 @@ module mvb_lane
   assign shifted_x = $signed({3'b000, port_x}) + 16'(offset_x);
   assign shifted_y = $signed({3'b000, port_y}) + 16'(offset_y);
 
-  assign product_x = port_x * port_scale_x;
-  assign product_y = port_y * port_scale_y;
+  // One rounding shift serves both kinds, because sample positions sit at the product's binary
+  // point. The position and its rounding term are left in carry-save form for the next stage.
+  always_comb begin
+    logic [16:0][30:0] rows_x;
+    logic [16:0][30:0] rows_y;
+    logic [1:0][30:0]  reduced_x;
+    logic [1:0][30:0]  reduced_y;
 
-  // One rounding shift serves both kinds, because sample positions sit at the product's binary point.
-  assign position_x = port_layer ? $signed({1'b0, product_x}) : POSITION_BITS'({shifted_x, 14'b0});
-  assign position_y = port_layer ? $signed({1'b0, product_y}) : POSITION_BITS'({shifted_y, 14'b0});
+    rows_x = '0;
+    rows_y = '0;
+    if (port_layer) begin
+      for (int bit_index = 0; bit_index < 13; bit_index++) begin
+        rows_x[bit_index] = port_x[bit_index] ? 31'(port_scale_x) << bit_index : 31'd0;
+        rows_y[bit_index] = port_y[bit_index] ? 31'(port_scale_y) << bit_index : 31'd0;
+      end
+    end else begin
+      rows_x[0] = 31'({shifted_x, 14'b0});
+      rows_y[0] = 31'({shifted_y, 14'b0});
+    end
+    rows_x[13] = 31'd8192;
+    rows_y[13] = 31'd8192;
+    reduced_x = carry_save(rows_x, 14);
+    reduced_y = carry_save(rows_y, 14);
+    position_x = {reduced_x[1][POSITION_BITS-1:0], reduced_x[0][POSITION_BITS-1:0]};
+    position_y = {reduced_y[1][POSITION_BITS-1:0], reduced_y[0][POSITION_BITS-1:0]};
+  end
 
   // The clamp works in blocks because every bound falls on a block edge. A width or height
   // of zero wraps to 511 and leaves the position unclamped.
@@ -234,8 +275,8 @@ module mvb_lane
   logic [1:0]                      locate_source_q;
   logic                            locate_set_q;
   tmvp_t                           locate_tmvp_q;
-  logic signed [POSITION_BITS-1:0] locate_x_q;
-  logic signed [POSITION_BITS-1:0] locate_y_q;
+  logic [1:0][POSITION_BITS-1:0]   locate_x_q;
+  logic [1:0][POSITION_BITS-1:0]   locate_y_q;
   logic [8:0]                      locate_high_x_q;
   logic [8:0]                      locate_high_y_q;
   logic [8:0]                      locate_low_y_q;
@@ -271,8 +312,13 @@ module mvb_lane
   logic [8:0]         column;
   logic [8:0]         row;
 
-  assign rounded_x = 13'((locate_x_q + POSITION_BITS'(8192)) >>> 18);
-  assign rounded_y = 13'((locate_y_q + POSITION_BITS'(8192)) >>> 18);
+  logic [POSITION_BITS-1:0] position_sum_x;
+  logic [POSITION_BITS-1:0] position_sum_y;
+
+  assign position_sum_x = locate_x_q[0] + locate_x_q[1];
+  assign position_sum_y = locate_y_q[0] + locate_y_q[1];
+  assign rounded_x = 13'($signed(position_sum_x) >>> 18);
+  assign rounded_y = 13'($signed(position_sum_y) >>> 18);
   assign column = clamp_block(rounded_x, 9'd0, locate_high_x_q);
   assign row = clamp_block(rounded_y, locate_low_y_q, locate_high_y_q);
 
@@ -482,11 +528,11 @@ module mvb_lane
   logic             record_pred1;
   logic [6:0]       record_dv_y;
   logic [1:0]       target_avail;
-  logic [1:0]       target_copy;
+  logic [1:0]       target_negative;
   logic [1:0]       target_list;
   logic [1:0][15:0] target_mv_x;
   logic [1:0][15:0] target_mv_y;
-  logic [1:0][8:0]  target_tb;
+  logic [1:0][7:0]  target_tb;
   logic [1:0][14:0] target_tx;
 
   assign record_tmvp = return_tmvp_q[LAST];
@@ -495,12 +541,17 @@ module mvb_lane
   assign record_pred0 = record[REC_PRED0];
   assign record_pred1 = record[REC_PRED1];
 
+  logic [1:0][14:0] td_tx;
+
+  // Both tables are read while the list is still being chosen.
+  assign td_tx[0] = TX_TABLE[record[REC_TD0 +: 8]];
+  assign td_tx[1] = TX_TABLE[record[REC_TD1 +: 8]];
+
   always_comb begin
     for (int list = 0; list < 2; list++) begin
       logic              target_lt;
       logic signed [7:0] target_tb_value;
       logic signed [7:0] target_td;
-      logic [7:0]        target_distance;
 
       target_lt = (list == 0) ? record_tmvp.lt0 : record_tmvp.lt1;
       target_tb_value = (list == 0) ? record_tmvp.tb0 : record_tmvp.tb1;
@@ -518,12 +569,36 @@ module mvb_lane
       target_td = target_list[list] ? record[REC_TD1 +: 8] : record[REC_TD0 +: 8];
       target_mv_x[list] = !target_avail[list] ? 16'd0 : (target_list[list] ? record[REC_MV1_X +: 16] : record[REC_MV0_X +: 16]);
       target_mv_y[list] = !target_avail[list] ? 16'd0 : (target_list[list] ? record[REC_MV1_Y +: 16] : record[REC_MV0_Y +: 16]);
-      target_copy[list] = target_lt | (target_td == target_tb_value) | (target_td == 8'sd0);
 
-      // tx is odd in td, and the table holds magnitudes with the sign of td moved onto tb
-      target_distance = target_td[7] ? 8'(-target_td) : target_td;
-      target_tx[list] = TX_TABLE[target_distance];
-      target_tb[list] = target_td[7] ? -9'(target_tb_value) : 9'(target_tb_value);
+      // A copied vector is scaled by tb = 1 and tx = 16384, which gives a factor of exactly 256.
+      // tx is odd in td, so the factor's sign is that of tb times td.
+      if (target_lt | (target_td == target_tb_value) | (target_td == 8'sd0)) begin
+        target_tb[list] = 8'd1;
+        target_tx[list] = 15'd16384;
+        target_negative[list] = 1'b0;
+      end else begin
+        target_tb[list] = target_tb_value[7] ? 8'(-target_tb_value) : target_tb_value;
+        target_tx[list] = target_list[list] ? td_tx[1] : td_tx[0];
+        target_negative[list] = target_tb_value[7] ^ target_td[7];
+      end
+    end
+  end
+
+  // tb * tx plus the rounding term, left in carry-save form for the factor stage
+  logic [1:0][1:0][21:0] target_factor;
+
+  always_comb begin
+    for (int list = 0; list < 2; list++) begin
+      logic [16:0][30:0] rows;
+      logic [1:0][30:0]  reduced;
+
+      rows = '0;
+      for (int bit_index = 0; bit_index < 8; bit_index++) begin
+        rows[bit_index] = target_tb[list][bit_index] ? 31'(target_tx[list]) << bit_index : 31'd0;
+      end
+      rows[8] = target_negative[list] ? 31'd31 : 31'd32;
+      reduced = carry_save(rows, 9);
+      target_factor[list] = {reduced[1][21:0], reduced[0][21:0]};
     end
   end
 
@@ -533,11 +608,10 @@ module mvb_lane
   logic             select_clk;
   logic [1:0]       select_status_q;
   logic [1:0]       select_avail_q;
-  logic [1:0]       select_copy_q;
+  logic [1:0]       select_negative_q;
   logic [1:0][15:0] select_mv_x_q;
   logic [1:0][15:0] select_mv_y_q;
-  logic [1:0][8:0]  select_tb_q;
-  logic [1:0][14:0] select_tx_q;
+  logic [1:0][1:0][21:0] select_factor_q;
   logic [3:0]       select_ref0_q;
   logic [3:0]       select_ref1_q;
   logic [12:0]      select_dv_x_q;
@@ -553,39 +627,34 @@ module mvb_lane
   always_ff @(posedge select_clk) begin
     select_status_q <= record_status;
     select_avail_q <= target_avail;
-    select_copy_q <= target_copy;
+    select_negative_q <= target_negative;
     select_mv_x_q <= target_mv_x;
     select_mv_y_q <= target_mv_y;
-    select_tb_q <= target_tb;
-    select_tx_q <= target_tx;
+    select_factor_q <= target_factor;
     select_ref0_q <= record_found ? record[REC_REF0 +: 4] : 4'd0;
     select_ref1_q <= record_found ? record[REC_REF1 +: 4] : 4'd0;
     select_dv_x_q <= record_found ? record[REC_DV_X +: 13] : 13'd0;
     select_dv_y_q <= record_found ? record_dv_y : 7'd0;
   end
 
-  // distance scale factor, and vectors split into sign and magnitude
+  // distance scale factor and vectors, as sign and magnitude
   logic [1:0][12:0] factor_magnitude;
-  logic [1:0]       factor_negative;
   logic [3:0][15:0] vector_magnitude;
   logic [3:0]       vector_negative;
 
+  // For a negative factor, (p + 32) >> 6 rounds the magnitude as (|p| + 31) >> 6, and the clip
+  // at -4096 allows a magnitude one larger than the clip at 4095.
   always_comb begin
     for (int list = 0; list < 2; list++) begin
-      logic signed [18:0] factor_wide;
-      logic signed [12:0] factor;
+      logic [21:0] factor_sum;
+      logic [15:0] factor_wide;
 
-      factor_wide = 19'(($signed(select_tb_q[list]) * $signed({1'b0, select_tx_q[list]}) + 25'sd32) >>> 6);
-      if (select_copy_q[list])
-        factor = 13'sd256;
-      else if (factor_wide > 19'sd4095)
-        factor = 13'sd4095;
-      else if (factor_wide < -19'sd4096)
-        factor = -13'sd4096;
+      factor_sum = select_factor_q[list][0] + select_factor_q[list][1];
+      factor_wide = factor_sum[21:6];
+      if (factor_wide[15:13] != 3'd0 || (factor_wide[12] && (select_negative_q[list] ? factor_wide[11:0] != 12'd0 : 1'b1)))
+        factor_magnitude[list] = select_negative_q[list] ? 13'd4096 : 13'd4095;
       else
-        factor = factor_wide[12:0];
-      factor_negative[list] = factor[12];
-      factor_magnitude[list] = factor[12] ? 13'(-factor) : factor;
+        factor_magnitude[list] = factor_wide[12:0];
     end
 
     for (int component = 0; component < 4; component++) begin
@@ -601,7 +670,7 @@ module mvb_lane
   logic             factor_clk;
   logic [1:0]       factor_status_q;
   logic [1:0]       factor_avail_q;
-  logic [1:0][12:0] factor_magnitude_q;
+  logic [3:0][12:0] factor_magnitude_q;
   logic [3:0]       factor_negative_q;
   logic [3:0][15:0] factor_vector_q;
   logic [3:0]       factor_ref0_q;
@@ -616,12 +685,13 @@ module mvb_lane
     .gated_clk   (factor_clk)
   );
 
+  // The factor is registered once per component to halve the fanout into the multipliers.
   always_ff @(posedge factor_clk) begin
     factor_status_q <= select_status_q;
     factor_avail_q <= select_avail_q;
-    factor_magnitude_q <= factor_magnitude;
     for (int component = 0; component < 4; component++) begin
-      factor_negative_q[component] <= factor_negative[component / 2] ^ vector_negative[component];
+      factor_magnitude_q[component] <= factor_magnitude[component / 2];
+      factor_negative_q[component] <= select_negative_q[component / 2] ^ vector_negative[component];
     end
     factor_vector_q <= vector_magnitude;
     factor_ref0_q <= select_ref0_q;
@@ -635,12 +705,28 @@ module mvb_lane
   logic             product_clk;
   logic [1:0]       product_status_q;
   logic [1:0]       product_avail_q;
-  logic [3:0][28:0] product_magnitude_q;
-  logic [3:0]       product_negative_q;
+  logic [3:0][1:0][30:0] product_q;
   logic [3:0]       product_ref0_q;
   logic [3:0]       product_ref1_q;
   logic [12:0]      product_dv_x_q;
   logic [6:0]       product_dv_y_q;
+  logic [3:0][1:0][30:0] product_reduced;
+
+  // A negative result is formed directly as (128 - p) >> 8 for the product magnitude p, rounding as
+  // (p + 127) >> 8 does. Each row is inverted, so the 16 rows sum to -p - 16 and the constant row is 144.
+  always_comb begin
+    for (int component = 0; component < 4; component++) begin
+      logic [16:0][30:0] rows;
+      logic              negative;
+
+      negative = factor_negative_q[component];
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        rows[bit_index] = (factor_vector_q[component][bit_index] ? 31'(factor_magnitude_q[component]) << bit_index : 31'd0) ^ {31{negative}};
+      end
+      rows[16] = negative ? 31'd144 : 31'd127;
+      product_reduced[component] = carry_save(rows, 17);
+    end
+  end
 
   mvb_clock_gate u_product_gate (
     .clk         (clk),
@@ -653,9 +739,8 @@ module mvb_lane
     product_status_q <= factor_status_q;
     product_avail_q <= factor_avail_q;
     for (int component = 0; component < 4; component++) begin
-      product_magnitude_q[component] <= factor_magnitude_q[component / 2] * factor_vector_q[component];
+      product_q[component] <= product_reduced[component];
     end
-    product_negative_q <= factor_negative_q;
     product_ref0_q <= factor_ref0_q;
     product_ref1_q <= factor_ref1_q;
     product_dv_x_q <= factor_dv_x_q;
@@ -668,7 +753,13 @@ module mvb_lane
 
   always_comb begin
     for (int component = 0; component < 4; component++) begin
-      rounded_vector[component] = signed_component(21'((product_magnitude_q[component] + 29'd127) >> 8), product_negative_q[component]);
+      logic [30:0] sum;
+
+      sum = product_q[component][0] + product_q[component][1];
+      if (sum[30:23] != {8{sum[30]}})
+        rounded_vector[component] = sum[30] ? 16'h8000 : 16'h7FFF;
+      else
+        rounded_vector[component] = sum[23:8];
     end
 
     response = '0;
@@ -787,7 +878,7 @@ module mvb_lane
     head_data_q <= (stored_q != 4'd0) ? slot_read : round_data_q;
   end
 
-  assign rsp_valid = head_valid_q & reset_n;
+  assign rsp_valid = head_valid_q;
   assign rsp_data = head_data_q;
 
   // counters and idle
