@@ -221,7 +221,7 @@ module mvb_fill
     .gated_clk   (read_clk)
   );
 
-  assign hub_rsp_ready = rsp_ready_q & reset_n;
+  assign hub_rsp_ready = rsp_ready_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -344,12 +344,16 @@ module mvb_fill
   end
 
   // Spill CTU index, rebuilt for the spill head in two stages. A record is taken only when the result belongs
-  // to its CTU, which costs two idle cycles at each new CTU.
+  // to its CTU, which costs two idle cycles at each new CTU. The row product is split in two halves and the
+  // partner test is done per CTU, so that the spill head only selects registered values on its way to the
+  // request queue.
   logic [14:0] spill_key;
   logic [14:0] spill_key_a_q;
   logic [14:0] spill_key_b_q;
-  logic [14:0] spill_product_q;
+  logic [11:0] spill_product_low_q;
+  logic [10:0] spill_product_high_q;
   logic [23:0] spill_base_q;
+  logic [1:0]  spill_outside_q;
   logic        spill_fresh;
 
   assign spill_key = {spill_set, spill_ctu_row, spill_ctu_col};
@@ -357,9 +361,13 @@ module mvb_fill
 
   always_ff @(posedge clk) begin
     spill_key_a_q <= spill_key;
-    spill_product_q <= spill_ctu_row * ctu_cols_q;
+    spill_product_low_q <= spill_ctu_row * ctu_cols_q[3:0] + 12'(spill_ctu_col);
+    spill_product_high_q <= spill_ctu_row * ctu_cols_q[7:4];
     spill_key_b_q <= spill_key_a_q;
-    spill_base_q <= cfg.sets[spill_key_a_q[14]].spill_base[31:8] + 24'(spill_product_q) + 24'(spill_key_a_q[6:0]);
+    spill_base_q <= cfg.sets[spill_key_a_q[14]].spill_base[31:8] + 24'(spill_product_low_q)
+                  + {9'd0, spill_product_high_q, 4'd0};
+    spill_outside_q[0] <= ({1'b0, spill_key_a_q[6:0], 2'd1} >= {1'b0, cfg.current_width_blocks});
+    spill_outside_q[1] <= ({1'b0, spill_key_a_q[6:0], 2'd3} >= {1'b0, cfg.current_width_blocks});
   end
 
   // spill pairing
@@ -376,7 +384,7 @@ module mvb_fill
   assign spill_ready = request_room && spill_fresh;
   assign spill_accept = spill_valid && spill_ready;
   assign spill_odd = spill_block[0];
-  assign partner_outside = ({1'b0, spill_ctu_col, spill_block[1:0]} + 10'd1 >= {1'b0, cfg.current_width_blocks});
+  assign partner_outside = spill_block[1] ? spill_outside_q[1] : spill_outside_q[0];
   assign spill_push = spill_accept && (spill_odd || partner_outside);
   assign spill_hold = spill_accept && !spill_odd && !partner_outside;
   assign even_record = held_valid_q ? held_record_q : '0;
@@ -396,12 +404,14 @@ module mvb_fill
       held_record_q <= spill_record;
   end
 
-  // hub request queue, spill first
+  // Hub request queue, spill first. A spill head blocks reads, so spill_valid picks the entry. Free entries
+  // load whatever is offered and only the valid flags follow the push, which keeps the push decision off the
+  // entry enables.
   assign request_room = !request_valid_q[1];
   assign request_push = spill_push || read_issue;
   assign request_pop = request_valid_q[0] && hub_req_ready;
-  assign request_in.write = spill_push;
-  assign request_in.addr = spill_push ? {spill_base_q, spill_block[3:1]} : read_addr_q;
+  assign request_in.write = spill_valid;
+  assign request_in.addr = spill_valid ? {spill_base_q, spill_block[3:1]} : read_addr_q;
   assign request_in.data = spill_beat;
 
   assign request_remaining = request_pop ? {1'b0, request_valid_q[1]} : request_valid_q;
@@ -415,15 +425,13 @@ module mvb_fill
   end
 
   always_ff @(posedge clk) begin
-    if (request_load[0])
-      request_q[0] <= request_in;
-    else if (request_pop)
-      request_q[0] <= request_q[1];
-    if (request_load[1])
+    if (request_pop || !request_valid_q[0])
+      request_q[0] <= request_valid_q[1] ? request_q[1] : request_in;
+    if (request_valid_q[0] && !request_valid_q[1] && !request_pop)
       request_q[1] <= request_in;
   end
 
-  assign hub_req_valid = request_valid_q[0] & reset_n;
+  assign hub_req_valid = request_valid_q[0];
   assign hub_req_write = request_q[0].write;
   assign hub_req_addr = {request_q[0].addr, 5'b00000};
   assign hub_req_wdata = request_q[0].data;

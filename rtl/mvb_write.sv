@@ -54,10 +54,15 @@ module mvb_write
     logic [MOTION_BITS-1:0] motion;
   } block_t;
 
+  // a source queue entry, with its bank access already worked out
   typedef struct packed {
-    logic   write;
-    logic   marker;
-    block_t block;
+    logic                   write;
+    logic                   marker;
+    logic [1:0]             bank;
+    logic [ADDR_BITS-1:0]   addr;
+    logic [RECORD_BITS-1:0] data;
+    logic [6:0]             ctu_row;
+    logic [6:0]             ctu_col;
   } entry_t;
 
   // port register
@@ -65,7 +70,7 @@ module mvb_write
   logic                    beat_valid_q;
   logic [MW_END_OF_CTU:0]  beat_q;
 
-  assign mw_ready = mw_ready_q & reset_n;
+  assign mw_ready = mw_ready_q;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -86,7 +91,6 @@ module mvb_write
   logic        end_of_ctu;
   logic        kept;
   block_t      beat_block;
-  entry_t      beat_entry;
 
   assign beat_dest = beat_q[MW_DEST +: 2];
   assign unit_x = beat_q[MW_UNIT_X +: 11];
@@ -99,7 +103,18 @@ module mvb_write
   assign beat_block.bx = unit_x[10:2];
   assign beat_block.tag = beat_q[MW_TAG +: TAG_BITS];
   assign beat_block.motion = beat_q[MW_MOTION +: MOTION_BITS];
-  assign beat_entry = '{write: kept, marker: end_of_ctu, block: beat_block};
+
+  // static picture sizes in CTUs
+  logic [2:1][7:0] source_rows;
+  logic [7:0]      current_cols;
+  logic [7:0]      current_rows;
+
+  always_ff @(posedge clk) begin
+    for (int source = 1; source <= 2; source++)
+      source_rows[source] <= 8'(({1'b0, cfg.sources[source].height_blocks} + 10'd3) >> 2);
+    current_cols <= 8'(({1'b0, cfg.current_width_blocks} + 10'd3) >> 2);
+    current_rows <= 8'(({1'b0, cfg.current_height_blocks} + 10'd3) >> 2);
+  end
 
   // Room is counted after this edge and must leave two free entries, because mw_ready is a register and the
   // beat in the port register still has to be placed.
@@ -113,92 +128,107 @@ module mvb_write
       mw_ready_q <= !quiesce && (&queue_room);
   end
 
-  // source write queues
-  logic [2:1]      pending_q;
-  logic [2:1][7:0] source_rows;
+  // Source write queues. Each holds a head register, which drives the writer port, and a two-entry ring
+  // behind it. Beats are always written into the ring at its write pointer, so a grant only moves the head
+  // and the pointers.
+  logic [2:1] pending_q;
 
   for (genvar source = 1; source <= 2; source++) begin : g_source
-    entry_t [QUEUE_DEPTH-1:0] entries_q;
-    entry_t [QUEUE_DEPTH-1:0] shifted;
-    logic   [QUEUE_DEPTH-1:0] valid_q;
-    logic   [QUEUE_DEPTH-1:0] remaining;
-    logic   [QUEUE_DEPTH-1:0] load;
-    entry_t                   head_entry;
-    block_t                   head;
-    logic                     push;
-    logic                     pop;
-    logic                     marker_only;
-    logic                     granted;
-    logic                     flip;
-    logic [7:0]               pos_hi;
-    frontier_t                head_frontier;
-    frontier_t                pending_frontier_q;
-
-    assign head_entry = entries_q[0];
-    assign head = head_entry.block;
-    assign push = beat_valid_q && (beat_dest == 2'(source)) && (kept || end_of_ctu);
-    assign marker_only = valid_q[0] && !head_entry.write;
-    assign granted = wr_valid[source] && wr_grant[source];
-    assign pop = granted || (marker_only && !pending_q[source]);
-
-    assign remaining = pop ? {1'b0, valid_q[QUEUE_DEPTH-1:1]} : valid_q;
-    assign load = {QUEUE_DEPTH{push}} & ~remaining & {remaining[QUEUE_DEPTH-2:0], 1'b1};
-    assign shifted = {entries_q[QUEUE_DEPTH-1], entries_q[QUEUE_DEPTH-1:1]};
-    assign queue_room[source] = !remaining[1] && !load[1];
-    assign queue_empty[source] = !valid_q[0];
-
-    always_ff @(posedge clk) begin
-      if (!reset_n)
-        valid_q <= '0;
-      else
-        valid_q <= remaining | load;
-    end
-
-    always_ff @(posedge clk) begin
-      for (int slot = 0; slot < QUEUE_DEPTH; slot++) begin
-        if (load[slot])
-          entries_q[slot] <= beat_entry;
-        else if (pop)
-          entries_q[slot] <= shifted[slot];
-      end
-    end
+    entry_t    beat_entry;
+    entry_t    head_q;
+    entry_t    ring_q [2];
+    logic      head_valid_q;
+    logic [1:0] ring_count_q;
+    logic      ring_read_q;
+    logic      ring_write_q;
+    logic      flip;
+    logic      push;
+    logic      pop;
+    logic      head_free;
+    logic      ring_busy;
+    logic      ring_in;
+    logic      ring_out;
+    logic [1:0] ring_count_next;
+    logic      marker_only;
+    logic      granted;
+    frontier_t head_frontier;
+    frontier_t pending_frontier_q;
 
     // bank and address by window shape
-    assign source_rows[source] = 8'(({1'b0, cfg.sources[source].height_blocks} + 10'd3) >> 2);
-    assign flip = head.set & source_rows[source][0];
+    assign flip = beat_block.set & source_rows[source][0];
+    assign beat_entry.write = kept;
+    assign beat_entry.marker = end_of_ctu;
+    assign beat_entry.bank = {beat_block.by[0], beat_block.bx[0]};
+    assign beat_entry.ctu_row = beat_block.by[8:2];
+    assign beat_entry.ctu_col = beat_block.bx[8:2];
 
     always_comb begin
       if (cfg.sources[source].shape == SHAPE_256X4) begin
-        wr_addr[source] = {head.by[1], head.bx[7:1]};
-        pos_hi = {head.by[8:2], head.bx[8]};
+        beat_entry.addr = {beat_block.by[1], beat_block.bx[7:1]};
+        beat_entry.data = {beat_block.tag, beat_block.by[8:2], beat_block.bx[8], beat_block.motion};
       end else begin
-        wr_addr[source] = {head.by[2] ^ flip, head.by[1], head.bx[6:1]};
-        pos_hi = {head.by[8:3], head.bx[8:7]};
+        beat_entry.addr = {beat_block.by[2] ^ flip, beat_block.by[1], beat_block.bx[6:1]};
+        beat_entry.data = {beat_block.tag, beat_block.by[8:3], beat_block.bx[8:7], beat_block.motion};
       end
     end
 
-    assign wr_valid[source] = valid_q[0] && head_entry.write;
-    assign wr_bank[source] = {head.by[0], head.bx[0]};
-    assign wr_data[source] = {head.tag, pos_hi, head.motion};
+    assign push = beat_valid_q && (beat_dest == 2'(source)) && (kept || end_of_ctu);
+    assign marker_only = head_valid_q && !head_q.write;
+    assign granted = wr_valid[source] && wr_grant[source];
+    assign pop = granted || (marker_only && !pending_q[source]);
+
+    assign head_free = !head_valid_q || pop;
+    assign ring_busy = (ring_count_q != 2'd0);
+    assign ring_out = head_free && ring_busy;
+    assign ring_in = push && !(head_free && !ring_busy);
+    assign ring_count_next = ring_count_q + 2'(ring_in) - 2'(ring_out);
+    assign queue_room[source] = (ring_count_next == 2'd0);
+    assign queue_empty[source] = !head_valid_q;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        head_valid_q <= 1'b0;
+        ring_count_q <= '0;
+        ring_read_q <= 1'b0;
+        ring_write_q <= 1'b0;
+      end else begin
+        head_valid_q <= !head_free || ring_busy || push;
+        ring_count_q <= ring_count_next;
+        ring_read_q <= ring_read_q ^ ring_out;
+        ring_write_q <= ring_write_q ^ ring_in;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (head_free)
+        head_q <= ring_busy ? ring_q[ring_read_q] : beat_entry;
+      if (push)
+        ring_q[ring_write_q] <= beat_entry;
+    end
+
+    assign wr_valid[source] = head_valid_q && head_q.write;
+    assign wr_bank[source] = head_q.bank;
+    assign wr_addr[source] = head_q.addr;
+    assign wr_data[source] = head_q.data;
 
     // frontier marker
     assign head_frontier.valid = 1'b1;
-    assign head_frontier.tag = head.tag;
-    assign head_frontier.ctu_row = head.by[8:2];
-    assign head_frontier.ctu_col = head.bx[8:2];
+    assign head_frontier.tag = head_q.data[RECORD_BITS-1 -: TAG_BITS];
+    assign head_frontier.ctu_row = head_q.ctu_row;
+    assign head_frontier.ctu_col = head_q.ctu_col;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         pending_q[source] <= 1'b0;
         frontier_advance[source] <= 1'b0;
       end else begin
-        pending_q[source] <= granted && head_entry.marker;
+        pending_q[source] <= granted && head_q.marker;
         frontier_advance[source] <= pending_q[source] || (marker_only && !pending_q[source]);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (granted && head_entry.marker)
+      if (granted && head_q.marker)
         pending_frontier_q <= head_frontier;
       if (pending_q[source])
         frontier_update[source] <= pending_frontier_q;
@@ -252,16 +282,12 @@ module mvb_write
   assign spill_block = {spill_head.by[1:0], spill_head.bx[1:0]};
 
   // current view position
-  logic [7:0] current_cols;
-  logic [7:0] current_rows;
   logic [7:0] col_next;
   logic [7:0] row_next;
   logic       position_step;
   logic       row_done;
   logic       picture_done;
 
-  assign current_cols = 8'(({1'b0, cfg.current_width_blocks} + 10'd3) >> 2);
-  assign current_rows = 8'(({1'b0, cfg.current_height_blocks} + 10'd3) >> 2);
   assign col_next = {1'b0, position.ctu_col} + 8'd1;
   assign row_next = {1'b0, position.ctu_row} + 8'd1;
   assign position_step = beat_valid_q && (beat_dest == DEST_CURRENT) && end_of_ctu;
@@ -290,10 +316,23 @@ module mvb_write
 
   // Position mapped into each base layer. The accumulators hold column * scale_x + 128 and row * scale_y + 128,
   // which are the specification's rounded layer mapping of a CTU corner with the six zero bits of 64 * x taken
-  // out, so the base block is bits 23:12 and the base CTU row bits 23:14.
+  // out, so the base block is bits 23:12 and the base CTU row bits 23:14. They step one cycle after the position
+  // to keep the adders off the position logic, and the lead check runs one cycle late to match.
+  logic             layer_step_q;
+  logic             layer_row_done_q;
+  logic             layer_picture_done_q;
   logic [2:1][23:0] layer_x_q;
   logic [2:1][23:0] layer_y_q;
   logic [2:1][23:0] layer_y_next;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear)
+      layer_step_q <= 1'b0;
+    else
+      layer_step_q <= position_step;
+    layer_row_done_q <= row_done;
+    layer_picture_done_q <= picture_done;
+  end
 
   for (genvar source = 1; source <= 2; source++) begin : g_layer
     assign layer_y_next[source] = layer_y_q[source] + 24'(cfg.sources[source].scale_y);
@@ -302,10 +341,10 @@ module mvb_write
       if (!reset_n || clear) begin
         layer_x_q[source] <= 24'd128;
         layer_y_q[source] <= 24'd128;
-      end else if (position_step) begin
-        if (!row_done) begin
+      end else if (layer_step_q) begin
+        if (!layer_row_done_q) begin
           layer_x_q[source] <= layer_x_q[source] + 24'(cfg.sources[source].scale_x);
-        end else if (!picture_done) begin
+        end else if (!layer_picture_done_q) begin
           layer_x_q[source] <= 24'd128;
           layer_y_q[source] <= layer_y_next[source];
         end else begin
@@ -314,6 +353,26 @@ module mvb_write
         end
       end
     end
+  end
+
+  // lead rule, beat and position as seen by the beat
+  logic               lead_valid_q;
+  logic               lead_source2_q;
+  logic               lead_set_q;
+  logic [6:0]         lead_row_q;
+  logic [8:0]         lead_bx_q;
+  position_t          lead_position_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      lead_valid_q <= 1'b0;
+    else
+      lead_valid_q <= beat_valid_q && kept && (beat_dest == DEST_SOURCE1 || beat_dest == DEST_SOURCE2);
+    lead_source2_q <= beat_dest[1];
+    lead_set_q <= beat_block.set;
+    lead_row_q <= unit_y[10:4];
+    lead_bx_q <= beat_block.bx;
+    lead_position_q <= position;
   end
 
   // lead rule, first stage
@@ -338,7 +397,7 @@ module mvb_write
   logic               check_last_reader_q;
 
   always_comb begin
-    if (beat_dest[1]) begin
+    if (lead_source2_q) begin
       check_layer = (cfg.sources[2].kind == KIND_LAYER);
       check_shape = cfg.sources[2].shape;
       check_rows = source_rows[2];
@@ -355,22 +414,22 @@ module mvb_write
     end
   end
 
-  assign write_row = {2'b00, unit_y[10:4]} + ((beat_block.set != position.set) ? {1'b0, check_rows} : 9'd0);
-  assign current_row = check_layer ? base_row : {3'b000, position.ctu_row};
-  assign current_column = check_layer ? base_column : {3'b000, position.ctu_col, 2'b00};
+  assign write_row = {2'b00, lead_row_q} + ((lead_set_q != lead_position_q.set) ? {1'b0, check_rows} : 9'd0);
+  assign current_row = check_layer ? base_row : {3'b000, lead_position_q.ctu_row};
+  assign current_column = check_layer ? base_column : {3'b000, lead_position_q.ctu_col, 2'b00};
   assign check_range = (check_layer || check_shape == SHAPE_256X4) ? 6'd0 : cfg.range_blocks;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
       check_valid_q <= 1'b0;
     else
-      check_valid_q <= beat_valid_q && kept && (beat_dest == DEST_SOURCE1 || beat_dest == DEST_SOURCE2);
+      check_valid_q <= lead_valid_q;
   end
 
   always_ff @(posedge clk) begin
     check_shape_q <= check_shape;
     check_distance_q <= $signed({2'b00, write_row}) - $signed({1'b0, current_row});
-    check_bx_q <= beat_block.bx;
+    check_bx_q <= lead_bx_q;
     check_column_q <= current_column;
     check_same_limit_q <= {1'b0, current_column} + 13'd127 - 13'(check_range);
     check_next_limit_q <= 7'd127 - 7'(check_range);
