@@ -76,7 +76,14 @@ module mvb_fill
   logic [6:0]   advance_row_q;
   logic [6:0]   advance_col_q;
 
-  assign pass_start = !pass_active_q && cfg.sets[next_set_q].armed && !served_q[next_set_q];
+  logic [1:0]   armed_q;
+  logic [1:0]   lost_q;
+  logic         turn_lost;
+
+  // A set disarmed before its pass started has lost its picture, so its next turn is skipped. Otherwise a set
+  // re-armed for a later picture would be filled ahead of the other set's pass.
+  assign turn_lost = !pass_active_q && lost_q[next_set_q];
+  assign pass_start = !pass_active_q && cfg.sets[next_set_q].armed && !served_q[next_set_q] && !lost_q[next_set_q];
   assign fill_start = pass_start && cfg.sets[next_set_q].fill_enable;
   assign empty_pass = pass_start && !cfg.sets[next_set_q].fill_enable;
 
@@ -91,7 +98,11 @@ module mvb_fill
       pass_active_q <= 1'b0;
       next_set_q <= 1'b0;
       served_q <= '0;
+      armed_q <= '0;
+      lost_q <= '0;
     end else begin
+      armed_q <= {cfg.sets[1].armed, cfg.sets[0].armed};
+
       if (fill_start)
         pass_active_q <= 1'b1;
       else if (advance_wait_q && advance_last_q)
@@ -99,8 +110,15 @@ module mvb_fill
       else if (pass_dropped && outstanding_q == 2'd0 && !advance_wait_q)
         pass_active_q <= 1'b0;
 
-      if (pass_start)
+      if (pass_start || turn_lost)
         next_set_q <= !next_set_q;
+
+      for (int set = 0; set < 2; set++) begin
+        if (armed_q[set] && !cfg.sets[set].armed && !served_q[set])
+          lost_q[set] <= 1'b1;
+        else if (turn_lost && next_set_q == 1'(set))
+          lost_q[set] <= 1'b0;
+      end
 
       for (int set = 0; set < 2; set++) begin
         if (pass_start && next_set_q == 1'(set))
