@@ -55,9 +55,12 @@ PNR_THREADS = $(NUM_CORES)
 -include flow/backend.mk
 
 # continuous integration: bench and lock, the flow through global placement, early sign-off and the floorplan check
-CI_STEPS := bench place_global ci-early check-floorplan check-floorplan-fault
+CI_STEPS := ci-bench place_global ci-early check-floorplan check-floorplan-fault
 
-.PHONY: ci ci-early
+.PHONY: ci ci-early ci-bench
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+
 ci-early: $(BUILD)/4_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(BUILD)/4_gpl.odb --out build/signoff-early
 
@@ -69,3 +72,8 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# small copy of the placement picture for the README
+.PHONY: picture
+picture: $(BUILD)/4_dpl.odb
+	convert $(BUILD)/4_place.png -resize 300x -colors 64 -strip doc/images/placement.png
