@@ -1,7 +1,7 @@
 # Murphi checks of the scoreboard and window protocol
 
 MODELS := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
-BUILD ?= /var/cache/mvb/murphi
+BUILD ?= ../build/models
 LIMIT ?= 300
 MEMORY_KB ?= 8000000
 
