@@ -1,0 +1,46 @@
+# Physical design of mvb from detailed placement to GDS, and sign-off
+
+BACKEND_PLACED ?= $(BUILD)/4_dpl.odb
+BACKEND_SDC ?= constraints/mvb_func.sdc
+BACKEND_THREADS ?= 8
+BACKEND_SCRATCH ?= /var/cache/mvb/backend
+BACKEND_SETUP = flow/common.tcl flow/config.tcl $(BACKEND_SDC)
+
+export BACKEND_PLACED BACKEND_SDC
+export BACKEND_BUILD = $(BUILD)
+
+# The thread count is fixed here, and common.tcl takes it from NUM_CORES.
+OPENROAD_BACKEND ?= QT_QPA_PLATFORM=offscreen NUM_CORES=$(BACKEND_THREADS) \
+  openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
+
+.PHONY: stitch cts route final gds signoff backend-checks
+
+stitch: $(BUILD)/5_stitch.odb
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+
+$(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt &: $(BACKEND_PLACED) flow/stitch.tcl $(BACKEND_SETUP)
+	$(OPENROAD_BACKEND) -log $(BUILD)/5_stitch.log flow/stitch.tcl
+
+$(BUILD)/6_cts.odb: $(BUILD)/5_stitch.odb flow/cts.tcl $(BACKEND_SETUP)
+	$(OPENROAD_BACKEND) -log $(BUILD)/6_cts.log flow/cts.tcl
+
+$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_SETUP)
+	$(OPENROAD_BACKEND) -log $(BUILD)/7_route.log flow/route.tcl
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png &: \
+    $(BUILD)/7_route.odb flow/final.tcl $(BACKEND_SETUP)
+	$(OPENROAD_BACKEND) -log $(BUILD)/8_final.log flow/final.tcl
+
+signoff: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
+	signoff run signoff/mvb.toml --out build/signoff/mvb
+
+# Own checks of the layout: scan shift, Vt share and clock skew
+backend-checks: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/scan_chains.txt
+	scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt \
+	  --work $(BACKEND_SCRATCH)/scan_sim
+	BACKEND_ODB=$(BUILD)/final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
+	BACKEND_ODB=$(BUILD)/final.odb BACKEND_SPEF=$(BUILD)/final.spef \
+	  openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS) scripts/clock_skew.tcl

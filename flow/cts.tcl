@@ -1,0 +1,223 @@
+# Clock tree of mvb and timing repair at both corners
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+set build $::env(BACKEND_BUILD)
+read_db $build/5_stitch.odb
+source flow/common.tcl
+read_sdc $::env(BACKEND_SDC)
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own, clocked well away from the flops, so
+# their clock pins are taken off clk here and hung on the register tree once it is built.
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set iterm [$inst findITerm clk]
+  set net [$iterm getNet]
+  if {$net == "NULL" || [$block findBTerm clk] ni [$net getBTerms]} {
+    error "cts: the clock pin of [$inst getName] is not on the clk port net"
+  }
+  $iterm disconnect
+  lappend sram_pins $iterm
+}
+puts "cts: [llength $sram_pins] SRAM clock pins taken off clk"
+
+# Register tree
+# The dummy loads are left out because the builder finds no master for its RVT inverter.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+# Mean of the early and late rise arrival at a pin, in ps, for clk at one corner
+proc clk_arrival {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ (\S+) \S+ clk \^ \(clock prop\)} [$path tag] -> scene] && $scene eq $corner} {
+        lappend times [$path arrival]
+      }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} { return "" }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+# Flop clock pins of clk, with the macros left out
+set flop_pins {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend flop_pins $pin }
+}
+
+proc flop_arrivals {corner} {
+  global flop_pins
+  set arrivals {}
+  foreach pin $flop_pins {
+    set arrival [clk_arrival $pin $corner]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+
+proc flop_mean {corner} {
+  set arrivals [flop_arrivals $corner]
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+# Nets of the ungated register tree, from the port down to the clock gates and flops
+set tree_nets {}
+set front [list [[$block findBTerm clk] getNet]]
+while {[llength $front] > 0} {
+  set next {}
+  foreach net $front {
+    lappend tree_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+        lappend next [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  set front $next
+}
+
+# Hanging the SRAMs
+# Each macro clock pin gets its own buffer on a register tree net within 100 um. The macro pin (25 fF)
+# would otherwise slow every flop on that net. The offset from the mean flop arrival scales with the
+# corner, so the target is 35 ps early on the average of SS and FF (about 45 and 25 ps).
+set means [dict create SS [flop_mean SS] FF [flop_mean FF]]
+puts [format "cts: mean flop clock arrival %.1f ps at SS, %.1f ps at FF" [dict get $means SS] [dict get $means FF]]
+
+proc sram_offset {pin} {
+  global means
+  set total 0.0
+  dict for {corner mean} $means {
+    set total [expr {$total + [clk_arrival $pin $corner] - $mean}]
+  }
+  return [expr {$total / [dict size $means]}]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set reach [expr {100 * $dbu}]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set number 0
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set pin_place [center [$iterm getBBox]]
+
+  # Candidates ranked by their driver's arrival plus about 14 ps for the new buffer and its wire
+  set candidates {}
+  foreach net $tree_nets {
+    set nearest ""
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        continue
+      }
+      set place [center [$other getBBox]]
+      if {$nearest eq "" || [distance $pin_place $place] < [distance $pin_place $nearest]} { set nearest $place }
+    }
+    if {$driver eq "" || $nearest eq "" || [distance $pin_place $nearest] > $reach} { continue }
+    set guess [expr {[sram_offset [get_pins [[$driver getInst] getName]/Y]] + 14.0}]
+    lappend candidates [list $net $nearest [expr {abs($guess + 35.0)}]]
+  }
+  if {[llength $candidates] == 0} {
+    error "cts: no net of the register tree lies within reach of [$inst getName]"
+  }
+
+  set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$number"]
+  set output [odb::dbNet_create $block "sram_clock_$number"]
+  [$buffer findITerm Y] connect $output
+  $iterm connect $output
+  $buffer setPlacementStatus PLACED
+  incr number
+
+  set best ""
+  set sram_pin [get_pins [$inst getName]/clk]
+  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 2] {
+    lassign $candidate net place
+    $buffer setLocation {*}$place
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set offset [sram_offset $sram_pin]
+    if {$best eq "" || abs($offset + 35.0) < abs([lindex $best 2] + 35.0)} { set best [list $net $place $offset] }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best net place offset
+  $buffer setLocation {*}$place
+  [$buffer findITerm A] connect $net
+  puts [format "cts: %s hung on %s, %.1f ps on average" [$inst getName] [$net getName] $offset]
+}
+global_connect
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
+foreach corner {SS FF} {
+  set arrivals [flop_arrivals $corner]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set offsets {}
+  foreach iterm $sram_pins {
+    lappend offsets [expr {[clk_arrival [get_pins [[$iterm getInst] getName]/clk] $corner] - $mean}]
+  }
+  puts [format "cts: %s flop mean %.1f ps, flop spread %.1f ps, SRAM offsets %.1f to %.1f ps" $corner $mean \
+    [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+    [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+}
+
+# Port budgets now count from the built tree
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+estimate_parasitics -placement
+
+# Timing repair
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+tee -quiet -variable placement_log {check_placement -verbose}
+if {[regexp {DPL-\d+} $placement_log]} {
+  puts $placement_log
+  error "cts: check_placement found violations"
+}
+
+write_db $build/6_cts.odb
+
+# Reports
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+set summary [open $reports/6_cts_timing.rpt w]
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set line [format "%s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  puts "cts: $line"
+  puts $summary $line
+}
+close $summary
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/6_cts_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_cts_electrical.rpt
