@@ -103,7 +103,7 @@ S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NA
      - high
      - M6 stated as the only crossing layer, channels between macro rows sized from the first global route, each
        source's return-1 stage in the west strip.
-     - Global-route congestion map per layer of the trial placement (runs/)
+     - Global-route congestion per layer of run trial-1 (runs, Trial placement): no overflow, M6 10.4% used
    * - D15
      - The east strip had almost no spare width, and the channel in front of the pins left rows under 14 um.
      - medium
@@ -114,7 +114,8 @@ S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NA
      - Hold at the SRAM inputs at FF needs about 35 ps per input, 3 to 4 buffers on each of 1,656 pins.
      - medium
      - Macro clock pins about 35 ps early, about 45 ps of skew left for the flops.
-     - Open: measured after the first clock tree
+     - Run cts-1 (runs, First clock tree): flop skew 96.6 ps and SRAM clocks not yet early, 19,995 hold
+       buffers. Still open
    * - D17
      - The power density was misstated and the IR split left 0.8 mV.
      - low

@@ -8,4 +8,10 @@ flow's own reports (placement parasitics before routing), not from sign-off. Are
 Run       RTL commit Stage reached     WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC       Area (um2)   Record
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 trial-1   b98bae6    global route      -158.9    -49.4      -15.9     0          not run   30,905       trial_placement.rst
+cts-1     b98bae6    global route      -248.1    -167.7     -25.8     0          not run   (tree)       clock_tree_first.rst
+trial-2   d190090    detailed place    -2.3      -0.01      -15.8     not run    not run   31,018       trial_placement.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
+
+Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
+``build/mvb/reports`` and ``build/mvb/synth_units.rpt`` of that run. The hold figure is at placement, with ideal
+clocks and no hold repair yet.

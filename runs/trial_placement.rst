@@ -42,3 +42,23 @@ horizontal signal layer over the macros, was 10.4% used::
 The register file's set and reset pins had slew misses (509 ps against 320 ps) from their asynchronous reset
 tree. Those flops now take a synchronous reset, as the specification asks, so only the reset synchronizers
 keep an asynchronous one.
+
+Run trial-2 placed the retimed RTL (87,547 cells, commit d190090) on a core of 162 x 324 um (55.9% at the
+floorplan, 59% after placement and repair). Repair brought setup from -284 ps to a final -2.3 ps after
+legalization, with 15 endpoints failing by at most 2.3 ps, so the trial layout is within 5% of the period at SS:
+
+=========== ========== ========== ===================
+Run         WNS (ps)   TNS (ns)   Failing endpoints
+=========== ========== ========== ===================
+trial-1     -158.9     -49.4      1,546
+trial-2     -2.3       -0.01      15
+=========== ========== ========== ===================
+
+The remaining paths run from the layer-ratio registers into the lanes' locate products, from the crossbar's
+return register into the select stage, and inside the fill engine's frontier advance. The repair log::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -283.961 |   -38783.4 |  -172383.8 |   1097 |
+    final |       6 |     433 |       21 |      8 |    24 |    +0.0% |    0.135 |   -31850.0 |        0.0 |      0 |
+
+The slew report still shows eleven pins over the 320 ps limit (up to 974 ps) on one high-fanout net, which was not
+traced in this run. Global route was not repeated on trial-2.

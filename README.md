@@ -6,9 +6,9 @@ base layers, in twelve fakeram_256x128 SRAMs. Three fetch lanes answer temporal 
 candidate requests, one per lane per cycle, and scale the vectors by POC distance as HEVC TMVP does. The block,
 `mvb`, is implemented flat on ASAP7 at 1.0 GHz with our own Yosys and OpenROAD Tcl flow.
 
-<img src="doc/images/placement_trial1.png" width="150" alt="Trial placement: lanes in the west strip, macros in three rows of four in the east strip">
+<img src="doc/images/placement.png" width="150" alt="Trial placement: lanes in the west strip, macros in three rows of four in the east strip">
 
-The picture is the trial placement (run trial-1), made by `flow/place_detail.tcl` and reduced with `make picture`.
+The picture is the trial placement of run trial-2, made by `flow/place_detail.tcl` and reduced with `make picture`.
 
 **The design is not signed off.** It has been placed and globally routed, not yet routed to GDS in a clean run, and
 the open items are listed below and in `signoff/pending`.
@@ -21,14 +21,14 @@ the open items are listed below and in `signoff/pending`.
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | bench `+test=latency`, 2e385d0 |
 | Testbench | every run passes | 12 of 12 pass | `make bench`, 2e385d0 |
 | Line and branch coverage | at least 90% | passes | `signoff --only coverage`, 2e385d0 |
-| Size | about 50,000 cells, planned size corrected | 81,833 cells | first synthesis, b98bae6 |
-| SLVT share | at most 32% of cells | 12.3% (synthesis) | first synthesis, b98bae6 |
-| Setup at SS, 1.0 GHz, placed | within 50 ps of the period (trial) | -158.9 ps | trial-1, b98bae6 |
-| Global-route overflow | none | 0 on every layer | trial-1, b98bae6 |
-| Outline | 2:1 rectangle, 56% utilization | 164.16 x 328.32 um die, 56.1% at floorplan | trial-1, b98bae6 |
-| Core clock skew | at most 80 ps | not measured yet | |
+| Size | about 50,000 cells, planned size corrected | 87,547 cells | trial-2 synthesis, d190090 |
+| SLVT share | at most 32% of cells | 8.3% (synthesis), 9.7% after the first tree | trial-2 d190090, cts-1 b98bae6 |
+| Setup at SS, 1.0 GHz, placed | within 50 ps of the period (trial) | -2.3 ps (trial-1: -158.9 ps) | trial-2, d190090 |
+| Global-route overflow | none | 0 on every layer | trial-1 and cts-1, b98bae6 |
+| Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 55.9% at floorplan | trial-2, d190090 |
+| Core clock skew | at most 80 ps | 96.6 ps on the first tree | cts-1, b98bae6 |
 | Static IR drop at virus power | at most 2.4% of 0.70 V per rail | not measured yet | |
-| Scan | at least 16 chains | scan flops swapped, chains not yet stitched in a committed run | |
+| Scan | at least 16 chains | 16 on `clk` and 1 on `csr_clk`, shift simulation passes | cts-1, b98bae6 |
 | Memory BIST on the final netlist | passes | passes on RTL (`+test=bist`) | 2e385d0 |
 
 ## Using it
