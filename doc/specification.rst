@@ -231,7 +231,8 @@ Unit               Copies    Cells    Area um2    Notes
 Total                        81,833   28,104      SLVT 12.3% of cells
 ================== ========= ======== =========== ==============================================
 
-About 11,300 of the cells are the inverters that go with ASAP7's inverted-output flops, and scan, the clock tree and
+The retiming of the lanes for 1.0 GHz (partial products registered between stages) later raised the count to
+87,547 cells (run trial-2). About 11,300 of the cells are the inverters that go with ASAP7's inverted-output flops, and scan, the clock tree and
 hold buffers come on top (the hold buffers at the SRAM inputs alone were estimated at 5,500 to 8,500 cells).
 
 ``LANES`` is 3. Every lane sustains one fetch per cycle, so two lanes reach 2.0 fetches per cycle only with no bank
