@@ -168,3 +168,38 @@ S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NA
      - For the 128x8 shape the address bit ``by[2]`` is inverted when the set is 1 and the row count is odd, for
        writes and fetches alike.
      - ``mvb_protocol.m`` (odd rows, with and without the inversion); ``+test=window`` (2560x1600)
+
+Protocol model findings
+-----------------------
+
+The Murphi models (models/README.rst) found these cases while the RTL was written. Each is now a rule of the
+specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 30 25
+
+   * - ID
+     - Failing case
+     - Fix
+     - Test or run
+   * - M1
+     - Without the odd-row inversion, a reference view one CTU row ahead across the picture boundary overwrote a
+       slot the current view still needed.
+     - The inversion of S6.
+     - ``mvb_protocol.m``; ``+test=window``
+   * - M2
+     - A fill pass for a set that the current view had already left started after the set was re-armed for a
+       later picture, ahead of the other set's pass, so that pass's fetches saw a newer frontier and returned
+       absent.
+     - A pass ends when the current view leaves its picture, and a set disarmed before its pass started loses its
+       turn.
+     - ``mvb_protocol.m``. No bench case yet: open
+   * - M3
+     - The fill engine filled a set that was still armed a second time and moved the frontier backwards.
+     - One pass per arming.
+     - ``mvb_protocol.m`` (variant with the rule switched off fails). No bench case yet: open
+   * - M4
+     - The frontier moved when the end-of-CTU beat was taken, so a fetch read its slot before the write (D2).
+     - The frontier moves two cycles after the last grant.
+     - ``mvb_pipeline.m``; ``+test=scoreboard``
