@@ -194,11 +194,13 @@ specification.
        absent.
      - A pass ends when the current view leaves its picture, and a set disarmed before its pass started loses its
        turn.
-     - ``mvb_protocol.m``. No bench case yet: open
+     - ``mvb_protocol.m``; ``+test=fill`` (set re-armed before a dropped pass ends, which also found a hang:
+       the drop is now held until the pass ends)
    * - M3
      - The fill engine filled a set that was still armed a second time and moved the frontier backwards.
      - One pass per arming.
-     - ``mvb_protocol.m`` (variant with the rule switched off fails). No bench case yet: open
+     - ``mvb_protocol.m`` (variant with the rule switched off fails); ``+test=fill`` (each beat read at most once
+       per arming)
    * - M4
      - The frontier moved when the end-of-CTU beat was taken, so a fetch read its slot before the write (D2).
      - The frontier moves two cycles after the last grant.

@@ -89,7 +89,10 @@ module mvb_fill
 
   // A pass whose set is disarmed, normally because the current view has already left its picture, stops reading
   // and ends once its reads are written. Otherwise it would wait at the lead rule until the position returned.
-  assign pass_dropped = pass_active_q && !cfg.sets[pass_set_q].armed;
+  // The drop is held until the pass ends, because software may re-arm the set before the last reads return.
+  logic         dropped_q;
+
+  assign pass_dropped = pass_active_q && (dropped_q || !cfg.sets[pass_set_q].armed);
 
   // A set is served once per arming. It stays armed after its pass until the current view leaves its picture,
   // so the flag keeps the next turn of the set order from filling the same picture again.
@@ -100,7 +103,10 @@ module mvb_fill
       served_q <= '0;
       armed_q <= '0;
       lost_q <= '0;
+      dropped_q <= 1'b0;
     end else begin
+      dropped_q <= pass_dropped;
+
       armed_q <= {cfg.sets[1].armed, cfg.sets[0].armed};
 
       if (fill_start)

@@ -17,10 +17,11 @@ the open items are listed below and in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Sustained fetch rate | at least 2.0 per cycle | 2.40 per cycle | bench `+test=workload`, 2e385d0 |
-| Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | bench `+test=latency`, 2e385d0 |
-| Testbench | every run passes | 12 of 12 pass | `make bench`, 2e385d0 |
-| Line and branch coverage | at least 90% | passes | `signoff --only coverage`, 2e385d0 |
+| Sustained fetch rate | at least 2.0 per cycle | 2.40 per cycle | bench `+test=workload` |
+| Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | bench `+test=latency` |
+| Testbench | every run passes | 12 of 12 pass | `signoff --only bench` |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 25 of 30 (open), control passes | `signoff --only mutants` |
+| Line and branch coverage | at least 90% | passes | `signoff --only coverage` |
 | Size | about 50,000 cells, planned size corrected | 87,547 cells | trial-2 synthesis, d190090 |
 | SLVT share | at most 32% of cells | 8.3% (synthesis), 9.7% after the first tree | trial-2 d190090, cts-1 b98bae6 |
 | Setup at SS, 1.0 GHz, placed | within 50 ps of the period (trial) | -2.3 ps (trial-1: -158.9 ps) | trial-2, d190090 |
@@ -29,7 +30,7 @@ the open items are listed below and in `signoff/pending`.
 | Core clock skew | at most 80 ps | 96.6 ps on the first tree | cts-1, b98bae6 |
 | Static IR drop at virus power | at most 2.4% of 0.70 V per rail | not measured yet | |
 | Scan | at least 16 chains | 16 on `clk` and 1 on `csr_clk`, shift simulation passes | cts-1, b98bae6 |
-| Memory BIST on the final netlist | passes | passes on RTL (`+test=bist`) | 2e385d0 |
+| Memory BIST on the final netlist | passes | passes on RTL (`+test=bist`), not yet on a netlist | |
 
 ## Using it
 
