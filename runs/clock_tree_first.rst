@@ -26,3 +26,19 @@ enough. Global route had no overflow (934 mm of wire). Detailed routing was not 
 met. The next tree is to restitch the chains by clock leaf after the tree, tap the SRAM clocks from an earlier trunk
 net, and balance with fewer, larger buffers. These figures belong to the RTL before retiming and are superseded once
 trial-2 has its own tree.
+
+Run cts-2 repeated the stitch and the tree, with four threads, on the trial-2 placement. The flop spread was
+92.6 ps at SS and 61.4 ps at FF (mean arrival 420 and 242 ps), the SRAM clocks landed -25.9 to +50.8 ps from the
+flop mean, and hold repair inserted 13,568 buffers. After repair:
+
+====== =============== ============= ============== =============
+Corner Setup WNS (ps)  Setup TNS (ns) Hold WNS (ps)  Hold TNS (ns)
+====== =============== ============= ============== =============
+SS     -139.3          -28.9         -79.1          -24.6
+FF     +161.8          0             -78.9          -62.0
+====== =============== ============= ============== =============
+
+The worst setup endpoints before repair were clock-gate enables in the lanes (``u_skid_gate`` ENA, -264 ps): the
+gates sit near the root of the tree, so their enables, launched from leaf flops about 400 ps later, lose the
+insertion delay. Moving the gates to their registers, or deriving those enables one cycle earlier in the RTL, comes
+next, with the tree changes listed above. Detailed routing was not started.

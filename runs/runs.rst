@@ -10,6 +10,7 @@ Run       RTL commit Stage reached     WNS (ps)  TNS (ns)   Hold (ps) Overflow  
 trial-1   b98bae6    global route      -158.9    -49.4      -15.9     0          not run   30,905       trial_placement.rst
 cts-1     b98bae6    global route      -248.1    -167.7     -25.8     0          not run   (tree)       clock_tree_first.rst
 trial-2   d190090    detailed place    -2.3      -0.01      -15.8     not run    not run   31,018       trial_placement.rst
+cts-2     d190090    clock tree        -139.3    -28.9      -79.1     not run    not run   (tree)       clock_tree_first.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
