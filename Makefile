@@ -54,6 +54,8 @@ PNR_THREADS = $(NUM_CORES)
 
 -include flow/backend.mk
 
+-include flow/signoff.mk
+
 # continuous integration: bench and lock, the flow through global placement, early sign-off and the floorplan check
 CI_STEPS := ci-bench place_global ci-early check-floorplan check-floorplan-fault
 

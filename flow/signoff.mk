@@ -1,0 +1,45 @@
+# Own checks beside sign-off: four-state reset simulation, IR maps and utilization
+
+CHECKS_SCRATCH ?= /var/cache/mvb/checks
+OPENROAD_CHECKS ?= openroad -no_init -no_splash -exit -threads 1
+
+.PHONY: four-state four-state-fault ir-maps utilization
+
+# four-state reset simulation, on the final netlist unless told otherwise
+FOUR_STATE_NETLIST ?= $(BUILD)/final.v
+FOUR_STATE_BENCH = tb/mvb_four_state_tb.sv tb/fakeram_256x128.sv scripts/four_state_sim.py
+
+four-state: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH)
+	scripts/four_state_sim.py --netlist $(FOUR_STATE_NETLIST) --work $(CHECKS_SCRATCH)/four_state
+
+# The flop must hold its X while the block idles and reach a handshake output, or the cut goes unseen.
+FOUR_STATE_FAULT_FLOP ?= u_bist.quiesce
+FOUR_STATE_FAULT_SEEN ?= mw_ready
+FOUR_STATE_FAULTS = $(CHECKS_SCRATCH)/faults
+
+four-state-fault: $(FOUR_STATE_NETLIST) $(FOUR_STATE_BENCH) tests/faults/cut_reset.py
+	mkdir -p $(FOUR_STATE_FAULTS)
+	tests/faults/cut_reset.py --netlist $(FOUR_STATE_NETLIST) --flop $(FOUR_STATE_FAULT_FLOP) \
+	  --out $(FOUR_STATE_FAULTS)/cut_reset.v
+	if scripts/four_state_sim.py --netlist $(FOUR_STATE_FAULTS)/cut_reset.v --work $(CHECKS_SCRATCH)/four_state_fault \
+	    > $(FOUR_STATE_FAULTS)/cut_reset.log 2>&1; then \
+	  cat $(FOUR_STATE_FAULTS)/cut_reset.log; \
+	  echo "four-state-fault: the cut reset of $(FOUR_STATE_FAULT_FLOP) passed the check"; exit 1; \
+	fi
+	grep "^FAIL four_state_sim: .* on .*$(FOUR_STATE_FAULT_SEEN)" $(FOUR_STATE_FAULTS)/cut_reset.log || \
+	  { cat $(FOUR_STATE_FAULTS)/cut_reset.log; \
+	    echo "four-state-fault: the cut reset of $(FOUR_STATE_FAULT_FLOP) did not show on $(FOUR_STATE_FAULT_SEEN)"; exit 1; }
+	@echo "four-state-fault: the cut reset of $(FOUR_STATE_FAULT_FLOP) was caught"
+
+# IR maps of the sign-off runs at the virus and the shift load
+IR_VIRUS ?= build/signoff/mvb-virus/ir
+IR_SHIFT ?= build/signoff/mvb-shift/ir
+
+ir-maps: $(BUILD)/final.def scripts/ir_map.py
+	scripts/ir_map.py --virus $(IR_VIRUS) --shift $(IR_SHIFT) --def $(BUILD)/final.def --out $(BUILD)/ir_maps
+
+# areas and utilization of a database
+UTIL_ODB ?= $(BUILD)/4_dpl.odb
+
+utilization: $(UTIL_ODB) scripts/utilization.tcl
+	UTIL_ODB=$(UTIL_ODB) $(OPENROAD_CHECKS) scripts/utilization.tcl
