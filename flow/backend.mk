@@ -24,7 +24,7 @@ gds: $(BUILD)/final.gds
 $(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt &: $(BACKEND_PLACED) flow/stitch.tcl $(BACKEND_SETUP)
 	$(OPENROAD_BACKEND) -log $(BUILD)/5_stitch.log flow/stitch.tcl
 
-$(BUILD)/6_cts.odb: $(BUILD)/5_stitch.odb flow/cts.tcl $(BACKEND_SETUP)
+$(BUILD)/6_cts.odb $(BUILD)/scan_chains_cts.txt &: $(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt flow/cts.tcl $(BACKEND_SETUP)
 	$(OPENROAD_BACKEND) -log $(BUILD)/6_cts.log flow/cts.tcl
 
 $(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_SETUP)
@@ -38,8 +38,8 @@ signoff: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
 	signoff run signoff/mvb.toml --out build/signoff/mvb
 
 # Own checks of the layout: scan shift, Vt share and clock skew
-backend-checks: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/scan_chains.txt
-	scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains.txt \
+backend-checks: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/scan_chains_cts.txt
+	scripts/scan_shift_sim.py --netlist $(BUILD)/final.v --chains $(BUILD)/scan_chains_cts.txt \
 	  --work $(BACKEND_SCRATCH)/scan_sim
 	BACKEND_ODB=$(BUILD)/final.odb openroad -no_init -no_splash -exit scripts/slvt_share.tcl
 	BACKEND_ODB=$(BUILD)/final.odb BACKEND_SPEF=$(BUILD)/final.spef \

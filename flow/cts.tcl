@@ -10,6 +10,15 @@ read_sdc $::env(BACKEND_SDC)
 
 set block [ord::get_db_block]
 
+proc center {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well away from the flops, so
 # their clock pins are taken off clk here and hung on the register tree once it is built.
@@ -26,9 +35,77 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_pins] SRAM clock pins taken off clk"
 
+# Clock gate split
+# Each gate is balanced against the ungated flops, so its clock pin arrives early by the delay of its own
+# subtree, and its enable loses that time. Gates with more than about two dozen flops are cloned, one clone
+# for each local group of flops, so that every gate drives its flops directly.
+set gate_limit 24
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+
+proc split_sinks {sinks limit} {
+  if {[llength $sinks] <= $limit} { return [list $sinks] }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [split_sinks [lrange $sorted $half end] $limit]]
+}
+
+set gates [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
+  expr {[regexp {^ICGx} [[$inst getMaster] getName]] ? $inst : ""}}] .]
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [center [$iterm getBBox]] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set groups [split_sinks $sinks $gate_limit]
+  $gate swapMaster $gate_master
+  set number 0
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set place [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    if {$number == 0} {
+      $gate setLocation {*}$place
+    } else {
+      set clone [odb::dbInst_create $block $gate_master "[$gate getName]_clone_$number"]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_clone_$number"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      foreach sink $group {
+        set iterm [lindex $sink 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation {*}$place
+      $clone setPlacementStatus PLACED
+      incr clones
+    }
+    incr number
+  }
+}
+puts "cts: [llength $gates] clock gates, $clones clones added, at most $gate_limit flops a gate"
+
+# Enables that now fan out to several clones are buffered, and the clones are legalized.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # Register tree
 # The dummy loads are left out because the builder finds no master for its RVT inverter.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L \
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list BUFx12_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -73,14 +150,6 @@ proc flop_mean {corner} {
   return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-proc center {box} {
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
-}
-
 # Nets of the ungated register tree, from the port down to the clock gates and flops
 set tree_nets {}
 set front [list [[$block findBTerm clk] getNet]]
@@ -116,7 +185,7 @@ proc sram_offset {pin} {
 
 set dbu [$block getDbUnitsPerMicron]
 set reach [expr {100 * $dbu}]
-set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set number 0
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
@@ -183,13 +252,122 @@ foreach corner {SS FF} {
     [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# Scan restitch by clock leaf
+# A scan hop between flops on different leaves of the tree sees their skew as a hold miss with no logic to
+# absorb it. Each chain keeps its flops, and they are reordered so that flops of one leaf net follow each
+# other, the leaves in the order the chain first reached them.
+set listing [open $build/scan_chains.txt]
+set chains {}
+set members {}
+foreach line [split [read $listing] "\n"] {
+  if {[regexp {^chain (\d+) (\S+) (\d+)} $line -> index clock]} {
+    dict set chains $index $clock
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    dict lappend members $index $name
+  }
+}
+close $listing
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return ""
+}
+
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} { return 1 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "OUTPUT"} { return 1 }
+  }
+  return 0
+}
+
+set loose {}
+set hops_before 0
+set hops_after 0
+set listing [open $build/scan_chains_cts.txt w]
+puts $listing "# chain clock flops inverting, then the flops from scan_in to scan_out"
+foreach index [lsort -integer [dict keys $chains]] {
+  set clock [dict get $chains $index]
+  set names [dict get $members $index]
+  set flops [lmap name $names {$block findInst $name}]
+  set first {}
+  set entries {}
+  set position 0
+  set last_leaf ""
+  foreach flop $flops {
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$leaf ne $last_leaf} { incr hops_before }
+    set last_leaf $leaf
+    if {![dict exists $first $leaf]} { dict set first $leaf $position }
+    set falling [regexp {^SDFL} [[$flop getMaster] getName]]
+    lappend entries [list $flop [expr {!$falling}] [dict get $first $leaf] $position]
+    incr position
+  }
+  set entries [lsort -integer -index 3 $entries]
+  set entries [lsort -integer -index 2 $entries]
+  set entries [lsort -integer -index 1 $entries]
+
+  set previous [[[$block findInst "scan_in_buffer_$index"] findITerm Y] getNet]
+  set last_leaf ""
+  puts $listing "chain $index $clock [llength $entries] [expr {[llength $entries] % 2}]"
+  foreach entry $entries {
+    set flop [lindex $entry 0]
+    set leaf [[[$flop findITerm CLK] getNet] getName]
+    if {$leaf ne $last_leaf} { incr hops_after }
+    set last_leaf $leaf
+    set si [$flop findITerm SI]
+    set old [$si getNet]
+    if {$old ne $previous} {
+      $si disconnect
+      dict set loose $old 1
+      $si connect $previous
+    }
+    set previous [[$flop findITerm QN] getNet]
+    puts $listing "  [$flop getName]"
+  }
+  set output [[$block findInst "scan_out_buffer_$index"] findITerm A]
+  set old [$output getNet]
+  if {$old ne $previous} {
+    $output disconnect
+    dict set loose $old 1
+    $output connect $previous
+  }
+}
+close $listing
+puts "cts: scan chains restitched, leaf changes along the chains $hops_before before and $hops_after after"
+
+# Buffers left on the old scan wires
+set removed 0
+set nets [dict keys $loose]
+while {[llength $nets] > 0} {
+  set next {}
+  foreach net $nets {
+    if {[has_loads $net]} { continue }
+    set driver [driver_of $net]
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { continue }
+    set inst [$driver getInst]
+    lappend next [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  set nets [lsort -unique $next]
+}
+puts "cts: removed $removed buffers of the old scan wires"
+
 # Port budgets now count from the built tree
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
 estimate_parasitics -placement
 
 # Timing repair
+# scan_mode is held by case analysis, so the resizer would leave its long net to the reset synchronizers
+# unbuffered. It is released for the electrical repair only.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 

@@ -24,7 +24,11 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute
 estimate_parasitics -global_routing
 
 # Repair against the global route
+# scan_mode is held by case analysis, so its net to the reset synchronizers is released for the electrical
+# repair only.
+unset_case_analysis [get_ports scan_mode]
 repair_design
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin 10
 
@@ -62,9 +66,10 @@ close $summary
 write_guides $build/7_route.guide
 write_db $build/7_groute.odb
 
-# Detailed routing takes about an hour here, so it starts only with setup at SS within 50 ps of met.
+# Detailed routing takes about an hour here, so it starts only with setup at SS near met.
+set setup_floor [expr {[info exists ::env(ROUTE_SETUP_FLOOR_PS)] ? $::env(ROUTE_SETUP_FLOOR_PS) : -50.0}]
 set setup_wns [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
-if {$setup_wns < -50.0} {
+if {$setup_wns < $setup_floor} {
   error [format "route: setup WNS at SS is %.1f ps after global route, too far off for detailed routing" $setup_wns]
 }
 
