@@ -114,8 +114,10 @@ S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NA
      - Hold at the SRAM inputs at FF needs about 35 ps per input, 3 to 4 buffers on each of 1,656 pins.
      - medium
      - Macro clock pins about 35 ps early, about 45 ps of skew left for the flops.
-     - Run cts-1 (runs, First clock tree): flop skew 96.6 ps and SRAM clocks not yet early, 19,995 hold
-       buffers. Still open
+     - Runs cts-1 (runs, First clock tree) and cts-3 (runs, First full pass). cts-3 has a flop spread of
+       73.0 ps at SS and 52.8 ps at FF, SRAM clocks -20.4 to +38.9 ps from the flop mean at SS (not the planned
+       35 ps early) and 12,029 hold buffers, with hold met at both corners after repair. Open for the SRAM
+       clock offset
    * - D17
      - The power density was misstated and the IR split left 0.8 mV.
      - low

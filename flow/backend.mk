@@ -13,7 +13,7 @@ export BACKEND_BUILD = $(BUILD)
 OPENROAD_BACKEND ?= QT_QPA_PLATFORM=offscreen NUM_CORES=$(BACKEND_THREADS) \
   openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
-.PHONY: stitch cts route final gds signoff backend-checks
+.PHONY: stitch cts route final gds backend-checks
 
 stitch: $(BUILD)/5_stitch.odb
 cts: $(BUILD)/6_cts.odb
@@ -21,21 +21,22 @@ route: $(BUILD)/7_route.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
-$(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt &: $(BACKEND_PLACED) flow/stitch.tcl $(BACKEND_SETUP)
+$(BUILD)/5_stitch.sums: $(BACKEND_PLACED) flow/stitch.tcl $(BACKEND_SETUP)
+$(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt &: $(BUILD)/5_stitch.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/5_stitch.log flow/stitch.tcl
 
-$(BUILD)/6_cts.odb $(BUILD)/scan_chains_cts.txt &: $(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt flow/cts.tcl $(BACKEND_SETUP)
+$(BUILD)/6_cts.sums: $(BUILD)/5_stitch.odb $(BUILD)/scan_chains.txt flow/cts.tcl $(BACKEND_SETUP)
+$(BUILD)/6_cts.odb $(BUILD)/scan_chains_cts.txt &: $(BUILD)/6_cts.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/6_cts.log flow/cts.tcl
 
-$(BUILD)/7_route.odb: $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_SETUP)
+$(BUILD)/7_route.sums: $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_SETUP)
+$(BUILD)/7_route.odb: $(BUILD)/7_route.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_route.log flow/route.tcl
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png &: \
-    $(BUILD)/7_route.odb flow/final.tcl $(BACKEND_SETUP)
+$(BUILD)/final.sums: $(BUILD)/7_route.odb flow/final.tcl $(BACKEND_SETUP)
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png &: $(BUILD)/final.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/8_final.log flow/final.tcl
 
-signoff: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
-	signoff run signoff/mvb.toml --out build/signoff/mvb
 
 # Own checks of the layout: scan shift, Vt share and clock skew
 backend-checks: $(BUILD)/final.odb $(BUILD)/final.v $(BUILD)/scan_chains_cts.txt

@@ -339,20 +339,25 @@ close $listing
 puts "cts: scan chains restitched, leaf changes along the chains $hops_before before and $hops_after after"
 
 # Buffers left on the old scan wires
+# They go through the resizer, which keeps the timing graph in step and wants fresh parasitics after the
+# new scan connections. Destroying them in the database here crashed the next repair_design.
 set removed 0
-set nets [dict keys $loose]
+set nets [lmap net [dict keys $loose] {$net getName}]
 while {[llength $nets] > 0} {
+  set names {}
   set next {}
-  foreach net $nets {
-    if {[has_loads $net]} { continue }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net == "NULL" || [has_loads $net]} { continue }
     set driver [driver_of $net]
     if {$driver eq "" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} { continue }
-    set inst [$driver getInst]
-    lappend next [[$inst findITerm A] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    incr removed
+    lappend names [[$driver getInst] getName]
+    lappend next [[[[$driver getInst] findITerm A] getNet] getName]
   }
+  if {[llength $names] == 0} { break }
+  estimate_parasitics -placement
+  remove_buffers {*}$names
+  incr removed [llength $names]
   set nets [lsort -unique $next]
 }
 puts "cts: removed $removed buffers of the old scan wires"

@@ -20,19 +20,24 @@ place_global: $(BUILD)/4_gpl.odb
 place: $(BUILD)/4_dpl.odb
 groute: $(BUILD)/reports/5_groute_congestion.rpt
 
-$(BUILD)/2_floorplan.odb: $(BUILD)/synth.v $(PNR_SDC) flow/floorplan.tcl flow/common.tcl flow/config.tcl
+$(BUILD)/2_floorplan.sums: $(BUILD)/synth.v $(PNR_SDC) flow/floorplan.tcl flow/common.tcl flow/config.tcl
+$(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sums
 	$(OPENROAD_PNR) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+$(BUILD)/3_pdn.sums: $(BUILD)/2_floorplan.odb flow/pdn.tcl
+$(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sums
 	$(OPENROAD_PNR) -log $(BUILD)/3_pdn.log flow/pdn.tcl
 
-$(BUILD)/3_scan.odb: $(BUILD)/3_pdn.odb flow/scan.tcl $(RTL_FILES)
+$(BUILD)/3_scan.sums: $(BUILD)/3_pdn.odb flow/scan.tcl $(RTL_FILES)
+$(BUILD)/3_scan.odb: $(BUILD)/3_scan.sums
 	$(OPENROAD_PNR) -log $(BUILD)/3_scan.log flow/scan.tcl
 
-$(BUILD)/4_gpl.odb: $(BUILD)/3_scan.odb flow/place_global.tcl
+$(BUILD)/4_gpl.sums: $(BUILD)/3_scan.odb flow/place_global.tcl
+$(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sums
 	$(OPENROAD_PNR) -log $(BUILD)/4_gpl.log flow/place_global.tcl
 
-$(BUILD)/4_dpl.odb: $(BUILD)/4_gpl.odb flow/place_detail.tcl
+$(BUILD)/4_dpl.sums: $(BUILD)/4_gpl.odb flow/place_detail.tcl
+$(BUILD)/4_dpl.odb: $(BUILD)/4_dpl.sums
 	$(OPENROAD_PNR) -log $(BUILD)/4_dpl.log flow/place_detail.tcl
 
 # Global route of the placed design, kept only for its congestion figures between the macro rows

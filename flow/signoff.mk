@@ -3,7 +3,7 @@
 CHECKS_SCRATCH ?= /var/cache/mvb/checks
 OPENROAD_CHECKS ?= openroad -no_init -no_splash -exit -threads 1
 
-.PHONY: four-state four-state-fault ir-maps utilization
+.PHONY: signoff four-state four-state-fault ir-maps utilization
 
 # four-state reset simulation, on the final netlist unless told otherwise
 FOUR_STATE_NETLIST ?= $(BUILD)/final.v
@@ -43,3 +43,35 @@ UTIL_ODB ?= $(BUILD)/4_dpl.odb
 
 utilization: $(UTIL_ODB) scripts/utilization.tcl
 	UTIL_ODB=$(UTIL_ODB) $(OPENROAD_CHECKS) scripts/utilization.tcl
+
+# Sign-off of the final database
+# The full run takes the virus load, and a second run of the same configuration takes the scan shift load for
+# power and IR alone. Every step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+SHIFT_LOAD_TEST ?= bist
+SIGNOFF_STEPS := signoff-virus signoff-shift backend-checks four-state ir-maps utilization-final
+
+.PHONY: signoff-virus signoff-shift utilization-final
+signoff-virus: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/mvb-virus \
+	  > build/signoff/mvb-virus.log 2>&1; status=$$?; tail -n 2 build/signoff/mvb-virus.log; exit $$status
+
+signoff-shift: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
+	mkdir -p build/signoff
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) -D load=shift -D load_test=$(SHIFT_LOAD_TEST) -D power_mode=shift \
+	  -D load_start=shift_start_ns -D load_end=shift_end_ns --only power,ir \
+	  --out build/signoff/mvb-shift > build/signoff/mvb-shift.log 2>&1; status=$$?; \
+	  tail -n 2 build/signoff/mvb-shift.log; exit $$status
+
+utilization-final: $(BUILD)/final.odb scripts/utilization.tcl
+	UTIL_ODB=$(BUILD)/final.odb $(OPENROAD_CHECKS) scripts/utilization.tcl
+
+signoff:
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
+	done; \
+	echo "signoff: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -11,6 +11,9 @@ trial-1   b98bae6    global route      -158.9    -49.4      -15.9     0         
 cts-1     b98bae6    global route      -248.1    -167.7     -25.8     0          not run   (tree)       clock_tree_first.rst
 trial-2   d190090    detailed place    -2.3      -0.01      -15.8     not run    not run   31,018       trial_placement.rst
 cts-2     d190090    clock tree        -139.3    -28.9      -79.1     not run    not run   (tree)       clock_tree_first.rst
+place-3   0c758bf    detailed place    -1.6      -0.003     -15.9     not run    not run   31,002       first_full_pass.rst
+cts-3     0c758bf    clock tree        -61.0     -19.1      +7.7      not run    not run   (tree)       first_full_pass.rst
+route-1   0c758bf    global route      -39.2     -2.41      +9.9      0          not run   (repair)     first_full_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
