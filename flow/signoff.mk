@@ -48,7 +48,7 @@ utilization: $(UTIL_ODB) scripts/utilization.tcl
 # The full run takes the virus load, and a second run of the same configuration takes the scan shift load for
 # power and IR alone. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
-SHIFT_LOAD_TEST ?= bist
+SHIFT_LOAD_TEST ?= latency
 SIGNOFF_STEPS := signoff-virus signoff-shift backend-checks four-state ir-maps utilization-final
 
 .PHONY: signoff-virus signoff-shift utilization-final

@@ -2,6 +2,15 @@
 include = "signoff/mvb.limits.toml"
 design = "design.json"
 
+# The power and IR checks take the virus load by default. make signoff runs them a second time at the scan
+# shift load with these set by -D.
+[vars]
+load = "virus"
+load_test = "workload"
+power_mode = "func"
+load_start = "virus_start_ns"
+load_end = "virus_end_ns"
+
 [files]
 synth = "build/mvb/synth.v"
 odb = "build/mvb/final.odb"
@@ -60,6 +69,10 @@ reason = "The held access and read data are loaded before their request or ackno
 # Supply bumps on a 50 um array from (25, 25) um, VDD and VSS alternating. Each bump feeds the M9 straps
 # of its net under its 16 um pad at three points a strap.
 [power]
+mode = "$power_mode"
+workload = "test=$load_test +load=$load"
+from_ns = "$load_start"
+to_ns = "$load_end"
 sources.VDD = [
   ["M9", 28.160, 19.000],
   ["M9", 28.160, 25.000],
