@@ -379,3 +379,12 @@ The first estimate is 36 mW for the SRAMs (3 mW each, as the specification count
 the virus load, 2.2 W/mm2 on average at 1.25 times, with the crossbar and lane scalers as the hot spot. In a
 hierarchy the limit would be shared out between the levels, since their drops add. This block is signed off flat,
 so the whole 2.4% is its own, and the decoder top must budget its own grid on top of it.
+
+Two loads are signed off. The virus load (``+test=workload +load=virus``) keeps a fetch request on every lane in
+every cycle, each lane on its own source so that no two lanes share a bank, with ``mw_valid`` high every cycle,
+the hub always ready and random data on every bus. The power window is pictures 2 and 3 of the run, and the run
+fails below 2.9 fetches or 0.7 write beats per cycle. Twelve SRAMs busy in every cycle is out of reach, because the
+ports allow at most three lane reads and one write per source in a cycle, so the load gives about 3.8 SRAM accesses
+per cycle. The shift load (``+test=latency +load=shift``) holds ``scan_mode`` and ``scan_en`` high and toggles
+every scan input on each edge of its clock at 10 ns, so every scan flop toggles in every shift cycle once the
+chains are full. Its window is the 500 cycles after a fill of 1,500, which covers the longest chain.

@@ -49,7 +49,8 @@ utilization: $(UTIL_ODB) scripts/utilization.tcl
 # power and IR alone. Every step runs even when an earlier one fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 8
 SHIFT_LOAD_TEST ?= latency
-SIGNOFF_STEPS := signoff-virus signoff-shift backend-checks four-state ir-maps utilization-final
+SHIFT_JOBS ?= 4
+OWN_CHECKS := backend-checks four-state four-state-fault ir-maps utilization-final
 
 .PHONY: signoff-virus signoff-shift utilization-final
 signoff-virus: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
@@ -67,9 +68,22 @@ signoff-shift: $(BUILD)/synth.v $(BUILD)/final.odb $(BUILD)/final.gds
 utilization-final: $(BUILD)/final.odb scripts/utilization.tcl
 	UTIL_ODB=$(BUILD)/final.odb $(OPENROAD_CHECKS) scripts/utilization.tcl
 
+# The two sign-off runs share nothing but the final views, so they run side by side once those are built, and
+# are told not to look at the views' inputs again, which would race on the stage sums.
+BUILT_VIEWS = -o $(BUILD)/synth.v -o $(BUILD)/final.odb -o $(BUILD)/final.gds
 signoff:
-	@passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	@$(MAKE) --no-print-directory final
+	@mkdir -p build/signoff; passed=0; failed=0; \
+	$(MAKE) --no-print-directory $(BUILT_VIEWS) signoff-virus > build/signoff/signoff-virus.make.log 2>&1 & virus=$$!; \
+	$(MAKE) --no-print-directory $(BUILT_VIEWS) signoff-shift SIGNOFF_JOBS=$(SHIFT_JOBS) \
+	  > build/signoff/signoff-shift.make.log 2>&1 & shift=$$!; \
+	for run in virus shift; do \
+	  eval pid=\$$$$run; \
+	  if wait $$pid; then passed=$$((passed + 1)); echo "signoff: signoff-$$run passed"; \
+	  else failed=$$((failed + 1)); echo "signoff: signoff-$$run FAILED"; fi; \
+	  tail -n 2 build/signoff/signoff-$$run.make.log; \
+	done; \
+	for step in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else failed=$$((failed + 1)); echo "signoff: $$step FAILED"; fi; \
 	done; \

@@ -71,3 +71,29 @@ FF   +128.5 ps        0                +9.9 ps          0
 ==== ================ ================ ================ ================
 
 Detailed routing started from there, with the gate of -50 ps on the SS setup that ``flow/route.tcl`` keeps.
+
+Detailed routing took 1 h 59 min on eight threads with a peak of 40.4 GB, and converged in eight iterations
+(28,968, 3,205, 1,751, 55, 6, 5, 5 and 0 violations). It left 798,305 um of wire (M2 168,345, M3 323,639, M4
+112,980, M5 108,930, M6 61,999, M7 22,410 um; nothing on M1, M8 or M9) and 1,085,860 vias. ``check_antennas``
+found nothing, but ASAP7's technology LEF has no antenna rules, so that says little.
+
+Final views (final-1)
+---------------------
+
+Fill, the views, our own extraction with the platform's rules and the GDS took three minutes. The final database
+holds 3,015 clock buffers, 790 clock gates, 18,189 flops, 22,875 repair and hold buffers and 581,914 fill cells,
+32,864 um2 of cells and macros (63% of the core). The flow's timing on its own extraction:
+
+==== ================ ================ ================ ================
+     Setup WNS        Setup TNS        Hold WNS         Hold TNS
+==== ================ ================ ================ ================
+SS   -11.3 ps         -0.073 ns        +1.8 ps          0
+FF   +146.0 ps        0                -3.5 ps          -0.007 ns
+==== ================ ================ ================ ================
+
+Setup came out 28 ps better than at global route. The flow's electrical report lists 53 slew misses up to 394 ps
+(limit 320 ps), nearly all on the ``scan_en`` branches to the SE pins of the crossbar command gates, bank input
+gates and lane product gates. The electrical repair after global routing saw none of them, so they come from the
+difference between the global-route estimate and the extracted wires. They are left for an ECO on the routed
+database. The routed picture is ``doc/images/routed.png`` (from
+``build/mvb/final.png``, reduced with ImageMagick) and the flow's timing summaries are in ``runs/route-1``.

@@ -1,6 +1,7 @@
 # Adzebill-MVB sign-off configuration
 include = "signoff/mvb.limits.toml"
 design = "design.json"
+patience = 3
 
 # The power and IR checks take the virus load by default. make signoff runs them a second time at the scan
 # shift load with these set by -D.
