@@ -79,3 +79,7 @@ ci:
 .PHONY: picture
 picture: $(BUILD)/4_dpl.odb
 	convert $(BUILD)/4_place.png -resize 300x -colors 64 -strip doc/images/placement.png
+
+.PHONY: picture-routed
+picture-routed: $(BUILD)/final.png
+	convert $(BUILD)/final.png -resize 500x -colors 128 -strip doc/images/routed.png

@@ -122,7 +122,11 @@ S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NA
      - The power density was misstated and the IR split left 0.8 mV.
      - low
      - Figures restated; split 4, 5 and 6 mV with 1.8 mV in reserve.
-     - Open: per-layer IR maps at the first full pass
+     - Run signoff-1 (runs, First full pass): 287 mV (41.0%) on VDD at the virus load and 154 mV (22.0%) at the
+       shift load, against 16.8 mV. The west strip stays under 10 mV, and the drop sits in the channels between
+       the SRAM pairs, whose cells reach M7 only over 0.12 um M5 straps running to the M6 bands between the macro
+       rows. The per-layer split could not be read from the pin voltages that sign-off writes. Open: M6 straps
+       over the macro rows and a band south of the last row
    * - D18
      - A disparity offset into the next CTU row needs a reference row far beyond the lead bound, so every such
        fetch ended late.

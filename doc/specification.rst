@@ -329,7 +329,21 @@ East strip                        about 100 um     4 x 16.72 um + 2 channels of 
 West strip                        about 50 um      lanes, crossbar, return stages, write unit, registers
 ================================= ================ ============================================================
 
-The core size is recomputed from the synthesized area at RTL freeze, and the trial placement states the one it used.
+The core size was recomputed from the synthesized area at RTL freeze (RTL of commit 0c758bf), with the tap count
+that ``flow/floorplan.tcl`` estimates before the rows exist:
+
+================================= ================ ============================================================
+Item                              Value            Derivation
+================================= ================ ============================================================
+Standard cells                    12,174.7 um2     87,506 cells from synthesis, before the scan swap
+Macros                            16,853.8 um2     12 x 16.72 x 84 um
+Taps (estimate)                   314.6 um2        about 10,790 taps of 0.029 um2, every 25 um and at both ends of each row
+Core at 56% utilization           52,400 um2       (12,174.7 + 16,853.8 + 314.6) / 0.56
+Core outline                      162.0 x 324.0 um 2:1, height sqrt(2 x 52,400) = 323.7 um, on 2.16 um rows
+Die                               166.32 x 332.64 um  2.16 um margin east and west, 4.32 um north and south
+================================= ================ ============================================================
+
+The placed rows hold 7,931 taps, so the floorplan is at 55.7% (cells, taps and macros over the 52,488 um2 core).
 
 The macros stay unrotated, because their pins are all on one 84 um side on M4, a horizontal layer. They sit in the
 east strip as three rows of four, one row per source, with the collocated row at the north under a band of about

@@ -96,4 +96,78 @@ Setup came out 28 ps better than at global route. The flow's electrical report l
 gates and lane product gates. The electrical repair after global routing saw none of them, so they come from the
 difference between the global-route estimate and the extracted wires. They are left for an ECO on the routed
 database. The routed picture is ``doc/images/routed.png`` (from
-``build/mvb/final.png``, reduced with ImageMagick) and the flow's timing summaries are in ``runs/route-1``.
+``build/mvb/final.png``, reduced by ``make picture-routed``) and the flow's timing summaries are in ``runs/route-1``.
+
+Sign-off (signoff-1)
+--------------------
+
+``make signoff`` on commit 50fe0e7 ran the full sign-off at the virus load (``build/signoff/mvb-virus``, 40 min on
+eight jobs, most of it in the routing check) beside the power and IR checks at the shift load
+(``build/signoff/mvb-shift``), then our own checks. The verdict::
+
+  SIGNOFF FAIL mvb (not signed off): 22 passed; failed: rtl, structure, crossings, ir, slack, electrical, record;
+  not applicable: frozen, antenna, rebuilt, levels, faults
+
+Bench, coverage (lines 100%, branches 99.06%), mutants (29 of 30, control 19 of 20), gatesim on the synthesized
+and the final netlist (24 of 24, ``+test=bist`` among them), equivalence of the final netlist with the synthesized
+one, placement, macros, grid, routing (0 router violations, 798,305 um, 1,085,860 vias), DRC (0 judged violations;
+60,977 markers in rules that stock blocks also break), LVS, clocks, SDC, constraints, exceptions and goals passed.
+
+=============================== ===================================== ==========================================
+Check                           Sign-off's line                       Cause and next step
+=============================== ===================================== ==========================================
+ir, virus load                  drop/VDD 41.003 %, 287 mV at          The channels between the SRAM pairs get
+                                clkbuf_leaf_170_clk (84.51, 14.31)    power only over 0.12 um M5 straps up to the
+                                                                      M6 bands between the macro rows, and the
+                                                                      south row has no band below it. M6 straps
+                                                                      over the macro rows and a south band.
+ir, shift load                  drop/VDD 22.047 %, 154 mV at          The same channels, at 57.0 mW.
+                                g_bank[9] SRAM (103.89, 46.22)
+slack                           setup/func/SS -0.011344 ns, 19        Lane clock gate enables behind the crossbar
+                                endpoints; hold/func/FF and           grant; one scan hop. ECO on the routed
+                                hold/shift/FF -0.003135 ns            database, or plain enables in the lanes.
+electrical                      slew/func/SS 53 pins over, worst      scan_en branches to the gate clones' SE
+                                0.3918 ns (at most 0.32)              pins. Repair with slew margin or ECO.
+rtl                             registers: 69 of 18489 registers'     Yosys recodes the BIST state machine
+                                next states differ                    (two new state bits) and merges lane
+                                                                      registers. Synthesis without FSM recoding.
+structure                       5 constant outputs, 53 unread inputs  hub_req_addr[4:0] and reserved or unread
+                                                                      input bits, now listed with reasons.
+crossings                       reset/rst_n#2: u_port_reset.first,    Synthesis merges u_port_reset into
+                                u_port_reset.second match nothing     u_core_reset. Entry corrected, and the
+                                                                      merge is an open finding.
+record                          runs/signoff.csv has no row for mvb   A run with ``--record`` writes it.
+=============================== ===================================== ==========================================
+
+Power at the virus load was 128.3 mW over 7,688 ns (macros 70.1 mW with the 3 mW each that the specification adds,
+clock 22.3 mW, leakage 1.9 mW), and 57.0 mW at the shift load. The IR maps of both loads are in
+``runs/signoff-1/ir`` (drawn by ``scripts/ir_map.py``), and the worst setup and hold path of each mode and corner
+in ``runs/signoff-1/paths`` (copied out of sign-off's reports by ``scripts/worst_path.py``).
+
+Our own checks on the same database:
+
+==================================== =============================================================== ========
+Check                                Result                                                          Verdict
+==================================== =============================================================== ========
+Scan shift through every chain       17 chains, 18,177 flops over 1,196 cycles                     pass
+Four-state reset simulation          no handshake output X or Z after reset (final.v, 28 s)          pass
+Four-state fault                     cut reset of ``u_bist.quiesce`` caught on ``mw_ready``          pass
+SLVT share                           9.0% of 107,894 cells (limit 32%)                               pass
+Skew over all ``clk`` sinks          86.7 ps at SS, 67.7 ps at FF (limit 80 ps)                      fail
+SRAM clock offset from flop mean     -11.6 to +36.2 ps at SS, -9.6 to +40.3 ps at FF                 listed
+Utilization                          62.6% of the core in cells, taps and macros after routing       listed
+==================================== =============================================================== ========
+
+Every miss stands in ``signoff/pending``. The drop is far beyond anything an ECO can recover, so the grid needs the
+change above and a new pass from the power grid stage. The outline is not affected.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0c758bf, whose RTL this pass used, on the outline derived in the specification
+(Floorplan): core 162.0 x 324.0 um, die 166.32 x 332.64 um (55,325 um2). A trial on a scratch copy replaced the five
+lane clock gates that carry the crossbar grant (skid, port, locate, block and issue) with plain enables, and let the
+skid register load on every accepted request. It passed the bench with the same figures, synthesized to 89,027 cells
+(56.2% at the floorplan estimate, same outline) and placed at -4.1 ps with ideal clocks. Its tree run was stopped
+to keep memory for the detailed route, so it has no post-tree figure, and it is not part of the frozen RTL. It is
+the first candidate change after the freeze, on the strength of the cts-3 path above.

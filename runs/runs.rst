@@ -2,7 +2,9 @@ Runs
 ====
 
 One row per run of the implementation flow. Slacks are at SS with 5% derates and 30 ps uncertainty, from the
-flow's own reports (placement parasitics before routing), not from sign-off. Area is the standard cells and macros.
+flow's own reports (placement parasitics before routing, global-route parasitics for route-1, our own extraction
+for final-1), and from sign-off for signoff-1. Hold is the worst of SS and FF once a tree exists. Area is the
+standard cells and macros.
 
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 Run       RTL commit Stage reached     WNS (ps)  TNS (ns)   Hold (ps) Overflow   DRC       Area (um2)   Record
@@ -13,7 +15,9 @@ trial-2   d190090    detailed place    -2.3      -0.01      -15.8     not run   
 cts-2     d190090    clock tree        -139.3    -28.9      -79.1     not run    not run   (tree)       clock_tree_first.rst
 place-3   0c758bf    detailed place    -1.6      -0.003     -15.9     not run    not run   31,002       first_full_pass.rst
 cts-3     0c758bf    clock tree        -61.0     -19.1      +7.7      not run    not run   (tree)       first_full_pass.rst
-route-1   0c758bf    global route      -39.2     -2.41      +9.9      0          not run   (repair)     first_full_pass.rst
+route-1   0c758bf    detailed route    -39.2     -2.41      +9.9      0          0         (repair)     first_full_pass.rst
+final-1   0c758bf    GDS               -11.3     -0.07      -3.5      0          0         32,864       first_full_pass.rst
+signoff-1 0c758bf    sign-off, FAIL    -11.3     -0.07      -3.1      0          0         32,864       first_full_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
