@@ -158,6 +158,15 @@ SRAM clock offset from flop mean     -11.6 to +36.2 ps at SS, -9.6 to +40.3 ps a
 Utilization                          62.6% of the core in cells, taps and macros after routing       listed
 ==================================== =============================================================== ========
 
+After the configuration was corrected (commit 0670182 and the one before it), a second full run on the same
+database with ``--record`` (signoff-2, ``build/signoff/mvb-record``) gave::
+
+  SIGNOFF FAIL mvb (not signed off): 24 passed; failed: rtl, ir, slack, electrical; not applicable: frozen,
+  antenna, rebuilt, levels, faults, record
+
+Structure and crossings passed there, with the same figures elsewhere. It wrote ``runs/signoff.csv``, which the
+record check compares later runs against. The pending rows were added while it ran, so it still says FAIL.
+
 Every miss stands in ``signoff/pending``. The drop is far beyond anything an ECO can recover, so the grid needs the
 change above and a new pass from the power grid stage. The outline is not affected.
 

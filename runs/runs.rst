@@ -18,6 +18,7 @@ cts-3     0c758bf    clock tree        -61.0     -19.1      +7.7      not run   
 route-1   0c758bf    detailed route    -39.2     -2.41      +9.9      0          0         (repair)     first_full_pass.rst
 final-1   0c758bf    GDS               -11.3     -0.07      -3.5      0          0         32,864       first_full_pass.rst
 signoff-1 0c758bf    sign-off, FAIL    -11.3     -0.07      -3.1      0          0         32,864       first_full_pass.rst
+signoff-2 0c758bf    sign-off, FAIL    -11.3     -0.07      -3.1      0          0         32,864       first_full_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
