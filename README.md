@@ -12,7 +12,9 @@ The picture is the routed layout of run final-1, made by `flow/final.tcl` and re
 
 **The design is not signed off.** The first full pass reached a routed database and a GDS, and `make signoff` on it
 ended in SIGNOFF FAIL (run signoff-1, commit 50fe0e7, record in `runs/first_full_pass.rst`). The misses are listed in
-`signoff/pending`. The largest is the static IR drop in the SRAM channels, which needs a change to the power grid.
+`signoff/pending`. A second full run with the corrected configuration (signoff-2) also passed structure and
+crossings and wrote `runs/signoff.csv`. The largest miss is the static IR drop in the SRAM channels, which needs a
+change to the power grid.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf. The outline for it, derived in the specification (Floorplan),
 is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2). From here an RTL change needs a reason
