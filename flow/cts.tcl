@@ -170,6 +170,11 @@ proc clk_arrival {pin corner} {
 # size that brings its flops closest to one common arrival. Each size is first tried on every driver at once,
 # since a driver's size hardly moves the trunk above it, and then each driver tries one size either side of
 # its choice with its neighbours at theirs.
+# No driver goes below the smallest size whose worst slew at its flops stays within leaf_slew_limit at SS.
+# The specification's clock slew limit is 60 ps at TT, and the library's TT slews are about 0.67 of SS
+# (ICGx2_ASAP7_75t_SL, 11.5 to 92 fF), so 80 ps at SS leaves about 6 ps for routing.
+set leaf_slew_limit 80.0
+set floor [dict create]
 set leaf_sizes {
   ICG {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
        ICGx5_ASAP7_75t_SL}
@@ -195,20 +200,34 @@ foreach inst [$block getInsts] {
       break
     }
   }
-  if {$sample ne ""} { lappend drivers [list $inst $kind $sample] }
+  if {$sample ne ""} {
+    set loads {}
+    foreach iterm [[[$inst findITerm $output] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+    lappend drivers [list $inst $kind $sample $loads]
+  }
+}
+
+# Worst slew in ps over a driver's loads, at the slowest corner
+proc load_slew {loads} {
+  return [tcl::mathfunc::max {*}[lmap pin $loads {get_property $pin slew_max}]]
 }
 
 proc size_drivers {choice} {
-  global drivers leaf_sizes
+  global drivers leaf_sizes floor
   foreach driver $drivers {
     lassign $driver inst kind
     set sizes [dict get $leaf_sizes $kind]
-    set index [expr {max(0, min([llength $sizes] - 1, [{*}$choice $inst [llength $sizes]]))}]
+    set low [expr {[dict exists $floor [$inst getName]] ? [dict get $floor [$inst getName]] : 0}]
+    set index [expr {max($low, min([llength $sizes] - 1, [{*}$choice $inst [llength $sizes]]))}]
     $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
   }
   estimate_parasitics -placement
   sta::worst_slack_cmd max
-  return [lmap driver $drivers {clk_late_arrival [lindex $driver 2] SS}]
+  return [lmap driver $drivers {list [clk_late_arrival [lindex $driver 2] SS] [load_slew [lindex $driver 3]]}]
 }
 
 proc clk_late_arrival {pin corner} {
@@ -226,12 +245,34 @@ proc clk_late_arrival {pin corner} {
 }
 
 set trials {}
+set slews {}
 set count [tcl::mathfunc::max {*}[lmap {kind sizes} $leaf_sizes {llength $sizes}]]
 for {set size 0} {$size < $count} {incr size} {
-  foreach driver $drivers arrival [size_drivers [list apply {{size inst count} {expr {$size}}} $size]] {
-    dict lappend trials [[lindex $driver 0] getName] $arrival
+  foreach driver $drivers result [size_drivers [list apply {{size inst count} {expr {$size}}} $size]] {
+    set name [[lindex $driver 0] getName]
+    set sizes [llength [dict get $leaf_sizes [lindex $driver 1]]]
+    if {$size < $sizes} {
+      dict lappend trials $name [lindex $result 0]
+      dict lappend slews $name [lindex $result 1]
+    }
   }
 }
+
+# The smallest size within the slew limit, or the largest there is; arrivals of smaller sizes take no part
+set over 0
+dict for {name values} $slews {
+  set low [expr {[llength $values] - 1}]
+  foreach value $values index [lsearch -all $values *] {
+    if {$value <= $leaf_slew_limit} {
+      set low $index
+      break
+    }
+  }
+  if {[lindex $values $low] > $leaf_slew_limit} { incr over }
+  dict set floor $name $low
+  dict set trials $name [lrange [dict get $trials $name] $low end]
+}
+puts "cts: $over leaf drivers over $leaf_slew_limit ps at SS even at their largest size"
 
 # The common arrival is the one that leaves the smallest worst miss.
 proc best_target {trials} {
@@ -257,16 +298,16 @@ lassign [best_target $trials] target miss
 set chosen {}
 dict for {name arrivals} $trials {
   set sizes [llength [dict get $leaf_sizes [expr {[regexp {^clock_leaf_} $name] ? "BUF" : "ICG"}]]]
-  dict set chosen $name [expr {min([nearest $arrivals $target], $sizes - 1)}]
+  dict set chosen $name [expr {min([dict get $floor $name] + [nearest $arrivals $target], $sizes - 1)}]
 }
 puts [format "cts: leaf drivers first sized for %.1f ps at SS, worst miss %.1f ps" $target $miss]
 
 # One size either side
 set local {}
 foreach step {-1 0 1} {
-  foreach driver $drivers arrival [size_drivers [list apply {{step inst count} {
+  foreach driver $drivers result [size_drivers [list apply {{step inst count} {
       expr {[dict get $::chosen [$inst getName]] + $step}}} $step]] {
-    dict lappend local [[lindex $driver 0] getName] $arrival
+    dict lappend local [[lindex $driver 0] getName] [lindex $result 0]
   }
 }
 lassign [best_target $local] target miss
@@ -274,7 +315,7 @@ set histogram {}
 foreach driver $drivers {
   lassign $driver inst kind
   set sizes [dict get $leaf_sizes $kind]
-  set index [expr {max(0, min([llength $sizes] - 1,
+  set index [expr {max([dict get $floor [$inst getName]], min([llength $sizes] - 1,
     [dict get $chosen [$inst getName]] - 1 + [nearest [dict get $local [$inst getName]] $target]))}]
   $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
   dict incr histogram [lindex $sizes $index]
@@ -283,6 +324,8 @@ estimate_parasitics -placement
 sta::worst_slack_cmd max
 puts [format "cts: leaf drivers sized for %.1f ps at SS, worst miss %.1f ps" $target $miss]
 dict for {master number} $histogram { puts "cts:   $number $master" }
+set worst_slew [tcl::mathfunc::max {*}[lmap driver $drivers {load_slew [lindex $driver 3]}]]
+puts [format "cts: worst leaf clock slew %.1f ps at SS (limit %.1f)" $worst_slew $leaf_slew_limit]
 
 # Flop clock pins of clk, with the macros left out
 set flop_pins {}
@@ -327,6 +370,9 @@ while {[llength $front] > 0} {
 # above the leaves are in reach. The macro pin (25 fF)
 # would otherwise slow every flop on that net. The offset from the mean flop arrival scales with the
 # corner, so the target is 35 ps early on the average of SS and FF (about 45 and 25 ps).
+# The buffer stands beside the macro's clock pin, just outside the halo, so that the long wire from the tree
+# carries only the buffer's input. Placed at the tree net's end instead (final-3), it drove up to 200 um to
+# the 25 fF pin: 53 ps of wire and 121 ps of slew at the pin at FF in sign-off, and the SRAM clock came late.
 set means [dict create SS [flop_mean SS] FF [flop_mean FF]]
 puts [format "cts: mean flop clock arrival %.1f ps at SS, %.1f ps at FF" [dict get $means SS] [dict get $means FF]]
 
@@ -374,6 +420,14 @@ foreach iterm $sram_pins {
   set output [odb::dbNet_create $block "sram_clock_$number"]
   [$buffer findITerm Y] connect $output
   $iterm connect $output
+  set macro_box [$inst getBBox]
+  set gap [expr {round((2.16 + 0.3) * $dbu)}]
+  if {[lindex $pin_place 0] - [$macro_box xMin] < [$macro_box xMax] - [lindex $pin_place 0]} {
+    set buffer_x [expr {[$macro_box xMin] - $gap - [$sram_buffer getWidth]}]
+  } else {
+    set buffer_x [expr {[$macro_box xMax] + $gap}]
+  }
+  $buffer setLocation $buffer_x [expr {[lindex $pin_place 1] - [$sram_buffer getHeight] / 2}]
   $buffer setPlacementStatus PLACED
   incr number
 
@@ -381,7 +435,6 @@ foreach iterm $sram_pins {
   set sram_pin [get_pins [$inst getName]/clk]
   foreach candidate [lrange [lsort -real -index 2 $candidates] 0 2] {
     lassign $candidate net place
-    $buffer setLocation {*}$place
     [$buffer findITerm A] connect $net
     estimate_parasitics -placement
     sta::worst_slack_cmd max
@@ -390,7 +443,6 @@ foreach iterm $sram_pins {
     [$buffer findITerm A] disconnect
   }
   lassign $best net place offset
-  $buffer setLocation {*}$place
   [$buffer findITerm A] connect $net
   puts [format "cts: %s hung on %s, %.1f ps on average" [$inst getName] [$net getName] $offset]
 }

@@ -29,8 +29,10 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# Margins: signoff-3 read setup 2.5 ps and hold 2.5 ps worse than this repair's 0 and 10 ps (one setup
+# endpoint, eight SRAM inputs), and the decoder top's flat timing reads a block's hold a few ps worse again.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 15
 
 global_route -start_incremental
 detailed_placement
