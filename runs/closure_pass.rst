@@ -248,3 +248,20 @@ Clock slew at TT             passed                       FAIL, 129 ps against 6
 ============================ ============================ ============================
 
 The IR maps of both rails and loads are in ``runs/signoff-3/ir``.
+
+ECO write order (eco-5, final-4, signoff-4p)
+--------------------------------------------
+
+eco-5 reran the ECO stage of commit 3e76008 on route-2's database, which now writes ``7_eco.odb`` before
+extraction, and final-4 wrote the views from it. A partial sign-off run of the four failed layout groups on
+final-4 (``signoff run signoff/mvb.toml --only structure,routing,drc,lvs``, called signoff-4p here) passed all
+four::
+
+  PASS  structure    7 of 7 items passed, 37 s
+  PASS  lvs          7 of 7 items passed, 200 s
+  PASS  routing      6 of 6 items passed, 655 s
+  PASS  drc          3 of 3 items passed, 917 s
+
+Routing reads 0 opens of 109,336 signal nets and 0 router violations, with 785,359 um of wire and 1,067,714
+vias, the same as route-2. The other groups were not run on final-4, because the clock slew fix below
+rebuilds the tree.
