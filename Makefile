@@ -60,6 +60,8 @@ PNR_THREADS = $(NUM_CORES)
 
 -include flow/handoff.mk
 
+-include flow/hotspots.mk
+
 # continuous integration: bench and lock, the flow through global placement, early sign-off and the floorplan check
 CI_STEPS := ci-bench place_global ci-early check-floorplan check-floorplan-fault
 
