@@ -265,3 +265,33 @@ four::
 Routing reads 0 opens of 109,336 signal nets and 0 router violations, with 785,359 um of wire and 1,067,714
 vias, the same as route-2. The other groups were not run on final-4, because the clock slew fix below
 rebuilds the tree.
+
+Clock slew at the leaves (cts-7, cts-8)
+---------------------------------------
+
+signoff-3 failed clock slew at TT (129 ps against 60 on 8,035 pins), because the leaf sizing had picked
+``ICGx1`` and RVT ``BUFx2`` drivers to slow early leaves down. In the library the TT slew is about 0.67 of the SS
+slew (``ICGx2_ASAP7_75t_SL`` from 11.5 to 92 fF), so commit 34d8081 keeps every leaf driver at a size whose worst
+slew at its flops is within 80 ps at SS. The same commit moves each SRAM clock buffer next to the macro's clock
+pin: on final-3 the buffer stood at the far end of the tree net and drove up to 200 um of wire into the 25 fF
+pin, which sign-off read as 53 ps of wire delay and 121 ps of slew at FF (``g_bank[3]``), with the SRAM clock
+64 ps after its address register's. Global-route repair now keeps 5 ps of setup and 15 ps of hold margin.
+
+cts-7 is that commit. cts-8 tried RVT and LVT flavours of the mid sizes as extra steps between the sizes, to
+slow early leaves without the slew of the small ones. It balanced a little better and lost setup, so it was
+not kept:
+
+============================== ============ ============ ============
+Figure (flow, placement RC)    cts-6        cts-7        cts-8
+============================== ============ ============ ============
+Worst leaf slew at SS          186 ps       85.9 ps      85.9 ps
+Drivers over 80 ps at SS       (no limit)   2            2
+Worst miss of the common mean  19.2 ps      31.5 ps      26.4 ps
+Flop spread SS / FF            35.8 / 47.5  62.0 / 54.6  59.6 / 57.4
+SRAM offsets at SS             -15.3..30.3  -14.9..25.3  -30.7..12.2
+Setup WNS / TNS at SS          -14.1 / -204 -11.1 / -151 -17.3 / -455
+Hold WNS at FF                 -1.7         -0.3         -1.5
+============================== ============ ============ ============
+
+The wider flop spread is the price of the slew limit: the trunk's arrivals at the leaf drivers spread by about
+50 ps, and the limit leaves fewer slow sizes to even them out.
