@@ -202,15 +202,27 @@ File                            Contents
 ``mvb.v.gz``                    final netlist, without fillers and tap cells
 ``mvb.spef.gz``                 extracted parasitics. The kit's extraction rules have one corner, so this file
                                 serves SS, TT and FF.
-``virus_activity.tcl.gz``       virus load activity on the final netlist, from sign-off, with ``virus_window.txt``
+``virus_activity.saif.gz``      virus load activity on the final netlist (SAIF 2.0), with ``virus_window.txt``,
+                                read back into the netlist in ``saif_check.txt``
 ``ir/``                         IR maps and summary, and each rail's log, pin voltages and segment currents at
                                 both loads
 ``clock_skew.txt``              clock figures above
 =============================== ================================================================================
 
-The activity file sets the toggle rate (per second) and the duty of each pin and port over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on signoff-1). To use it in OpenROAD or OpenSTA, read the netlist and the SPEF,
-then ``namespace eval ::so {}`` and ``source`` the file.
+The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
+workload run (5,151.5 to 12,839.5 ns on signoff-1, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
+toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
+0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
+netlist with its pins as nets, the way a gate-level simulation dumps them, because OpenSTA takes activity from
+``NET`` entries only. Brackets in names are escaped, while ``.`` and ``$`` in the names Yosys gave the flops (for
+example ``g_bank\[0\].u_bank.addr_q\[0\]$_DFF_P_``) are left bare, because OpenSTA matches instance names as
+written. In OpenSTA, read the netlist, the SPEF and the constraints and then ``read_saif -scope mvb``. The reader
+annotates only from the top of the design it has loaded, so the file is meant for a session on the block.
+
+The check reads the file back into ``mvb.v`` at TT and compares total power with the sign-off's own activity file.
+Rounding moves a pin by at most half a toggle and half a ns in the window, which is far below 0.1% of the total, so
+the check fails at a difference above 1% or when fewer than 99% of the sign-off's pins and ports are annotated.
 
 The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary.txt``) are committed under
 ``views/`` with ``make handoff-views``, and sign-off compares them with the ones just built.

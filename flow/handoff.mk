@@ -17,11 +17,12 @@ STA_HANDOFF ?= taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit
 
 HANDOFF_VIEWS := $(HANDOFF)/mvb.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mvb_$(corner).lib) \
   $(HANDOFF)/mvb_top.sdc
-HANDOFF_LARGE := $(HANDOFF)/mvb.gds $(HANDOFF)/mvb.v.gz $(HANDOFF)/mvb.spef.gz $(HANDOFF)/virus_activity.tcl.gz \
+HANDOFF_LARGE := $(HANDOFF)/mvb.gds $(HANDOFF)/mvb.v.gz $(HANDOFF)/mvb.spef.gz $(HANDOFF)/virus_activity.saif.gz \
   $(HANDOFF)/ir/signoff.done
-HANDOFF_REPORTS := $(HANDOFF)/abstract_check.txt $(HANDOFF)/timing_models.rpt $(HANDOFF)/clock_skew.txt
+HANDOFF_REPORTS := $(HANDOFF)/abstract_check.txt $(HANDOFF)/timing_models.rpt $(HANDOFF)/clock_skew.txt \
+  $(HANDOFF)/saif_check.txt
 
-.PHONY: handoff handoff-views handoff-fault
+.PHONY: handoff handoff-views handoff-fault handoff-saif-fault
 
 handoff: $(HANDOFF)/MANIFEST
 
@@ -132,12 +133,44 @@ $(BUILD)/ir_maps/ir_summary.txt: $(HANDOFF_VIRUS)/report.json $(HANDOFF_SHIFT)/r
 
 # virus activity
 # Sign-off leaves the activity of the virus window as a Tcl file of toggle rate (per s) and duty by pin and port.
-$(HANDOFF)/virus_activity.tcl.gz: $(HANDOFF_VIRUS)/report.json
+# Its names only match the flat block, so the top gets the same activity as SAIF instead.
+$(HANDOFF)/virus_activity.saif.gz: $(HANDOFF_VIRUS)/report.json scripts/activity_saif.py
 	$(call handoff_same_database,$(HANDOFF_VIRUS))
 	@mkdir -p $(@D)
-	gzip -n -c $(HANDOFF_VIRUS)/activity/activity.tcl > $@.new
-	@mv $@.new $@
+	$(HANDOFF_PYTHON) scripts/activity_saif.py --activity $(HANDOFF_VIRUS)/activity/activity.tcl \
+	  --run-log $(HANDOFF_VIRUS)/activity/run.log --design mvb --out $@
 	grep -h '^FIGURE virus_\(start\|end\)_ns' $(HANDOFF_VIRUS)/activity/run.log | sed 's/^FIGURE //' > $(HANDOFF)/virus_window.txt
+
+# SAIF read back into the final netlist, against the sign-off's own Tcl activity
+SAIF_CHECK_CORNER ?= TT
+
+define saif_check
+CHECK_SAIF=$(1) CHECK_SAIF_ACTIVITY=$(HANDOFF_VIRUS)/activity/activity.tcl CHECK_SAIF_CORNER=$(SAIF_CHECK_CORNER) \
+  $(STA_HANDOFF) scripts/check_saif.tcl > $(2) 2>&1
+endef
+
+$(HANDOFF)/saif_check.txt: $(HANDOFF)/virus_activity.saif.gz scripts/check_saif.tcl $(BUILD)/final.v flow/config.tcl
+	@mkdir -p $(HANDOFF_WORK)
+	$(call saif_check,$<,$(HANDOFF_WORK)/saif_check.log) || \
+	  { grep -v '^Warning' $(HANDOFF_WORK)/saif_check.log | tail -20; exit 1; }
+	{ echo "# make handoff on $(BUILD)/final.odb, sha256 $$(sha256sum $(BUILD)/final.odb | cut -c1-16)"; \
+	  grep -E '^(Annotated |check_saif:|PASS |FAIL )' $(HANDOFF_WORK)/saif_check.log; } > $@
+	@cat $@
+
+# The check must catch a SAIF whose busiest pins lost their toggles, and say so by the power.
+SAIF_FAULT_PINS ?= 2000
+
+handoff-saif-fault: $(HANDOFF)/virus_activity.saif.gz
+	@mkdir -p $(HANDOFF_WORK)/faults
+	$(HANDOFF_PYTHON) tests/faults/drop_saif_toggles.py --saif $< --count $(SAIF_FAULT_PINS) \
+	  --out $(HANDOFF_WORK)/faults/dropped_toggles.saif.gz
+	if $(call saif_check,$(HANDOFF_WORK)/faults/dropped_toggles.saif.gz,$(HANDOFF_WORK)/faults/dropped_toggles.log); then \
+	  grep '^check_saif' $(HANDOFF_WORK)/faults/dropped_toggles.log; echo "handoff-saif-fault: the damaged SAIF passed the check"; exit 1; \
+	fi
+	grep '^FAIL check_saif: total power with the SAIF differs' $(HANDOFF_WORK)/faults/dropped_toggles.log || \
+	  { grep -v '^Warning' $(HANDOFF_WORK)/faults/dropped_toggles.log | tail -20; \
+	    echo "handoff-saif-fault: the check did not fail on the power"; exit 1; }
+	@echo "handoff-saif-fault: the $(SAIF_FAULT_PINS) pins without toggles were caught"
 
 # IR drop at both loads
 $(HANDOFF)/ir/ir_summary.txt: $(BUILD)/ir_maps/ir_summary.txt
