@@ -29,6 +29,10 @@ eco-4     0c758bf    Vt swaps, unwired +4.2      0.0        -10.5     0         
 final-2   0c758bf    GDS               -8.9      -0.02      -10.5     0          0         (final)      closure_pass.rst
 final-3   0c758bf    GDS               -2.5      -0.003     -4.1      0          0         (final)      closure_pass.rst
 signoff-3 0c758bf    sign-off, FAIL    -2.5      -0.002     -2.5      0          FAIL      (final)      closure_pass.rst
+eco-5     0c758bf    ECO pass-through  -8.9      not read   -10.5     0          not run   (final)      closure_pass.rst
+final-4   0c758bf    GDS, partial SO   -2.5      -0.003     -4.1      0          0         (final)      closure_pass.rst
+cts-7     0c758bf    clock tree        -11.1     -0.15      -0.3      not run    not run   (tree)       closure_pass.rst
+cts-8     0c758bf    tree, not kept    -17.3     -0.45      -1.5      not run    not run   (tree)       closure_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
