@@ -295,3 +295,63 @@ Hold WNS at FF                 -1.7         -0.3         -1.5
 
 The wider flop spread is the price of the slew limit: the trunk's arrivals at the leaf drivers spread by about
 50 ps, and the limit leaves fewer slow sizes to even them out.
+
+Clean build (clean-1)
+---------------------
+
+clean-1 is a fresh clone of commit 34d8081 with an empty ``build/``, run by one script: ``make cts``, then
+``make signoff SIGNOFF_RECORD=--record``, then ``make handoff``, with the stages pinned to fixed thread counts
+(4 for placement, 8 for the tree, routing and ECO). The script waited for no other detailed route, since none ran.
+The stages before the tree gave the same figures as before (88,311 cells in sign-off's count, 18,515 registers).
+
+Global-route repair, with the new margins, left setup at -5.7 ps and hold at +13.6 ps at FF after 548 hold
+buffers (route-2: -13.1 ps and 671 buffers). Detailed routing ended with 0 violations, 789,335 um of wire and
+1,067,463 vias, at a peak of about 42 GB. The flow's own extraction on the final database read setup +6.9 ps at
+SS and hold +3.2 ps at SS and +0.6 ps at FF.
+
+The sign-off run at the virus load ended in SIGNOFF FAIL with 26 checks passed::
+
+  FAIL  rebuilt      1 of 5 items passed
+        fail views/mvb_SS.lib: 4160 entries differ from build/mvb/handoff/mvb_SS.lib ...
+  FAIL  slack        42 of 44 items passed
+        fail pending/setup/func/SS: nothing fails under the pending row mvb:slack:setup/func/SS: remove the row
+        fail pending/hold/*: nothing fails under the pending row mvb:slack:hold/*: remove the row
+  OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 93.846 ps (at most 60), g_lane[0].u_lane.g_return[0].tmvp_q[19]$_DFF_P_/CLK; 42 of 18515 pins over
+
+Both failures are stale files of the commit and not misses of the design: the committed views were final-3's,
+and setup and hold no longer fail. Commit f2607e9 renews the views from clean-1's hand-off and drops the two rows.
+The one miss left is clock slew on 42 pins. Two gates cannot meet the limit even as ``ICGx5``, because some of their
+flops lie far from them. For example, ``g_lane[0].u_lane.g_return[0].u_return_gate.u_icg`` is placed at
+(63.1, 217.6) um and drives ``tmvp_q[19]`` at (42.0, 280.5) um. The clone split groups flops by place, but the
+original gate keeps the position that placement gave it, so the next tree must move every gate to its flops or
+split its flops by distance as well.
+
+==================================== ==================== ====================
+Figure (sign-off unless named)       signoff-3 (final-3)  clean-1
+==================================== ==================== ====================
+Setup, worst of modes and corners    -2.5 ps (SS)         +5.9 ps (SS, func)
+Hold, worst of modes and corners     -2.5 ps (FF)         +0.6 ps (FF)
+Clock slew at TT                     129.2 ps, 8,035 pins 93.8 ps, 42 pins
+Port skew of ``clk`` at SS           21.0 ps              32.6 ps
+IR drop, virus, VDD / VSS            11.96 / 10.69 mV     13.00 / 11.13 mV
+IR drop, shift, VDD / VSS            5.60 / 5.83 mV       5.57 / 5.82 mV
+Power, virus / shift (TT)            not read / 54.7 mW   115.7 / 54.5 mW
+Clock power, virus                   not read             8.4 mW
+routing, drc, lvs, structure         FAIL (ECO order)     pass
+Clock skew over ``clk`` SS / FF      60.7 / 65.0 ps       61.7 / 54.1 ps
+SRAM offset from flop mean, SS       -12.1 to +36.6 ps    -18.3 to +24.5 ps
+Hold buffers                         12,316               12,400
+SLVT share                           6.5%                 6.5%
+Utilization                          61.8%                61.9%
+==================================== ==================== ====================
+
+The own checks ran inside the same ``make signoff`` on clean-1 and passed: scan shift (17 chains, 18,501 flops,
+1,301 cycles), SLVT share, clock skew, four-state reset and its fault, BIST on the final netlist (2,600 cycles)
+and its stuck bit in bank 6, IR maps and utilization. The make target reports "8 passed, 1 failed", the failure being
+the virus sign-off run above. The worst setup and hold path of each mode and corner are in
+``runs/clean-1/paths``, and the IR maps of both rails and loads in ``runs/clean-1/ir``.
+
+Note that the worst virus VDD point is now ``sram_clock_buffer_4``, the BUFx12 beside the clock pin of an SRAM in
+the north-east corner. Hold at FF has only 0.6 ps left at the SRAM inputs (``g_bank[1]`` write data), so the
+decoder top's flat timing, which reads a block's hold a few ps worse, can show misses there.
