@@ -8,17 +8,14 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 
 <img src="doc/images/routed.png" width="250" alt="Routed layout: lanes in the west strip, twelve SRAMs in three rows of four in the east strip">
 
-The picture is the routed layout of run final-3, made by `flow/final.tcl` and reduced with `make picture-routed`.
+The picture is the routed layout of run clean-1, made by `flow/final.tcl` and reduced with `make picture-routed`.
 
-**The design is not signed off.** The closure pass (record in `runs/closure_pass.rst`) rebuilt the block from
-synthesis with synthesis that keeps the RTL's registers, a power grid carried over the macro strip, a planned clock
-tree, scan chains kept within regions and a `scan_en` tree. Its final database (final-3, flow commit c56f53f) was
-signed off as signoff-3 with the figures below: IR drop, rtl, crossings, electrical, gatesim, power and the own checks
-now pass, and routing, drc, lvs, structure and clock slew failed (SIGNOFF FAIL, 23 passed, slack open on its pending
-rows). The routing, drc, lvs and structure failures have committed fixes
-that no flow run has been through yet (the ECO stage wrote its database after extraction, and 21 names under
-[[allow]] no longer matched an unread input). The misses that remain are listed in `signoff/pending` with their reasons; the hold misses at
-SRAM inputs need a buffered ECO whose detailed route did not fit in this machine's 47 GB.
+**The design is not signed off.** Run clean-1 built the block from a fresh clone of commit 34d8081 with an empty
+`build/`, through `make signoff` and `make handoff` (record in `runs/closure_pass.rst`, section Clean build). Its
+sign-off ended in SIGNOFF FAIL with 26 checks passed, and the two that failed were stale files of that commit
+(the committed timing views were final-3's, and two pending rows named setup and hold misses that clean-1 no
+longer has). Commit f2607e9 renews them. The one miss of the design is clock slew at TT, 93.8 ps against 60 ps on
+42 of 18,515 clock pins, which stays open in `signoff/pending`: two clock gates sit far from some of their flops.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -26,30 +23,30 @@ goal. From here an RTL change needs a reason from a report, a review or a failin
 
 ## Targets and results
 
-Figures are from the final database of run final-3 (RTL 0c758bf, flow c56f53f): sign-off figures from signoff-3,
-own checks from the make targets named, on that database.
+Figures are from run clean-1 (RTL 0c758bf, flow 34d8081): sign-off figures from its `make signoff` run at the
+virus load and at the scan shift load, own checks from the make targets named, all on its final database.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
 | Sustained fetch rate | at least 2.0 per cycle | 2.399 per cycle | pass |
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
-| Testbench on RTL, synthesized and final netlist | every run passes | 12 runs on RTL, 24 of 24 gatesim items | pass |
+| Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
-| Mutants | 26 of 30, and 14 of 20 in control logic | mutants check passed (2 of 2 items) | pass |
-| Line and branch coverage | at least 90% | coverage check passed (3 of 3 items) | pass |
-| Size | at most 1.5 times the planned cells | 88,327 cells synthesized, 107,094 standard cells in final-3 | pass |
-| Setup, every mode and corner | no negative slack | -2.5 ps at SS in func on 1 endpoint (`u_xbar.lane_record[340]` to `g_lane[2].u_lane.select_factor_q[55]`) | fail (pending) |
-| Hold, every mode and corner | no negative slack | -2.5 ps at FF in func and shift on 8 endpoints, flop to SRAM input (`g_bank[3].u_bank.addr_q[1]` to `addr_in[1]`) | fail (pending) |
-| Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 129.2 ps against 60 ps on 8,035 of 18,515 clock pins (clocks check) | fail |
-| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.71% VDD (11.96 mV), 1.53% VSS (10.69 mV) | pass |
-| Static IR drop, scan shift load | at most 2.4% | 0.80% VDD (5.60 mV), 0.83% VSS (5.83 mV), 54.7 mW | pass |
-| RTL against the final netlist | proved or simulated equal | rtl check passed 7 of 7 | pass |
-| Routing, DRC, LVS | clean | 0 router violations in route-2's own check; sign-off's routing check found 22,424 M2 min-area and 5,840 M3 corner-spacing markers among others, drc failed (27,625 V1.M2.EN.2 and 1,761 M3.S.6 markers in 116 of 578 windows) and lvs failed (18 M2 shapes missing from the GDS), because the ECO stage wrote its database after extraction | fail |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 96.7%, and 95.0% in control logic | pass |
+| Line and branch coverage | at least 90% | 100% lines, 99.1% branches | pass |
+| Size | at most 1.5 times the planned cells | 88,311 cells synthesized, 107,189 standard cells placed | pass |
+| Setup, every mode and corner | no negative slack | +5.9 ps at SS in func (`hub_req_ready` to `u_fill.hub_req_wdata[107]`) | pass |
+| Hold, every mode and corner | no negative slack | +0.6 ps at FF in func and shift (`g_bank[1]` write data to its SRAM) | pass |
+| Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 93.8 ps against 60 ps on 42 of 18,515 clock pins (clocks check) | open (pending) |
+| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.86% VDD (13.00 mV), 1.59% VSS (11.13 mV), 115.7 mW | pass |
+| Static IR drop, scan shift load | at most 2.4% | 0.80% VDD (5.57 mV), 0.83% VSS (5.82 mV), 54.5 mW | pass |
+| RTL against the final netlist | proved or simulated equal | rtl 7 of 7, equiv 6 of 6 | pass |
+| Routing, DRC, LVS | clean | 0 router violations and 0 opens, drc 3 of 3, lvs 7 of 7 | pass |
 | SLVT share | at most 32% of cells | 6.5% (`make backend-checks`) | pass (own check) |
-| Core clock skew over all `clk` sinks | at most 80 ps | 60.7 ps at SS, 65.0 ps at FF; SRAM clocks -12.1 to +36.6 ps from the flop mean at SS, not the planned 35 ps early | pass (own check) |
-| Scan | at least 16 chains, shift through all | 16 on `clk`, 1 on `csr_clk`, 18,501 flops, longest chain 1,237 (1,301 shift cycles) | pass (own check) |
+| Core clock skew over all `clk` sinks | at most 80 ps | 61.7 ps at SS, 54.1 ps at FF; SRAM clocks -18.3 to +24.5 ps from the flop mean at SS, not the planned 35 ps early | pass (own check) |
+| Scan | at least 16 chains, shift through all | 16 on `clk`, 1 on `csr_clk`, 18,501 flops, 1,301 shift cycles | pass (own check) |
 | Four-state reset | no control output unknown after reset | none on final.v, and the cut reset of `u_bist.quiesce` is caught | pass (own check) |
-| Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 61.8% of the core in cells, taps and macros after routing | frozen |
+| Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 61.9% of the core in cells, taps and macros after routing | frozen |
 
 ## Using it
 
