@@ -34,8 +34,8 @@ final-4   0c758bf    GDS, partial SO   -2.5      -0.003     -4.1      0         
 cts-7     0c758bf    clock tree        -11.1     -0.15      -0.3      not run    not run   (tree)       closure_pass.rst
 cts-8     0c758bf    tree, not kept    -17.3     -0.45      -1.5      not run    not run   (tree)       closure_pass.rst
 clean-1   0c758bf    global route      -5.7      -0.04      +13.6     0          not run   (repair)     closure_pass.rst
-clean-1   0c758bf    GDS               +6.9      0.0        +0.6      0          0         15,401       closure_pass.rst
-clean-1   0c758bf    sign-off, FAIL    +5.9      0.0        +0.6      0          0         15,401       closure_pass.rst
+clean-1   0c758bf    GDS               +6.9      0.0        +0.6      0          0         32,254       closure_pass.rst
+clean-1   0c758bf    sign-off, FAIL    +5.9      0.0        +0.6      0          0         32,254       closure_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
