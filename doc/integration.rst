@@ -3,8 +3,8 @@ Adzebill-MVB integration notes
 
 These notes are for the decoder top that instantiates ``mvb``. The ports, fields and registers are in the interface
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
-are measured on run final-1 (flow commit 50fe0e7), and power and IR figures on its sign-off run signoff-1. They will
-be updated after the closing run.
+are measured on run clean-1 (flow commit 34d8081), a build from a fresh clone, and power and IR figures on its
+sign-off runs.
 
 Placement and pins
 ------------------
@@ -51,22 +51,27 @@ The power figures are from sign-off at TT with the extracted parasitics, over th
 =============================== ============== ============== =============================================
 Load                            Window         Power          Of which
 =============================== ============== ============== =============================================
-virus (``+test=workload``       7,688 ns       128.3 mW       70.1 mW SRAMs, 22.3 mW clock, 1.9 mW leakage
+virus (``+test=workload``       7,688 ns       115.7 mW       70.1 mW SRAMs, 8.4 mW clock, 1.7 mW leakage
 ``+load=virus``)
-scan shift (``+test=latency``   5,000 ns       57.0 mW        40.9 mW SRAMs, 3.8 mW clock, 1.8 mW leakage
+scan shift (``+test=latency``   5,000 ns       54.5 mW        40.9 mW SRAMs, 1.2 mW clock, 1.7 mW leakage
 ``+load=shift``, 10 ns clocks)
 =============================== ============== ============== =============================================
 
-The static drop is far above the limit of 2.4% (16.8 mV) of 0.70 V on both rails, see the open items.
+The static drop is within the limit of 2.4% (16.8 mV) of 0.70 V on both rails at both loads.
 
 ====== ====== =================== ==================================================
 Load   Rail   Worst drop          Place
 ====== ====== =================== ==================================================
-virus  VDD    287.0 mV (41.0%)    leaf clock buffer at (84.5, 14.3) um
-virus  VSS    279.6 mV (39.9%)    same buffer
-shift  VDD    154.3 mV (22.0%)    SRAM ``g_bank[9]`` at (103.9, 46.2) um
-shift  VSS    132.9 mV (19.0%)    SRAM ``g_bank[10]`` at (120.6, 46.2) um
+virus  VDD    13.00 mV (1.86%)    SRAM clock buffer ``sram_clock_buffer_4`` at (131.9, 310.2) um
+virus  VSS    11.13 mV (1.59%)    north-east corner at (147.2, 326.7) um, under the ``u_fill`` read
+                                  clock gate clones
+shift  VDD    5.57 mV (0.80%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
+shift  VSS    5.82 mV (0.83%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
 ====== ====== =================== ==================================================
+
+Every hot spot lies at the east edge of the macro strip, farthest from the M9 straps that the west bumps feed.
+``ir/hotspots.txt`` in the hand-off lists the worst regions of each rail and load, with the cells under them and
+the layer that carries most of the drop there.
 
 Clocks and resets
 -----------------
@@ -83,16 +88,16 @@ sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin
 3.1 fF.
 
 ====================================== ================ ================ =====================================
-Figure (run final-1)                   SS               FF               Measured by
+Figure (run clean-1)                   SS               FF               Measured by
 ====================================== ================ ================ =====================================
-``clk`` insertion delay, flop mean     310.9 ps         209.2 ps         timing model session, from the pin
-``csr_clk`` insertion delay, mean      48.3 ps          32.2 ps          same
-``clk`` skew over flops and SRAMs      86.7 ps          67.7 ps          ``scripts/clock_skew.tcl``
-``clk`` skew over flops                86.7 ps          55.4 ps          same
-SRAM clock offset from the flop mean   -11.6 to 36.2 ps -9.6 to 40.3 ps  same
+``clk`` insertion delay, flop mean     228.5 ps         156.5 ps         timing model session, from the pin
+``csr_clk`` insertion delay, mean      48.0 ps          32.0 ps          same
+``clk`` skew over flops and SRAMs      61.7 ps          54.1 ps          ``scripts/clock_skew.tcl``
+``clk`` skew over flops                61.7 ps          54.1 ps          same
+SRAM clock offset from the flop mean   -18.3 to 24.5 ps -11.5 to 19.9 ps same
 ====================================== ================ ================ =====================================
 
-The clock skew script and sign-off give a flop mean of 360.8 ps at SS and 227.9 ps at FF for ``clk``, because the
+The clock skew script and sign-off give a flop mean of 277.1 ps at SS and 175.5 ps at FF for ``clk``, because the
 block's SDC drives every input, ``clk`` too, from a BUFx2. The figures above, the models and ``mvb_top.sdc`` count
 from the pin itself. The top's own driver adds its delay to them.
 
@@ -139,16 +144,24 @@ inactive, and every clock gate is open. Chains 0 to 15 shift on ``clk`` and chai
 100 MHz. The scan flops have an inverted output, so a pattern appears at ``scan_out`` inverted wherever the chain's
 number of inversions is odd.
 
-============= =========== ============ ========= ================================
-Chains        Clock       Flops each   Inverts   Ports
-============= =========== ============ ========= ================================
-0 to 15       ``clk``     1,131 or     see below ``scan_in[n]``, ``scan_out[n]``
-                          1,132
-16            ``csr_clk`` 76           no        ``scan_in[16]``, ``scan_out[16]``
-============= =========== ============ ========= ================================
+The ``clk`` chains stay within one region of the floorplan each, so their lengths follow the regions:
 
-Chains 3, 6, 9, 12 and 15 have 1,132 flops and do not invert. The other eleven ``clk`` chains have 1,131 flops and
-invert. The order of the flops in every chain is in ``scan_chains_cts.txt`` of the build.
+============= =========== ============ ============================== ================================
+Chains        Clock       Flops each   Region                         Ports
+============= =========== ============ ============================== ================================
+0 to 7        ``clk``     1,167 or     west strip                     ``scan_in[n]``, ``scan_out[n]``
+                          1,168
+8 to 10       ``clk``     1,074 or     south macro row
+                          1,075
+11 to 13      ``clk``     1,129 or     middle macro row
+                          1,130
+14 and 15     ``clk``     1,236 or     north macro row
+                          1,237
+16            ``csr_clk`` 76           west strip                     ``scan_in[16]``, ``scan_out[16]``
+============= =========== ============ ============================== ================================
+
+Chains 0, 2, 4, 6, 10, 11 and 15 invert, and the others do not. A full shift takes 1,301 cycles. The order of the
+flops in every chain is in ``scan_chains_cts.txt`` of the build.
 
 Timing models
 -------------
@@ -170,15 +183,15 @@ register's setup time, minus the clock's insertion delay to that register. A top
 clock edge at the ``mvb`` clock pin.
 
 The models were checked against the flat block at the worst port of every interface, on setup and hold at each
-corner (``timing_models.rpt`` in the hand-off, measured on run final-1). The port delays in that check count from
+corner (``timing_models.rpt`` in the hand-off, measured on run clean-1). The port delays in that check count from
 the clock edge at the pin, so its slacks compare like with like but are not sign-off figures. Without derates the
-input arcs agree exactly, and the output setup arcs within 9 ps at SS. Two differences remain:
+input arcs agree exactly, and the output setup arcs within 10.2 ps at SS. Two differences remain:
 
 - ``write_timing_model`` leaves out the block's derates (5% on cells and nets, 10% on the SRAMs). The derates take
-  up to 38 ps at SS and 22 ps at FF, so the top should keep that margin on the block's interfaces or derate the
+  up to 37.1 ps at SS and 20.3 ps at FF, so the top should keep that margin on the block's interfaces or derate the
   model instance.
-- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 57 ps more hold
-  slack at SS and 37 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
+- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 36.0 ps more hold
+  slack at SS and 19.3 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
   need that much hold margin.
 
 ``mvb_top.sdc`` is the boundary the block was signed off with, in plain numbers: clocks and their uncertainty, the
@@ -204,13 +217,13 @@ File                            Contents
                                 serves SS, TT and FF.
 ``virus_activity.saif.gz``      virus load activity on the final netlist (SAIF 2.0), with ``virus_window.txt``,
                                 read back into the netlist in ``saif_check.txt``
-``ir/``                         IR maps and summary, and each rail's log, pin voltages and segment currents at
-                                both loads
+``ir/``                         IR maps and summary, the hot spots (``hotspots.txt``), and each rail's log, pin
+                                voltages and segment currents at both loads
 ``clock_skew.txt``              clock figures above
 =============================== ================================================================================
 
 The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on signoff-1, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+workload run (5,151.5 to 12,839.5 ns on clean-1, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
 we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
 toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
 0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
@@ -230,15 +243,16 @@ The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary
 Open items
 ----------
 
-The block is not signed off. These misses of signoff-1 are open, and the hand-off views will change when they are
-fixed:
+The block is not signed off. These points are open on run clean-1:
 
-- Static IR drop of 41.0% on VDD and 39.9% on VSS at the virus load, against 2.4%. The grid needs more metal
-  between the SRAM rows, and the top's bump pattern may change with it.
-- Setup slack of -11.3 ps at SS on 19 endpoints inside the lanes, hold slack of -3.1 ps at FF on one scan hop, and
-  53 pins over the slew limit on ``scan_en`` branches.
-- ``clk`` skew of 86.7 ps at SS against 80 ps.
+- Clock slew at TT is 93.8 ps against 60 ps on 42 of the 18,515 clock pins, behind two clock gates that sit far
+  from some of their flops. The fix moves those gates, so the tree and the timing views will change.
+- Hold at FF has 0.6 ps left on the SRAM write data of ``g_bank[1]``. The top's flat timing reads a block's hold
+  a few ps worse, so it can show misses at these inputs.
+- The SRAM clocks come -18.3 to +24.5 ps from the flop mean at SS rather than the planned 35 ps early.
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
 - 1,323 of the 1,342 signal pin rectangles have no drawing metal (datatype 0) under them in the GDS and are there
   only as pin shapes (datatype 251). Whether the top's checks take that datatype as metal has not been checked.
-- The activity is in sign-off's own form and not as VCD or SAIF.
+- The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
+  accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.
+- The hot spots are listed but no stage has cleared them yet. The worst virus VDD point is an SRAM clock buffer.
