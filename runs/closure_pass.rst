@@ -355,3 +355,10 @@ the virus sign-off run above. The worst setup and hold path of each mode and cor
 Note that the worst virus VDD point is now ``sram_clock_buffer_4``, the BUFx12 beside the clock pin of an SRAM in
 the north-east corner. Hold at FF has only 0.6 ps left at the SRAM inputs (``g_bank[1]`` write data), so the
 decoder top's flat timing, which reads a block's hold a few ps worse, can show misses there.
+
+The same ``signoff run signoff/mvb.toml --record`` at commit f2607e9, on the clean-1 build with nothing rebuilt
+but the hand-off views, ended in SIGNOFF OPEN with 28 checks passed and only ``clocks`` open on its pending row
+(verdict lines in ``runs/clean-1/signoff_f2607e9.txt``). ``runs/signoff.csv`` now holds its figures. This is not
+a clean ``make signoff`` in one go, since the views and the pending rows changed between the build and this run.
+The ``make handoff`` at f2607e9 on the same build added the SAIF activity (371,729 of 371,729 pins and ports read
+back, 71.01 mW at TT either way without parasitics) and the hot-spot list, in ``runs/clean-1/handoff``.

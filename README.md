@@ -14,8 +14,11 @@ The picture is the routed layout of run clean-1, made by `flow/final.tcl` and re
 `build/`, through `make signoff` and `make handoff` (record in `runs/closure_pass.rst`, section Clean build). Its
 sign-off ended in SIGNOFF FAIL with 26 checks passed, and the two that failed were stale files of that commit
 (the committed timing views were final-3's, and two pending rows named setup and hold misses that clean-1 no
-longer has). Commit f2607e9 renews them. The one miss of the design is clock slew at TT, 93.8 ps against 60 ps on
-42 of 18,515 clock pins, which stays open in `signoff/pending`: two clock gates sit far from some of their flops.
+longer has). Commit f2607e9 renews them, and the same sign-off run at that commit on the clean-1 build ended in **SIGNOFF OPEN**,
+28 checks passed, with only the clocks check open on its pending row (`runs/clean-1/signoff_f2607e9.txt`). The
+one miss of the design is clock slew at TT, 93.8 ps against 60 ps on 42 of 18,515 clock pins: two clock gates sit
+far from some of their flops. `runs/signoff.csv` holds that run's figures (`--record`), from an OPEN run and not
+from a passing one.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
