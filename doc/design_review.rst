@@ -271,4 +271,5 @@ and final-1, and the closure pass (runs, Closure pass) carries its fix.
    * - L7
      - runs/signoff.csv came from a failing run.
      - Renewed with ``--record`` from the closing run.
-     - signoff-3 and clean-1 ran with ``--record``, and neither is a passing run. Open
+     - Renewed from the sign-off run at f2607e9 on the clean-1 build, which ended in SIGNOFF OPEN (clock slew). Open
+       until a passing run
