@@ -362,3 +362,7 @@ but the hand-off views, ended in SIGNOFF OPEN with 28 checks passed and only ``c
 a clean ``make signoff`` in one go, since the views and the pending rows changed between the build and this run.
 The ``make handoff`` at f2607e9 on the same build added the SAIF activity (371,729 of 371,729 pins and ports read
 back, 71.01 mW at TT either way without parasitics) and the hot-spot list, in ``runs/clean-1/handoff``.
+
+``signoff run signoff/mvb.toml --release`` on the same build at f2607e9 ended in SIGNOFF FAIL with 29 checks
+passed and ``clocks`` failed, since the release bars let no pending row stand (verdict lines in
+``runs/clean-1/release_f2607e9.txt``). Release 1.0 is therefore not marked.

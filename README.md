@@ -18,7 +18,8 @@ longer has). Commit f2607e9 renews them, and the same sign-off run at that commi
 28 checks passed, with only the clocks check open on its pending row (`runs/clean-1/signoff_f2607e9.txt`). The
 one miss of the design is clock slew at TT, 93.8 ps against 60 ps on 42 of 18,515 clock pins: two clock gates sit
 far from some of their flops. `runs/signoff.csv` holds that run's figures (`--record`), from an OPEN run and not
-from a passing one.
+from a passing one. `signoff run --release` on the same build ended in SIGNOFF FAIL (29 passed, clocks failed),
+so release 1.0 is not marked.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
