@@ -38,19 +38,33 @@ puts "cts: [llength $sram_pins] SRAM clock pins taken off clk"
 # Clock gate split
 # A gate's enable loses the delay from the gate's clock pin to its flops. Gates with more than about two dozen
 # flops are cloned, one clone for each local group of flops, so that every gate drives its flops directly.
+# A group is also split while its flops spread over more than gate_span (half perimeter of their box): clean-1
+# kept a gate of 17 flops spread over 98.9 um whole, and even as ICGx5 it gave 94 ps of slew at TT (limit 60)
+# at a flop 84 um from it. A group split for its spread is cut at the middle of its box's longer side, so that a
+# few flops far from the rest get a clone of their own.
 set gate_limit 24
+set gate_span 40.0
 set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 
-proc split_sinks {sinks limit} {
-  if {[llength $sinks] <= $limit} { return [list $sinks] }
+proc split_sinks {sinks limit {span 0}} {
   set xs [lmap sink $sinks {lindex $sink 1}]
   set ys [lmap sink $sinks {lindex $sink 2}]
-  set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
-                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set spread [expr {$span > 0 && $width + $height > $span}]
+  if {[llength $sinks] <= $limit && !$spread} { return [list $sinks] }
+  set index [expr {$width >= $height ? 1 : 2}]
   set sorted [lsort -integer -index $index $sinks]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-                 [split_sinks [lrange $sorted $half end] $limit]]
+  if {[llength $sinks] > $limit} {
+    set half [expr {[llength $sorted] / 2}]
+  } else {
+    set values [expr {$index == 1 ? $xs : $ys}]
+    set middle [expr {([tcl::mathfunc::max {*}$values] + [tcl::mathfunc::min {*}$values]) / 2.0}]
+    set half 0
+    while {[lindex $sorted $half $index] <= $middle} { incr half }
+  }
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+                 [split_sinks [lrange $sorted $half end] $limit $span]]
 }
 
 set gates [lsearch -all -inline -regexp [lmap inst [$block getInsts] {
@@ -65,7 +79,7 @@ foreach gate $gates {
       lappend sinks [list $iterm $x $y]
     }
   }
-  set groups [split_sinks $sinks $gate_limit]
+  set groups [split_sinks $sinks $gate_limit [expr {$gate_span * [$block getDbUnitsPerMicron]}]]
   $gate swapMaster $gate_master
   set number 0
   foreach group $groups {
@@ -95,7 +109,7 @@ foreach gate $gates {
     incr number
   }
 }
-puts "cts: [llength $gates] clock gates, $clones clones added, at most $gate_limit flops a gate"
+puts "cts: [llength $gates] clock gates, $clones clones added, at most $gate_limit flops a gate over at most $gate_span um"
 
 # Ungated leaves
 # Flops straight on clk get leaf buffers of their own in groups as large as a gate's, so that every flop sits one
@@ -110,7 +124,7 @@ foreach iterm [$clock_net getITerms] {
   lappend free [list $iterm $x $y]
 }
 set leaves 0
-foreach group [split_sinks $free $gate_limit] {
+foreach group [split_sinks $free $gate_limit [expr {$gate_span * [$block getDbUnitsPerMicron]}]] {
   set xs [lmap sink $group {lindex $sink 1}]
   set ys [lmap sink $group {lindex $sink 2}]
   set buffer [odb::dbInst_create $block $leaf_master "clock_leaf_$leaves"]
