@@ -34,9 +34,10 @@ $(BUILD)/7_route.sums: $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_SETUP)
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_route.log flow/route.tcl
 
-# The last misses are repaired on the extracted routed database, and only the nets that change are routed again.
-$(BUILD)/7_eco.sums: $(BUILD)/7_route.odb flow/eco.tcl $(BACKEND_SETUP)
+# The last hold misses are repaired on the routed database by Vt swaps, timed with its own extraction.
+$(BUILD)/7_eco.sums: $(BUILD)/7_route.odb flow/extract.tcl flow/eco.tcl $(BACKEND_SETUP)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.sums
+	$(OPENROAD_BACKEND) -log $(BUILD)/7_extract.log flow/extract.tcl
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_eco.log flow/eco.tcl
 
 $(BUILD)/final.sums: $(BUILD)/7_eco.odb flow/final.tcl $(BACKEND_SETUP)

@@ -9,7 +9,6 @@ read_db $build/7_route.odb
 source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
-
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -27,23 +26,84 @@ proc timing_line {label} {
   return $line
 }
 
-# The database goes out before extraction, which drops the router's patches (final-3's GDS lost them and failed
-# V1.M2.EN.2 and gds/wires).
-write_db $build/7_eco.odb
-
-# Parasitics of the routed wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/7_eco_routed.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/7_eco_routed.spef
 }
 set summary [open $reports/7_eco.rpt w]
 puts $summary [timing_line before]
 
-# The routed database is passed on unchanged. A buffered repair needs a detailed route of the whole block, which
-# went past the machine's 47 GB (eco-1), and Vt swaps made through the resizer left the swapped cells' nets without
-# wires (eco-4), so this stage only reports what is left for the sign-off run.
+# Hold repair by Vt swaps
+# Buffers would need a detailed route of the whole block, which went past the machine's 47 GB (eco-1). A cell
+# swapped for a slower Vt flavour of the same footprint keeps every wire, since the kit's flavours differ only in
+# their implant layers. The swap goes through odb alone, because the resizer's swap started the global router's
+# bookkeeping and left the swapped cells' nets without wires (eco-4). Each failing hold path gets at most one swap
+# a round, the first cell from its start whose pins keep setup_floor of setup slack.
+set hold_target 5.0
+set setup_floor 20.0
+set slower {SL L L R}
+set swaps {}
+
+proc pin_setup_slack {cell} {
+  set worst ""
+  foreach pin [get_pins -of_objects $cell] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack eq "INF"} { continue }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+
+for {set round 1} {$round <= 10} {incr round} {
+
+  # Path objects do not outlive a swap, so the paths are kept by name.
+  set failing {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+      -slack_max $hold_target] {
+    set cells {}
+    foreach point [lrange [get_property $path points] 0 end-1] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} { continue }
+      set name [get_full_name [$pin instance]]
+      if {$name ne [lindex $cells end]} { lappend cells $name }
+    }
+    lappend failing [list [get_full_name [get_property $path endpoint]] $cells]
+  }
+  if {[llength $failing] == 0} { break }
+
+  set count 0
+  foreach entry $failing {
+    lassign $entry endpoint cells
+    if {[get_property [get_pins $endpoint] slack_min] >= $hold_target} { continue }
+    foreach name $cells {
+      set cell [get_cells $name]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} { continue }
+      set target [[ord::get_db] findMaster $base[dict get $slower $flavour]]
+      if {$target eq "NULL"} { continue }
+      $inst swapMaster $target
+      set setup [pin_setup_slack $cell]
+      if {$setup ne "" && $setup < $setup_floor} {
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        continue
+      }
+      lappend swaps [list $name $master [$target getName]]
+      incr count
+      break
+    }
+  }
+  puts "eco: round $round, [llength $failing] hold endpoints under $hold_target ps, $count swaps"
+  if {$count == 0} { break }
+}
+puts $summary [timing_line after]
+puts $summary "eco: [llength $swaps] Vt swaps for hold"
+foreach swap $swaps {
+  puts $summary [format "eco:   %s %s -> %s" {*}$swap]
+}
 puts $summary [format "eco: %d setup endpoints failing at SS, %d hold endpoints failing" \
   [llength [find_timing_paths -path_delay max -group_path_count 10000 -slack_max 0.0]] \
   [llength [find_timing_paths -path_delay min -group_path_count 10000 -slack_max 0.0]]]
 close $summary
+
+# The database has seen no extraction here, so the router's patches stay.
+write_db $build/7_eco.odb
