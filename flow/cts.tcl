@@ -185,9 +185,10 @@ proc clk_arrival {pin corner} {
 # since a driver's size hardly moves the trunk above it, and then each driver tries one size either side of
 # its choice with its neighbours at theirs.
 # No driver goes below the smallest size whose worst slew at its flops stays within leaf_slew_limit at SS.
-# The specification's clock slew limit is 60 ps at TT, and the library's TT slews are about 0.67 of SS
-# (ICGx2_ASAP7_75t_SL, 11.5 to 92 fF), so 80 ps at SS leaves about 6 ps for routing.
-set leaf_slew_limit 80.0
+# The specification's clock slew limit is 60 ps at TT, and sign-off read TT at 0.70 of the flow's routed SS slew
+# on clean-2's worst leaf (60.7 against 86.7 ps, ICGx2_ASAP7_75t_SL with 16 flops). Routing added 7.4 ps at SS to
+# that leaf's placement estimate of 79.3 ps, so 72 ps here gives about 56 ps at TT.
+set leaf_slew_limit 72.0
 set floor [dict create]
 set leaf_sizes {
   ICG {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
