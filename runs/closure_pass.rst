@@ -323,9 +323,9 @@ Both failures are stale files of the commit and not misses of the design: the co
 and setup and hold no longer fail. Commit f2607e9 renews the views from clean-1's hand-off and drops the two rows.
 The one miss left is clock slew on 42 pins. Two gates cannot meet the limit even as ``ICGx5``, because some of their
 flops lie far from them. For example, ``g_lane[0].u_lane.g_return[0].u_return_gate.u_icg`` is placed at
-(63.1, 217.6) um and drives ``tmvp_q[19]`` at (42.0, 280.5) um. The clone split groups flops by place, but the
-original gate keeps the position that placement gave it, so the next tree must move every gate to its flops or
-split its flops by distance as well.
+(63.1, 217.6) um and drives ``tmvp_q[19]`` at (42.0, 280.5) um. The clone split already moves each gate to the
+centre of its flops, but it splits only gates with more than 24 flops, and this one has 17 spread over a box of
+98.9 um half perimeter. The next tree must split flops by distance as well (section below).
 
 ==================================== ==================== ====================
 Figure (sign-off unless named)       signoff-3 (final-3)  clean-1
@@ -366,3 +366,68 @@ back, 71.01 mW at TT either way without parasitics) and the hot-spot list, in ``
 ``signoff run signoff/mvb.toml --release`` on the same build at f2607e9 ended in SIGNOFF FAIL with 29 checks
 passed and ``clocks`` failed, since the release bars let no pending row stand (verdict lines in
 ``runs/clean-1/release_f2607e9.txt``). Release 1.0 is therefore not marked.
+
+Clock gates split by spread, and a hold ECO (clean-2)
+-----------------------------------------------------
+
+Commit 7a4673a splits a clock gate's or leaf buffer's flops also while they spread over more than 40 um (half
+perimeter of their box), cut at the middle of the box's longer side, so that a few far flops get a driver of
+their own. In clean-1, 48 of the 1,046 leaf drivers had flops spread wider than that. cts-9 ran the new tree stage
+in the working build, and clean-2 is a fresh clone of 7a4673a with an empty ``build/``, run by the same script as
+clean-1. Its tree stage printed exactly the lines of cts-9:
+
+============================== ============ ============ ============
+Figure (flow, placement RC)    cts-7        cts-9        cts-10
+============================== ============ ============ ============
+Clones and leaf buffers        658 + 256    690 + 274    690 + 274
+Leaf slew limit at SS          80 ps        80 ps        72 ps
+Drivers over the limit         2            0            0
+Worst leaf slew at SS          85.9 ps      79.3 ps      72.0 ps
+Worst miss of the common mean  31.5 ps      52.0 ps      52.0 ps
+Flop spread SS / FF            62.0 / 54.6  71.9 / 62.7  71.9 / 62.7
+SRAM offsets at SS             -14.9..25.3  -37.0..-2.3  -36.9..-2.2
+Setup WNS / TNS at SS          -11.1 / -151 -6.0 / -91   -6.1 / -101
+Hold WNS at FF                 -0.3         +5.7         +5.7
+Hold buffers in the tree stage 9,231        7,774        7,782
+============================== ============ ============ ============
+
+The small groups balance worse (the worst miss of the common arrival grew from 31.5 to 52.0 ps), but setup and hold
+came out better, and the SRAM clocks now lie early of the flop mean, nearer the planned 35 ps (DR16).
+
+Global-route repair left setup at -0.6 ps at SS and hold at +14.6 ps at FF after 1,967 hold buffers (clean-1:
+-5.7 ps and 548). Detailed routing ended with 0 violations and 775,697 um of wire. The flow's extraction then read
+setup +7.2 ps at SS but hold -3.0 ps at FF, on 13 write-data inputs of the ``g_bank[2]`` SRAM::
+
+  eco: before  SS setup     7.2 ps hold     8.4 ps, FF setup   165.0 ps hold    -3.0 ps, 0 slew violations
+
+The SRAM's clock arrives 15 ps after that of its write-data flops at FF (194.0 against 179.0 ps), and after
+global route the worst hold in the block had been +14.6 ps at FF, so detailed routing and extraction took more than
+the 15 ps of hold margin that the repair keeps. clean-2's own ``make signoff`` at 7a4673a read the same
+misses, and the clock slew miss shrank to one gate::
+
+  FAIL  rebuilt      1 of 5 items passed
+  FAIL  slack        40 of 42 items passed
+        fail hold/func/FF: -0.003014 ns (at least 0), g_bank[2].u_bank.u_sram.wdata[116]$_DFF_P_/QN to g_bank[2].u_bank.u_sram.u_macro/wd_in[116]; 13 of 39460 endpoints miss, by 0.01861 ns in all
+  OPEN  clocks       14 of 16 items passed
+        fail slew/func/TT: 60.733 ps (at most 60), u_xbar.g_source[1].g_lane[0].record_q[16]$_DFF_P_/CLK; 16 of 18515 pins over
+
+The rebuilt check failed because the committed views were clean-1's. That run was stopped before its routing
+check and its own checks had finished, so it gave no verdict. Its lines are in ``runs/clean-2/signoff_7a4673a.txt``.
+
+The launch flops of those paths were ``SDFHx1`` in LVT. The kit's Vt flavours differ only in their implant layers,
+so a cell swapped through odb keeps every wire. Commit ac6a46f turns the ECO stage into a hold repair by such swaps.
+Extraction now runs in a session of its own (``flow/extract.tcl``), because it drops the router's patches from the
+database in memory, and ``flow/eco.tcl`` reads its SPEF onto the untouched routed database. It swaps the first cell
+of each path under 5 ps of hold that keeps 20 ps of setup slack, and writes ``7_eco.odb``. On clean-2's route::
+
+  eco: round 1, 78 hold endpoints under 5.0 ps, 78 swaps
+  eco: round 2, 7 hold endpoints under 5.0 ps, 6 swaps
+  eco: round 3, 1 hold endpoints under 5.0 ps, 0 swaps
+  eco: after   SS setup     7.2 ps hold    18.7 ps, FF setup   165.0 ps hold     4.8 ps, 0 slew violations
+
+The clock slew miss is a single ``ICGx2_ASAP7_75t_SL`` gate with 16 flops
+(``u_xbar.g_source[1].g_lane[0].u_source_gate.u_icg``). The tree stage kept it within 80 ps at SS on placement
+parasitics (the worst leaf was at 79.3 ps), routing took it to 86.7 ps at SS, and sign-off read 0.70 of that at TT.
+The gate is already the fastest flavour, and a larger gate changes the footprint, which needs a detailed route of
+the block. Commit 9f30f80 therefore lowers the leaf slew limit to 72 ps at SS. cts-10 in the table above is that
+tree stage on clean-2's stitched database, and it has not been routed yet.

@@ -36,6 +36,14 @@ cts-8     0c758bf    tree, not kept    -17.3     -0.45      -1.5      not run   
 clean-1   0c758bf    global route      -5.7      -0.04      +13.6     0          not run   (repair)     closure_pass.rst
 clean-1   0c758bf    GDS               +6.9      0.0        +0.6      0          0         32,254       closure_pass.rst
 clean-1   0c758bf    sign-off, FAIL    +5.9      0.0        +0.6      0          0         32,254       closure_pass.rst
+cts-9     0c758bf    clock tree        -6.0      -0.09      +5.7      not run    not run   (tree)       closure_pass.rst
+clean-2   0c758bf    global route      -0.6      0.0        +14.6     0          not run   (repair)     closure_pass.rst
+clean-2   0c758bf    GDS, before ECO   +7.2      0.0        -3.0      0          0         (final)      closure_pass.rst
+clean-2   0c758bf    sign-off, stopped +7.2      0.0        -3.0      0          0         (final)      closure_pass.rst
+eco-6     0c758bf    Vt swaps for hold +7.2      0.0        +4.8      0          not run   (final)      closure_pass.rst
+clean-2   0c758bf    GDS after ECO     +7.2      0.0        +4.8      0          0         (final)      closure_pass.rst
+clean-2   0c758bf    sign-off, OPEN    +7.2      0.0        +4.8      0          0         32,080       closure_pass.rst
+cts-10    0c758bf    clock tree        -6.1      -0.10      +5.7      not run    not run   (tree)       closure_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
