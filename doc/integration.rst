@@ -3,8 +3,8 @@ Adzebill-MVB integration notes
 
 These notes are for the decoder top that instantiates ``mvb``. The ports, fields and registers are in the interface
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
-are measured on run clean-1 (flow commit 34d8081), a build from a fresh clone, and power and IR figures on its
-sign-off runs.
+are measured on run clean-2, a build from a fresh clone of flow commit 7a4673a whose routed database the ECO
+stage of ac6a46f repaired, and power and IR figures on its sign-off runs at f99ebab.
 
 Placement and pins
 ------------------
@@ -51,9 +51,9 @@ The power figures are from sign-off at TT with the extracted parasitics, over th
 =============================== ============== ============== =============================================
 Load                            Window         Power          Of which
 =============================== ============== ============== =============================================
-virus (``+test=workload``       7,688 ns       115.7 mW       70.1 mW SRAMs, 8.4 mW clock, 1.7 mW leakage
+virus (``+test=workload``       7,688 ns       115.3 mW       70.1 mW SRAMs, 8.8 mW clock, 1.7 mW leakage
 ``+load=virus``)
-scan shift (``+test=latency``   5,000 ns       54.5 mW        40.9 mW SRAMs, 1.2 mW clock, 1.7 mW leakage
+scan shift (``+test=latency``   5,000 ns       54.4 mW        40.9 mW SRAMs, 1.3 mW clock, 1.7 mW leakage
 ``+load=shift``, 10 ns clocks)
 =============================== ============== ============== =============================================
 
@@ -62,11 +62,10 @@ The static drop is within the limit of 2.4% (16.8 mV) of 0.70 V on both rails at
 ====== ====== =================== ==================================================
 Load   Rail   Worst drop          Place
 ====== ====== =================== ==================================================
-virus  VDD    13.00 mV (1.86%)    SRAM clock buffer ``sram_clock_buffer_4`` at (131.9, 310.2) um
-virus  VSS    11.13 mV (1.59%)    north-east corner at (147.2, 326.7) um, under the ``u_fill`` read
-                                  clock gate clones
-shift  VDD    5.57 mV (0.80%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
-shift  VSS    5.82 mV (0.83%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
+virus  VDD    12.85 mV (1.84%)    SRAM clock buffer ``sram_clock_buffer_4`` at (131.9, 310.2) um
+virus  VSS    10.64 mV (1.52%)    SRAM ``g_bank[11]`` at (155.8, 46.2) um
+shift  VDD    5.55 mV (0.79%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
+shift  VSS    5.83 mV (0.83%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
 ====== ====== =================== ==================================================
 
 Every hot spot lies at the east edge of the macro strip, farthest from the M9 straps that the west bumps feed.
@@ -84,20 +83,20 @@ engine forgets its outstanding reads.
 Both clocks have their trees inside the block. The port budgets of the block count from the mean clock arrival at
 its registers, so the top must clock its own registers on these interfaces with about the same insertion delay, and
 treat the ``clk`` pin of ``mvb`` as a sink that already holds the insertion delay below. The SRAM clock pins are
-sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin is 11.7 fF at SS and ``csr_clk``
+sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin is 10.9 fF at SS and ``csr_clk``
 3.1 fF.
 
 ====================================== ================ ================ =====================================
-Figure (run clean-1)                   SS               FF               Measured by
+Figure (run clean-2)                   SS               FF               Measured by
 ====================================== ================ ================ =====================================
-``clk`` insertion delay, flop mean     228.5 ps         156.5 ps         timing model session, from the pin
-``csr_clk`` insertion delay, mean      48.0 ps          32.0 ps          same
-``clk`` skew over flops and SRAMs      61.7 ps          54.1 ps          ``scripts/clock_skew.tcl``
-``clk`` skew over flops                61.7 ps          54.1 ps          same
-SRAM clock offset from the flop mean   -18.3 to 24.5 ps -11.5 to 19.9 ps same
+``clk`` insertion delay, flop mean     229.3 ps         157.1 ps         timing model session, from the pin
+``csr_clk`` insertion delay, mean      48.1 ps          32.1 ps          same
+``clk`` skew over flops and SRAMs      65.2 ps          53.2 ps          ``scripts/clock_skew.tcl``
+``clk`` skew over flops                65.2 ps          53.2 ps          same
+SRAM clock offset from the flop mean   -31.2 to 3.8 ps  -13.0 to 8.2 ps  same
 ====================================== ================ ================ =====================================
 
-The clock skew script and sign-off give a flop mean of 277.1 ps at SS and 175.5 ps at FF for ``clk``, because the
+The clock skew script and sign-off give a flop mean of 277.4 ps at SS and 175.3 ps at FF for ``clk``, because the
 block's SDC drives every input, ``clk`` too, from a BUFx2. The figures above, the models and ``mvb_top.sdc`` count
 from the pin itself. The top's own driver adds its delay to them.
 
@@ -183,15 +182,15 @@ register's setup time, minus the clock's insertion delay to that register. A top
 clock edge at the ``mvb`` clock pin.
 
 The models were checked against the flat block at the worst port of every interface, on setup and hold at each
-corner (``timing_models.rpt`` in the hand-off, measured on run clean-1). The port delays in that check count from
+corner (``timing_models.rpt`` in the hand-off, measured on run clean-2). The port delays in that check count from
 the clock edge at the pin, so its slacks compare like with like but are not sign-off figures. Without derates the
-input arcs agree exactly, and the output setup arcs within 10.2 ps at SS. Two differences remain:
+input arcs agree exactly, and the output setup arcs within 10.1 ps at SS. Two differences remain:
 
 - ``write_timing_model`` leaves out the block's derates (5% on cells and nets, 10% on the SRAMs). The derates take
-  up to 37.1 ps at SS and 20.3 ps at FF, so the top should keep that margin on the block's interfaces or derate the
+  up to 33.5 ps at SS and 19.0 ps at FF, so the top should keep that margin on the block's interfaces or derate the
   model instance.
-- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 36.0 ps more hold
-  slack at SS and 19.3 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
+- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 52.9 ps more hold
+  slack at SS and 32.5 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
   need that much hold margin.
 
 ``mvb_top.sdc`` is the boundary the block was signed off with, in plain numbers: clocks and their uncertainty, the
@@ -223,7 +222,7 @@ File                            Contents
 =============================== ================================================================================
 
 The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on clean-1, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+workload run (5,151.5 to 12,839.5 ns on clean-2, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
 we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
 toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
 0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
@@ -243,13 +242,12 @@ The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary
 Open items
 ----------
 
-The block is not signed off. These points are open on run clean-1:
+The block is not signed off. These points are open on run clean-2:
 
-- Clock slew at TT is 93.8 ps against 60 ps on 42 of the 18,515 clock pins, behind two clock gates that sit far
-  from some of their flops. The fix moves those gates, so the tree and the timing views will change.
-- Hold at FF has 0.6 ps left on the SRAM write data of ``g_bank[1]``. The top's flat timing reads a block's hold
-  a few ps worse, so it can show misses at these inputs.
-- The SRAM clocks come -18.3 to +24.5 ps from the flop mean at SS rather than the planned 35 ps early.
+- Clock slew at TT is 60.7 ps against 60 ps on 16 of the 18,515 clock pins, all under one clock gate. The fix
+  lowers the tree's leaf slew limit, so the tree and the timing views will change.
+- Hold at FF has 4.8 ps left on the SRAM write data of ``g_bank[2]``, after the ECO stage moved 84 launch flops
+  from LVT to RVT.
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
 - 1,323 of the 1,342 signal pin rectangles have no drawing metal (datatype 0) under them in the GDS and are there
   only as pin shapes (datatype 251). Whether the top's checks take that datatype as metal has not been checked.

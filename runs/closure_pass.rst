@@ -431,3 +431,41 @@ parasitics (the worst leaf was at 79.3 ps), routing took it to 86.7 ps at SS, an
 The gate is already the fastest flavour, and a larger gate changes the footprint, which needs a detailed route of
 the block. Commit 9f30f80 therefore lowers the leaf slew limit to 72 ps at SS. cts-10 in the table above is that
 tree stage on clean-2's stitched database, and it has not been routed yet.
+
+``make final`` at 53faf1b on the clean-2 build redid only the ECO stage and the final views, with the lines above.
+``make handoff-views`` then wrote the timing models, abstract and boundary SDC of that database, and commit f99ebab
+holds them together with the pending row for the remaining slew miss. ``make signoff SIGNOFF_RECORD=--record`` at
+f99ebab on the same build ended in SIGNOFF OPEN with 28 checks passed (verdict lines in
+``runs/clean-2/signoff_f99ebab.txt``)::
+
+  PASS  rebuilt      5 of 5 items passed, 2 s
+  PASS  slack        42 of 42 items passed, 1032 s
+  OPEN  clocks       14 of 16 items passed, 2000 s
+        fail slew/func/TT: 60.733 ps (at most 60), u_xbar.g_source[1].g_lane[0].record_q[16]$_DFF_P_/CLK; 16 of 18515 pins over
+  PASS  routing      6 of 6 items passed, 2458 s
+  SIGNOFF OPEN mvb (not signed off): 28 passed; open: clocks; not applicable: frozen, antenna, levels, faults, record
+
+The own checks in the same ``make signoff`` passed: scan shift (17 chains, 18,501 flops, 1,301 cycles), SLVT share,
+clock skew, four-state reset and its fault, BIST on the final netlist and its stuck bit, IR maps and utilization.
+The stages up to the route come from the fresh clone of 7a4673a, and the ECO stage and the views were redone at
+later commits on that build, so this is not a ``make signoff`` of one commit in one go.
+
+==================================== ==================== ====================
+Figure (sign-off unless named)       clean-1              clean-2 (f99ebab)
+==================================== ==================== ====================
+Setup, worst of modes and corners    +5.9 ps (SS)         +7.2 ps (SS, func)
+Hold, worst of modes and corners     +0.6 ps (FF)         +4.8 ps (FF)
+Clock slew at TT                     93.8 ps, 42 pins     60.7 ps, 16 pins
+Port skew of ``clk`` at SS           32.6 ps              27.8 ps
+IR drop, virus, VDD / VSS            13.00 / 11.13 mV     12.85 / 10.64 mV
+IR drop, shift, VDD / VSS            5.57 / 5.82 mV       5.55 / 5.83 mV
+Power, virus / shift (TT)            115.7 / 54.5 mW      115.3 / 54.4 mW
+Clock power, virus                   8.4 mW               8.8 mW
+Wire, vias                           789,335 um, 1.067 M  775,697 um, 1.050 M
+Standard cells placed                107,189              104,494
+Clock skew over ``clk`` SS / FF      61.7 / 54.1 ps       65.2 / 53.2 ps
+SRAM offset from flop mean, SS       -18.3 to +24.5 ps    -31.2 to +3.8 ps
+Hold buffers (``clock_skew.tcl``)    12,400               9,741
+SLVT share                           6.5%                 6.9%
+Utilization                          61.9%                61.6%
+==================================== ==================== ====================

@@ -8,18 +8,16 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 
 <img src="doc/images/routed.png" width="250" alt="Routed layout: lanes in the west strip, twelve SRAMs in three rows of four in the east strip">
 
-The picture is the routed layout of run clean-1, made by `flow/final.tcl` and reduced with `make picture-routed`.
+The picture is the routed layout of run clean-2, made by `flow/final.tcl` and reduced with `make picture-routed`.
 
-**The design is not signed off.** Run clean-1 built the block from a fresh clone of commit 34d8081 with an empty
-`build/`, through `make signoff` and `make handoff` (record in `runs/closure_pass.rst`, section Clean build). Its
-sign-off ended in SIGNOFF FAIL with 26 checks passed, and the two that failed were stale files of that commit
-(the committed timing views were final-3's, and two pending rows named setup and hold misses that clean-1 no
-longer has). Commit f2607e9 renews them, and the same sign-off run at that commit on the clean-1 build ended in **SIGNOFF OPEN**,
-28 checks passed, with only the clocks check open on its pending row (`runs/clean-1/signoff_f2607e9.txt`). The
-one miss of the design is clock slew at TT, 93.8 ps against 60 ps on 42 of 18,515 clock pins: two clock gates sit
-far from some of their flops. `runs/signoff.csv` holds that run's figures (`--record`), from an OPEN run and not
-from a passing one. `signoff run --release` on the same build ended in SIGNOFF FAIL (29 passed, clocks failed),
-so release 1.0 is not marked.
+**The design is not signed off.** Run clean-2 built the block from a fresh clone of commit 7a4673a with an empty
+`build/`. The hold misses it showed at the SRAM inputs were repaired by the ECO stage of commit ac6a46f on the same
+routed database, and `make signoff SIGNOFF_RECORD=--record` at commit f99ebab on that build ended in
+**SIGNOFF OPEN**, 28 checks passed, with only the clocks check open on its pending row
+(`runs/clean-2/signoff_f99ebab.txt`, record in `runs/closure_pass.rst`, section "Clock gates split by spread, and a
+hold ECO"). The one miss of the design is clock slew at TT, 60.7 ps against 60 ps on 16 of 18,515 clock pins, all
+under one clock gate. `runs/signoff.csv` holds that run's figures. Commit 9f30f80 lowers the leaf slew limit of the
+tree stage for it. That tree has not been routed yet, so release 1.0 is not marked.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -27,8 +25,9 @@ goal. From here an RTL change needs a reason from a report, a review or a failin
 
 ## Targets and results
 
-Figures are from run clean-1 (RTL 0c758bf, flow 34d8081): sign-off figures from its `make signoff` run at the
-virus load and at the scan shift load, own checks from the make targets named, all on its final database.
+Figures are from run clean-2 (RTL 0c758bf; stages to the route from a fresh clone of 7a4673a, ECO and final
+database from ac6a46f): sign-off figures from `make signoff` at f99ebab, at the virus load and at the scan shift
+load, own checks from the make targets named in the same `make signoff`, all on that final database.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -36,21 +35,36 @@ virus load and at the scan shift load, own checks from the make targets named, a
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
 | Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 96.7%, and 95.0% in control logic | pass |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 96.7%, and 100% in control logic (one survivor in the register file, listed under Open) | pass |
 | Line and branch coverage | at least 90% | 100% lines, 99.1% branches | pass |
-| Size | at most 1.5 times the planned cells | 88,311 cells synthesized, 107,189 standard cells placed | pass |
-| Setup, every mode and corner | no negative slack | +5.9 ps at SS in func (`hub_req_ready` to `u_fill.hub_req_wdata[107]`) | pass |
-| Hold, every mode and corner | no negative slack | +0.6 ps at FF in func and shift (`g_bank[1]` write data to its SRAM) | pass |
-| Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 93.8 ps against 60 ps on 42 of 18,515 clock pins (clocks check) | open (pending) |
-| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.86% VDD (13.00 mV), 1.59% VSS (11.13 mV), 115.7 mW | pass |
-| Static IR drop, scan shift load | at most 2.4% | 0.80% VDD (5.57 mV), 0.83% VSS (5.82 mV), 54.5 mW | pass |
+| Size | at most 1.5 times the planned cells | 88,311 cells synthesized, 104,494 standard cells placed | pass |
+| Setup, every mode and corner | no negative slack | +7.2 ps at SS in func (`u_xbar.lane_record[343]` to `g_lane[2].u_lane.select_factor_q[55]`) | pass |
+| Hold, every mode and corner | no negative slack | +4.8 ps at FF in func and shift (`g_bank[2]` write data to its SRAM, after 84 Vt swaps in the ECO stage) | pass |
+| Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 60.7 ps against 60 ps on 16 of 18,515 clock pins, under one clock gate (clocks check) | open (pending) |
+| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.84% VDD (12.85 mV), 1.52% VSS (10.64 mV), 115.3 mW | pass |
+| Static IR drop, scan shift load | at most 2.4% | 0.79% VDD (5.55 mV), 0.83% VSS (5.83 mV), 54.4 mW | pass |
 | RTL against the final netlist | proved or simulated equal | rtl 7 of 7, equiv 6 of 6 | pass |
-| Routing, DRC, LVS | clean | 0 router violations and 0 opens, drc 3 of 3, lvs 7 of 7 | pass |
-| SLVT share | at most 32% of cells | 6.5% (`make backend-checks`) | pass (own check) |
-| Core clock skew over all `clk` sinks | at most 80 ps | 61.7 ps at SS, 54.1 ps at FF; SRAM clocks -18.3 to +24.5 ps from the flop mean at SS, not the planned 35 ps early | pass (own check) |
+| Routing, DRC, LVS | clean | 0 router violations and 0 opens of 106,736 nets, drc 3 of 3, lvs 7 of 7 | pass |
+| SLVT share | at most 32% of cells | 6.9% (`make backend-checks`) | pass (own check) |
+| Core clock skew over all `clk` sinks | at most 80 ps | 65.2 ps at SS, 53.2 ps at FF; SRAM clocks -31.2 to +3.8 ps from the flop mean at SS, nearer the planned 35 ps early | pass (own check) |
 | Scan | at least 16 chains, shift through all | 16 on `clk`, 1 on `csr_clk`, 18,501 flops, 1,301 shift cycles | pass (own check) |
 | Four-state reset | no control output unknown after reset | none on final.v, and the cut reset of `u_bist.quiesce` is caught | pass (own check) |
-| Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 61.9% of the core in cells, taps and macros after routing | frozen |
+| Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 61.6% of the core in cells, taps and macros after routing | frozen |
+
+## Open
+
+- Clock slew at TT, 60.7 ps against 60 ps on 16 pins under `u_xbar.g_source[1].g_lane[0].u_source_gate.u_icg`
+  (pending row in `signoff/pending`). Commit 9f30f80 lowers the tree stage's leaf slew limit to 72 ps at SS (cts-10),
+  which still needs a route and a sign-off run.
+- Release 1.0 is not marked: it needs a fresh clone at a commit whose tree stage clears the slew miss, built with
+  `make signoff` and `make handoff` in one go, and `signoff run signoff/mvb.toml --release` on that build.
+- Mutant 10 of the mutants check (the hold path of `col_tag` in `rtl/mvb_regs.sv`) survives. The register file runs
+  on a clock that ticks only on a write, so the hold path is used only while `scan_en` opens the gate, and no
+  functional test reaches it.
+- The virus load falls short of its description in the specification (section Power loads).
+- The IR hot spots are listed in the hand-off, but no stage clears them yet. The worst virus VDD point is an SRAM
+  clock buffer (`sram_clock_buffer_4`).
+- The timing models carry no derates and their output hold is optimistic (doc/integration.rst, Timing models).
 
 ## Using it
 
