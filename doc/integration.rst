@@ -249,7 +249,7 @@ The block is not signed off. These points are open on run clean-2:
 - Hold at FF has 4.8 ps left on the SRAM write data of ``g_bank[2]``, after the ECO stage moved 84 launch flops
   from LVT to RVT.
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
-- 1,323 of the 1,342 signal pin rectangles have no drawing metal (datatype 0) under them in the GDS and are there
+- On clean-1, 1,323 of the 1,342 signal pin rectangles have no drawing metal (datatype 0) under them in the GDS and are there
   only as pin shapes (datatype 251). Whether the top's checks take that datatype as metal has not been checked.
 - The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
   accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.

@@ -469,3 +469,13 @@ Hold buffers (``clock_skew.tcl``)    12,400               9,741
 SLVT share                           6.5%                 6.9%
 Utilization                          61.9%                61.6%
 ==================================== ==================== ====================
+
+``make handoff`` at f99ebab on the same build then wrote the hand-off views (``runs/clean-2/handoff``): the
+abstract's 1,375 pin shapes lie on metal of their layer in the GDS, the SAIF activity reads back onto 366,405 of
+366,405 pins and ports with the same power (71.01 mW at TT without parasitics), and the timing models agree with
+the flat block on inputs, and on output setup within 10.1 ps at SS. The IR maps of both rails and loads are in
+``runs/clean-2/ir``. The hot spot of the virus load on VDD is still the clock buffer beside the SRAM clock pin in
+the north-east corner (12.85 mV).
+
+A ``signoff run --release`` was not run on this build, since the clock slew row is still open and the release bars
+let no pending row stand.

@@ -84,15 +84,16 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make handoff-views`, `make handoff-ir-view`, `make handoff-fault` | copy the abstract, timing models and boundary SDC to `views/`, which sign-off compares with the built ones, and after sign-off the IR summary; show the abstract check failing on a moved pin |
 | `make handoff-saif-fault`, `make handoff-hotspots-fault` | show the SAIF read-back failing on a file whose 2,000 busiest data pins lost their toggles, and the hot-spot report naming a planted spot first |
 
-The large views come from the build and are not committed. From clean-1's hand-off (`make handoff` at commit
-f2607e9 on the clean-1 build; the full list with the small views is in `runs/clean-1/handoff/MANIFEST`):
+The large views come from the build and are not committed. From clean-2's hand-off (`make handoff` at commit
+f99ebab on the clean-2 build, after its `make signoff`; the full list with the small views is in
+`runs/clean-2/handoff/MANIFEST`):
 
 | File | Bytes | sha256 |
 |---|---|---|
-| `mvb.gds` | 172,541,368 | `6fdba71ed0987faaa341919445be4f3f606c9c54ade832b8913afc12a647e5c2` |
-| `mvb.v.gz` | 1,700,083 | `b3d19b8476a7dc1bb8b37c7fdde89466ba32d155b0f36c7a74d8d11d9e369eca` |
-| `mvb.spef.gz` | 50,814,139 | `737b8874235a040c4b9a2f1f44a8a58f2fa0208af2064d2f8624ceb5d256fc86` |
-| `virus_activity.saif.gz` | 1,717,977 | `423dc34206f8a7c42084fe38cc4292afdad38a71295b5f884d9c24f0105e49ed` |
+| `mvb.gds` | 171,111,576 | `ea824f60bb53d15f102b7ae56ef0f70a4d3839c874ab75a76edc0e29eefb62d4` |
+| `mvb.v.gz` | 1,669,368 | `25a46cb789483f511dc151087f15f2517dc703b02f41970f86ed7191607218d7` |
+| `mvb.spef.gz` | 49,937,622 | `fa74c4dcb40b73f71b97ed927de20f91f925ce6af959f1ab62e7bf128a3241f7` |
+| `virus_activity.saif.gz` | 1,698,547 | `912f4a7cf6e846c254f41aa027bf80209f6fa18e4c50e06d66f6a0127c3e7359` |
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 
