@@ -430,7 +430,9 @@ The clock slew miss is a single ``ICGx2_ASAP7_75t_SL`` gate with 16 flops
 parasitics (the worst leaf was at 79.3 ps), routing took it to 86.7 ps at SS, and sign-off read 0.70 of that at TT.
 The gate is already the fastest flavour, and a larger gate changes the footprint, which needs a detailed route of
 the block. Commit 9f30f80 therefore lowers the leaf slew limit to 72 ps at SS. cts-10 in the table above is that
-tree stage on clean-2's stitched database, and it has not been routed yet.
+tree stage on clean-2's stitched database. route-10 ran its global route and repair in the working build and
+was stopped before detailed routing, at the end of the session: no overflow, setup -2.9 ps at SS (clean-2: -0.6)
+and hold +14.6 ps at FF after 1,901 hold buffers (clean-2: 1,967).
 
 ``make final`` at 53faf1b on the clean-2 build redid only the ECO stage and the final views, with the lines above.
 ``make handoff-views`` then wrote the timing models, abstract and boundary SDC of that database, and commit f99ebab
