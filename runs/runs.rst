@@ -45,6 +45,10 @@ clean-2   0c758bf    GDS after ECO     +7.2      0.0        +4.8      0         
 clean-2   0c758bf    sign-off, OPEN    +7.2      0.0        +4.8      0          0         32,080       closure_pass.rst
 cts-10    0c758bf    clock tree        -6.1      -0.10      +5.7      not run    not run   (tree)       closure_pass.rst
 route-10  0c758bf    global route      -2.9      -0.01      +14.6     0          not run   (repair)     closure_pass.rst
+clean-3   0c758bf    global route      -2.9      -0.01      +14.6     0          not run   (repair)     closure_pass.rst
+clean-3   0c758bf    GDS, before ECO   +4.4      0.0        -2.7      0          0         (final)      closure_pass.rst
+clean-3   0c758bf    GDS after ECO     +4.4      0.0        +5.0      0          0         (final)      closure_pass.rst
+clean-3   0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       closure_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

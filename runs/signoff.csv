@@ -22,16 +22,16 @@ mvb,bench_write_release_idle_source2_cycles,34
 mvb,bench_write_release_one_lane_cycles,53
 mvb,bench_write_release_two_lanes_cycles,53
 mvb,bench_zorder_fetches_per_cycle,3
-mvb,cell_area_um2,15226.7
+mvb,cell_area_um2,15231.5
 mvb,core_area_um2,52488
 mvb,die_area_um2,55324.7
 mvb,excepted_endpoints,328
 mvb,exceptions,16
-mvb,hold_slack_ns,0.004761
+mvb,hold_slack_ns,0.003533
 mvb,max_delays_ns,1
 mvb,period_ns,1
-mvb,power_mw,115.341
-mvb,setup_slack_ns,0.007184
+mvb,power_mw,115.342
+mvb,setup_slack_ns,0.004398
 mvb,synth_cells,88311
 mvb,timed_endpoints,80199
-mvb,wire_length_um,775697
+mvb,wire_length_um,775611
