@@ -243,15 +243,17 @@ and final-1, and the closure pass (runs, Closure pass) carries its fix.
        at FF. clean-1: leaf drivers kept within the clock slew limit where a size can, skew 61.7 ps at SS and
        54.1 ps at FF, clock slew at TT 93.8 ps against 60 ps on 42 pins behind two gates placed far from their
        flops. clean-2, with flops split also by spread: skew 65.2 ps at SS and 53.2 ps at FF, SRAM clocks -31 to
-       +4 ps from the flop mean at SS, clock slew at TT 60.7 ps on 16 pins behind one gate. Open until the tree of
-       9f30f80 (leaf slew 72 ps at SS) is routed and signed off
+       +4 ps from the flop mean at SS, clock slew at TT 60.7 ps on 16 pins behind one gate. clean-3, with a leaf
+       slew limit of 72 ps at SS (9f30f80): clock slew at TT 56.2 ps, clocks 16 of 16 in sign-off at 47969e0,
+       skew 76.2 ps at SS (flops 64.6 ps, SRAM clocks -44.9 to +5.1 ps from the flop mean) and 54.5 ps at FF.
+       Closed
    * - L3
      - Setup missed by 11.3 ps at SS on 19 lane clock gate enables behind the crossbar grant, whose gate clock
        came 113 ps before the launching flop's.
      - The gates now sit one driver below the trunk like every other leaf, so an enable loses one driver delay.
        The plain-enable RTL change for the lane registers was not needed for the tree stage.
      - signoff-3: -2.5 ps at SS on one endpoint from the crossbar into the lane, not at the gate enables.
-       clean-1, with 5 ps of setup margin in the global-route repair: +5.9 ps at SS. clean-2: +7.2 ps at SS. Closed
+       clean-1, with 5 ps of setup margin in the global-route repair: +5.9 ps at SS. clean-2: +7.2 ps at SS. clean-3: +4.4 ps at SS. Closed
    * - L4
      - Hold missed by 3.1 ps at FF on a scan hop between flops on distant clock leaves.
      - Chains stay within the west strip or one macro row, and the restitch after the tree goes to the nearest
@@ -260,7 +262,8 @@ and final-1, and the closure pass (runs, Closure pass) carries its fix.
        2.5 ps at FF (signoff-3) on flop-to-SRAM-input paths, whose SRAM clock buffer drove a long wire. clean-1,
        with the buffer at the macro pin and 15 ps of hold margin in the repair: +0.6 ps at FF. clean-2 read
        -3.0 ps at FF on ``g_bank[2]`` write data after the route, and the ECO stage's Vt swaps (ac6a46f) left
-       +4.8 ps at FF in sign-off. Closed
+       +4.8 ps at FF in sign-off. clean-3: 75 swaps, +3.5 ps at FF in sign-off, on the input ``hub_rsp_valid``.
+       Closed
    * - L5
      - 53 slew misses up to 394 ps on ``scan_en`` branches to clock gate SE pins.
      - A planned ``scan_en`` tree (32 loads a leaf buffer, 16 above) and a 20 ps slew margin in the repairs.
@@ -274,5 +277,4 @@ and final-1, and the closure pass (runs, Closure pass) carries its fix.
    * - L7
      - runs/signoff.csv came from a failing run.
      - Renewed with ``--record`` from the closing run.
-     - Renewed from ``make signoff`` at f99ebab on the clean-2 build, which ended in SIGNOFF OPEN (clock slew).
-       Open until a passing run
+     - Renewed from ``make signoff`` at 47969e0 on the clean-3 build, which ended in SIGNOFF PASS. Closed

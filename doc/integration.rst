@@ -3,8 +3,8 @@ Adzebill-MVB integration notes
 
 These notes are for the decoder top that instantiates ``mvb``. The ports, fields and registers are in the interface
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
-are measured on run clean-2, a build from a fresh clone of flow commit 7a4673a whose routed database the ECO
-stage of ac6a46f repaired, and power and IR figures on its sign-off runs at f99ebab.
+are measured on run clean-3, a build from a fresh clone of commit 0bb1658 with an empty ``build/``, and power and
+IR figures on its sign-off runs at commit 47969e0, which ended in SIGNOFF PASS.
 
 Placement and pins
 ------------------
@@ -83,20 +83,20 @@ engine forgets its outstanding reads.
 Both clocks have their trees inside the block. The port budgets of the block count from the mean clock arrival at
 its registers, so the top must clock its own registers on these interfaces with about the same insertion delay, and
 treat the ``clk`` pin of ``mvb`` as a sink that already holds the insertion delay below. The SRAM clock pins are
-sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin is 10.9 fF at SS and ``csr_clk``
+sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin is 10.7 fF at SS and ``csr_clk``
 3.1 fF.
 
 ====================================== ================ ================ =====================================
-Figure (run clean-2)                   SS               FF               Measured by
+Figure (run clean-3)                   SS               FF               Measured by
 ====================================== ================ ================ =====================================
-``clk`` insertion delay, flop mean     229.3 ps         157.1 ps         timing model session, from the pin
-``csr_clk`` insertion delay, mean      48.1 ps          32.1 ps          same
-``clk`` skew over flops and SRAMs      65.2 ps          53.2 ps          ``scripts/clock_skew.tcl``
-``clk`` skew over flops                65.2 ps          53.2 ps          same
-SRAM clock offset from the flop mean   -31.2 to 3.8 ps  -13.0 to 8.2 ps  same
+``clk`` insertion delay, flop mean     228.3 ps         156.4 ps         timing model session, from the pin
+``csr_clk`` insertion delay, mean      48.3 ps          32.4 ps          same
+``clk`` skew over flops and SRAMs      76.2 ps          54.5 ps          ``scripts/clock_skew.tcl``
+``clk`` skew over flops                64.6 ps          54.5 ps          same
+SRAM clock offset from the flop mean   -44.9 to 5.1 ps  -25.5 to 8.1 ps  same
 ====================================== ================ ================ =====================================
 
-The clock skew script and sign-off give a flop mean of 277.4 ps at SS and 175.3 ps at FF for ``clk``, because the
+The clock skew script and sign-off give a flop mean of 275.9 ps at SS and 174.5 ps at FF for ``clk``, because the
 block's SDC drives every input, ``clk`` too, from a BUFx2. The figures above, the models and ``mvb_top.sdc`` count
 from the pin itself. The top's own driver adds its delay to them.
 
@@ -182,15 +182,15 @@ register's setup time, minus the clock's insertion delay to that register. A top
 clock edge at the ``mvb`` clock pin.
 
 The models were checked against the flat block at the worst port of every interface, on setup and hold at each
-corner (``timing_models.rpt`` in the hand-off, measured on run clean-2). The port delays in that check count from
+corner (``timing_models.rpt`` in the hand-off, measured on run clean-3). The port delays in that check count from
 the clock edge at the pin, so its slacks compare like with like but are not sign-off figures. Without derates the
-input arcs agree exactly, and the output setup arcs within 10.1 ps at SS. Two differences remain:
+input arcs agree exactly, and the output setup arcs within 10.5 ps at SS. Two differences remain:
 
 - ``write_timing_model`` leaves out the block's derates (5% on cells and nets, 10% on the SRAMs). The derates take
-  up to 33.5 ps at SS and 19.0 ps at FF, so the top should keep that margin on the block's interfaces or derate the
+  up to 33.4 ps at SS and 18.8 ps at FF, so the top should keep that margin on the block's interfaces or derate the
   model instance.
-- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 52.9 ps more hold
-  slack at SS and 32.5 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
+- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 60.4 ps more hold
+  slack at SS and 37.6 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
   need that much hold margin.
 
 ``mvb_top.sdc`` is the boundary the block was signed off with, in plain numbers: clocks and their uncertainty, the
@@ -222,7 +222,7 @@ File                            Contents
 =============================== ================================================================================
 
 The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on clean-2, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+workload run (5,151.5 to 12,839.5 ns on clean-3, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
 we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
 toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
 0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
@@ -242,15 +242,16 @@ The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary
 Open items
 ----------
 
-The block is not signed off. These points are open on run clean-2:
+The block is signed off (SIGNOFF PASS on run clean-3). These limits remain:
 
-- Clock slew at TT is 60.7 ps against 60 ps on 16 of the 18,515 clock pins, all under one clock gate. The fix
-  lowers the tree's leaf slew limit, so the tree and the timing views will change.
-- Hold at FF has 4.8 ps left on the SRAM write data of ``g_bank[2]``, after the ECO stage moved 84 launch flops
-  from LVT to RVT.
+- Hold at FF has 3.5 ps of margin, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. The top's flat timing
+  may read a block's hold a few ps worse than the block alone, so check this path there first.
+- The skew over all ``clk`` sinks is 76.2 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.9 ps
+  before the flop mean. The top adds its own skew to the block's.
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
-- On clean-1, 1,323 of the 1,342 signal pin rectangles have no drawing metal (datatype 0) under them in the GDS and are there
-  only as pin shapes (datatype 251). Whether the top's checks take that datatype as metal has not been checked.
+- On clean-1, 1,323 of the 1,342 signal pin rectangles had no drawing metal (datatype 0) under them in the GDS and
+  were there only as pin shapes (datatype 251). This has not been checked again on clean-3, and whether the top's
+  checks take that datatype as metal has not been checked.
 - The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
   accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.
 - The hot spots are listed but no stage has cleared them yet. The worst virus VDD point is an SRAM clock buffer.

@@ -488,16 +488,17 @@ Shift load
 The shift load (``+test=latency +load=shift``) holds ``scan_mode`` and ``scan_en`` high and inverts every scan input
 on each rising edge of its clock, with both clocks at 10 ns. The ASAP7 scan flop has only an inverted output, so
 once a chain is full every one of its flops changes in every shift cycle. The window (``shift_start_ns`` to
-``shift_end_ns``) is the 500 cycles after a fill of 1,500 cycles, which covers the longest chain (1,132 flops).
+``shift_end_ns``) is the 500 cycles after a fill of 1,500 cycles, which covers the longest chain (1,237 flops on run clean-3).
 
 =============================================== ============ ===================== =======
 Figure                                          Intended     Measured              Verdict
 =============================================== ============ ===================== =======
-Toggles per scan flop and shift cycle           1.0          1.000 (18,177 flops)  met
+Toggles per scan flop and shift cycle           1.0          1.000 (18,489 flops)  met
 =============================================== ============ ===================== =======
 
-The measured rate comes from the activity of the final netlist in sign-off run signoff-1 at the shift load, where
-every one of the 18,177 scan flops switches at 100 MHz. The twelve synchronizer flops are not on a chain and do not
-shift. The testbench also counts the changes at the 17 chain outputs over the window
+The measured rate comes from the activity of the final netlist in the sign-off of run clean-3 (commit 47969e0) at
+the shift load. Of the 18,515 flops, 18,489 switch at 100 MHz, in every shift cycle of the window, 16 switch in 499
+of its 500 cycles, and the 10 flops of the reset synchronizers, which are not on a chain, do not switch. The chains
+hold 18,501 flops. (Sign-off run signoff-1 read 1.000 on all 18,177 scan flops of that netlist.) The testbench also counts the changes at the 17 chain outputs over the window
 (``shift_chain_toggle_pct`` and ``shift_chains_toggling_every_cycle``). These read 0 on the RTL, where
 ``scan_out`` is tied low until the chains are stitched, and are meant for the netlist runs.

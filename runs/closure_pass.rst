@@ -481,3 +481,77 @@ the north-east corner (12.85 mV).
 
 A ``signoff run --release`` was not run on this build, since the clock slew row is still open and the release bars
 let no pending row stand.
+
+The 72 ps leaf slew tree routed, and the release build (clean-3)
+----------------------------------------------------------------
+
+route-10's detailed route was not run: the working build's route of the 9f30f80 tree (route-11) was stopped in
+global route, since a fresh clone reaches the same database and leaves time for one build from empty. clean-3 is a
+fresh clone of 0bb1658 (flow files as at 9f30f80) with an empty ``build/``. It ran ``make final`` and then
+``make handoff-views``, with 4 threads for synthesis to placement and 8 for the tree and route, as clean-2. Its
+synthesized netlist and every database up to ``6_cts.odb`` equal those of clean-2 and cts-10 byte for byte, and its
+global route printed route-10's lines::
+
+  route: global route SS  setup WNS     -2.9 ps  TNS       -6.2 ps  hold WNS     22.2 ps  TNS        0.0 ps
+  route: global route FF  setup WNS    155.3 ps  TNS        0.0 ps  hold WNS     14.6 ps  TNS        0.0 ps
+
+Detailed routing ended with 0 violations after 46 minutes (peak 40.9 GB) and 775,611 um of wire. The flow's
+extraction read setup +4.4 ps at SS and hold -2.7 ps at FF, again on the ``g_bank[2]`` SRAM write data, and the
+ECO stage swapped 75 launch flops from LVT to RVT (``runs/clean-3/eco.rpt``)::
+
+  eco: before  SS setup     4.4 ps hold    14.0 ps, FF setup   165.3 ps hold    -2.7 ps, 0 slew violations
+  eco: after   SS setup     4.4 ps hold    18.5 ps, FF setup   165.3 ps hold     5.0 ps, 0 slew violations
+
+Before sign-off, an OpenSTA session of our own at TT on the final database and the flow's SPEF read the slew at
+every register clock pin (a look-ahead, not a check of the project: on clean-2's database it gave sign-off's
+60.733 ps exactly). The worst was 56.2 ps, on ``g_lane[0].u_lane.g_slot[0].data_q[18]``, with no pin over 60 ps.
+Commit 47969e0 therefore holds the timing models and boundary SDC of this database (the abstract is unchanged)
+and removes the pending row. The clone was then checked out at 47969e0, which changes no input of any stage, and
+``make signoff SIGNOFF_RECORD=--record`` found every stage up to date and ended in SIGNOFF PASS (verdict lines in
+``runs/clean-3/signoff_47969e0.txt``, own checks in ``runs/clean-3/own_checks.txt``)::
+
+  PASS  rebuilt      5 of 5 items passed, 1 s
+  PASS  slack        42 of 42 items passed, 995 s
+  PASS  clocks       16 of 16 items passed, 2037 s
+  PASS  routing      6 of 6 items passed, 2428 s
+  SIGNOFF PASS mvb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  signoff: 9 passed, 0 failed
+
+==================================== ==================== ====================
+Figure (sign-off unless named)       clean-2 (f99ebab)    clean-3 (47969e0)
+==================================== ==================== ====================
+Setup, worst of modes and corners    +7.2 ps (SS, func)   +4.4 ps (SS, func)
+Hold, worst of modes and corners     +4.8 ps (FF)         +3.5 ps (FF)
+Clock slew at TT                     60.7 ps, 16 pins     56.2 ps, 0 pins over
+Port skew of ``clk`` at SS           27.8 ps              28.7 ps
+IR drop, virus, VDD / VSS            12.85 / 10.64 mV     12.85 / 10.64 mV
+IR drop, shift, VDD / VSS            5.55 / 5.83 mV       5.55 / 5.83 mV
+Power, virus / shift (TT)            115.3 / 54.4 mW      115.3 / 54.4 mW
+Clock power, virus                   8.8 mW               8.8 mW
+Wire, vias                           775,697 um, 1.050 M  775,611 um, 1.050 M
+Standard cells placed                104,494              104,515
+Clock skew over ``clk`` SS / FF      65.2 / 53.2 ps       76.2 / 54.5 ps
+SRAM offset from flop mean, SS       -31.2 to +3.8 ps     -44.9 to +5.1 ps
+Hold buffers (``clock_skew.tcl``)    9,741                9,683
+SLVT share                           6.9%                 6.8%
+Utilization                          61.6%                61.6%
+==================================== ==================== ====================
+
+The worst setup path runs from ``u_xbar.lane_record[333]`` to ``g_lane[2].u_lane.select_factor_q[51]``, and the
+worst hold path from the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q`` (``runs/clean-3/paths``). Sign-off read
+hold 1.5 ps below the flow's 5.0 ps, on a port path whose budget counts from a reference register's clock. The
+flop spread is 64.6 ps at SS as before, but the SRAM clocks now reach up to 44.9 ps before the flop mean, so the
+skew over all ``clk`` sinks rose to 76.2 ps, within the 80 ps limit by 3.8 ps.
+
+Against the aims of the closure findings, two margins are thin: hold at FF has 3.5 ps for the decoder top, whose
+flat timing may read a block's hold a few ps worse, and the skew over all ``clk`` sinks has 3.8 ps below the 80 ps
+limit. Both are listed under Open in the README.
+
+Commit f03510d records that run and renews ``runs/signoff.csv``. With the clone checked out at f03510d,
+``make handoff`` built the hand-off from the same final database (``runs/clean-3/handoff``): the abstract's 1,375
+pin shapes lie on metal of their layer in the GDS, the SAIF activity reads back onto 366,447 of 366,447 pins and
+ports with the same power (71.02 mW at TT without parasitics), and the timing models agree with the flat block on
+inputs, and on output setup within 10.5 ps at SS; their output hold is up to 60.4 ps optimistic at SS and 37.6 ps
+at FF (``mw_ready``), and the derates they leave out take up to 33.4 ps at SS. The hot spots of the virus load are
+where clean-2 had them: on VDD the SRAM clock buffer ``sram_clock_buffer_4`` (12.85 mV), on VSS the SRAM
+``g_bank[11]`` (10.64 mV).
