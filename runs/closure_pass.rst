@@ -555,3 +555,32 @@ inputs, and on output setup within 10.5 ps at SS; their output hold is up to 60.
 at FF (``mw_ready``), and the derates they leave out take up to 33.4 ps at SS. The hot spots of the virus load are
 where clean-2 had them: on VDD the SRAM clock buffer ``sram_clock_buffer_4`` (12.85 mV), on VSS the SRAM
 ``g_bank[11]`` (10.64 mV).
+
+Beside ``make handoff``, ``signoff run signoff/mvb.toml -j 8 --release`` ran on the same build at f03510d, with its
+own output folder, and ended in SIGNOFF PASS with every figure within 2% of the record just written
+(``runs/clean-3/release_f03510d.txt``)::
+
+  PASS  record       38 of 38 items passed, 0 s
+  SIGNOFF PASS mvb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+This is release 1.0 (README, and doc/release_notes.rst).
+
+Hold margin after the release (eco-7)
+-------------------------------------
+
+To see whether the ECO stage can buy more hold margin for the decoder top, ``flow/eco.tcl`` ran once more on
+clean-3's routed database and SPEF, in a scratch folder, with its hold target at 8 ps in place of 5 (the copy of the
+script was not committed, and no sign-off ran on it)::
+
+  eco: round 1, 154 hold endpoints under 8.0 ps, 154 swaps
+  eco: round 2, 25 hold endpoints under 8.0 ps, 9 swaps
+  eco: round 3, 17 hold endpoints under 8.0 ps, 1 swaps
+  eco: round 4, 16 hold endpoints under 8.0 ps, 0 swaps
+  eco: after   SS setup     4.4 ps hold    18.5 ps, FF setup   165.3 ps hold     4.7 ps, 0 slew violations
+
+All 16 endpoints left under 8 ps at FF (4.66 to 7.78 ps) are write-data inputs of the ``g_bank[2]`` SRAM, each driven
+straight by its launch flop, which is RVT already, so no Vt swap is left on those paths. Their hold follows the
+SRAM's clock, which the tree stage hangs 7.5 ps before the mean of all flops (``cts: g_bank\[2\]... hung on
+clknet_leaf_39_clk``) but which reaches the macro after its own write-data flops. More margin there needs the tree
+stage to place each SRAM's clock against the flops that feed its inputs rather than against the mean of all flops,
+or hold buffers with an incremental route; either changes the routed database and so belongs to a next release.

@@ -1,0 +1,82 @@
+Adzebill-MVB release notes
+==========================
+
+Release 1.0
+-----------
+
+Release 1.0 is the commit tagged ``release-1.0``. Its design is built by run clean-3: a fresh clone of commit
+0bb1658 with an empty ``build/``, whose stage inputs (RTL 0c758bf, constraints, flow files as at 9f30f80) are the
+same in the release. The commits from 0bb1658 to f03510d add that build's timing views, remove the last pending
+row and record its sign-off; the commits after f03510d change only documents, records and the IR summary views of
+the same build. On that build, ``make signoff`` at 47969e0 ended in SIGNOFF PASS (29 checks) with our own checks 9
+of 9, and at f03510d ``make handoff`` built the hand-off (rc 0) and ``signoff run signoff/mvb.toml --release`` ended
+in SIGNOFF PASS (30 checks, the record included). The runs are in ``runs/runs.rst`` and ``runs/closure_pass.rst``,
+section "The 72 ps leaf slew tree routed, and the release build", with the tools' lines in ``runs/clean-3``.
+
+The build ran in two parts, not in one go: ``make final`` and ``make handoff-views`` at 0bb1658, then, with the
+clone checked out at the commits that hold those views, ``make signoff`` (which found every stage up to date) and
+``make handoff``. The stages to the tree equal those of the earlier builds byte for byte, as runs at a fixed
+thread count do here.
+
+What the block does
+~~~~~~~~~~~~~~~~~~~
+
+``mvb`` is the motion vector buffer of an 8K multiview and scalable HEVC decoder. It keeps one 128-bit record of
+compressed motion for each 16x16 block of the current view's collocated picture and of up to two reference views or
+base layers, in twelve fakeram_256x128 SRAMs. Three fetch lanes answer temporal and inter-view or inter-layer
+candidate requests, one per lane per cycle, and scale the vectors by POC distance as HEVC TMVP does. A motion write
+port takes the decoded motion, a memory hub port fills and spills the window, and a register port on its own clock
+configures the pictures and runs the memory BIST. The block has 17 scan chains.
+
+Targets and results
+~~~~~~~~~~~~~~~~~~~
+
+All figures are from run clean-3: sign-off at 47969e0 at the virus and scan shift loads, and our own checks in the
+same ``make signoff``.
+
+============================================ ========================== ==========================================
+Target                                       Specification              Result
+============================================ ========================== ==========================================
+Clock                                        1.0 GHz ``clk``,           setup +4.4 ps at SS, hold +3.5 ps at FF,
+                                             200 MHz ``csr_clk``        every mode and corner
+Sustained fetch rate                         at least 2.0 per cycle     2.399 per cycle
+Fetch latency, ready row                     at most 16 cycles          15 cycles
+Static IR drop, virus load                   at most 2.4% of 0.70 V     1.84% VDD, 1.52% VSS (115.3 mW)
+Static IR drop, scan shift load              at most 2.4%               0.79% VDD, 0.83% VSS (54.4 mW)
+Clock slew at TT                             at most 60 ps              56.2 ps
+Skew over all ``clk`` sinks                  at most 80 ps              76.2 ps at SS, 54.5 ps at FF
+SLVT share                                   at most 32% of cells       6.8%
+Scan                                         at least 16 chains         17 chains, 18,501 flops, 1,301 cycles
+Memory BIST on the final netlist             passes                     2,600 cycles; a stuck bit in bank 6 found
+Outline                                      55,325 um2                 166.32 x 332.64 um, 61.6% utilization
+============================================ ========================== ==========================================
+
+Views
+~~~~~
+
+``make handoff`` writes the views into ``build/mvb/handoff``; the README lists the large ones with their sizes and
+sums, and doc/integration.rst (Hand-off) says what each is for.
+
+- Committed under ``views/``, and compared by sign-off with the ones just built: the abstract ``mvb.lef``, the
+  timing models ``mvb_SS.lib``, ``mvb_TT.lib`` and ``mvb_FF.lib``, and the boundary constraints ``mvb_top.sdc``.
+  ``views/ir_summary.txt`` and ``views/hotspots.txt`` hold the IR results of both rails and loads of the same build.
+- From the build: the GDS ``mvb.gds``, the final netlist ``mvb.v.gz``, the parasitics ``mvb.spef.gz``, the virus
+  activity ``virus_activity.saif.gz``, the IR maps and reports under ``ir/``, and the checks of the abstract against
+  the GDS, of the models against the flat block, of the clock figures and of the activity read back.
+
+Known limits
+~~~~~~~~~~~~
+
+- Hold at FF has 3.5 ps of margin (input ``hub_rsp_valid``), and the top's flat timing may read a few ps less.
+  The ECO stage's Vt swaps cannot add more on the ``g_bank[2]`` SRAM write data (runs, Closure pass, section
+  "Hold margin after the release").
+- The skew over all ``clk`` sinks is 3.8 ps under its limit, with the SRAM clocks up to 44.9 ps before the flop
+  mean at SS.
+- The timing models carry no derates (up to 33.4 ps at SS), and their output hold is up to 60.4 ps optimistic at SS
+  (``mw_ready``).
+- The virus load falls short of its description in the specification (section Power loads): 3.77 SRAM accesses a
+  cycle of the intended 12, and lower port duties and data toggle rates.
+- The IR hot spots are listed, but no stage clears them. The worst virus VDD point is the SRAM clock buffer
+  ``sram_clock_buffer_4`` (12.85 mV).
+- Mutant 10 of the mutants check (the hold path of ``col_tag`` in the register file) survives.
+- The SRAMs are the kit's fakeram_256x128 abstracts, empty cells in the GDS.
