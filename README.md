@@ -22,7 +22,8 @@ record of that run, ended in **SIGNOFF PASS**, 30 checks passed with every figur
 (`runs/clean-3/release_f03510d.txt`), and `make handoff` there built every hand-off view (rc 0). Release 1.0 is the
 commit tagged `release-1.0`: its RTL, constraints, flow and compared views (`views/mvb.lef`, `views/mvb_*.lib`,
 `views/mvb_top.sdc`) are those of f03510d, and the commits after f03510d change only documents, records and the
-IR summary views from the same build. The release notes are in doc/release_notes.rst.
+IR summary views from the same build. The release notes are in doc/release_notes.rst. `bash .ci/run` on a fresh
+clone of `release-1.0` with an empty HOME gave `ci: 5 passed, 0 failed`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -60,6 +61,10 @@ make targets named in the same `make signoff`, all on that final database.
 
 Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
 
+- The release build ran in two parts rather than in one go: `make final` and `make handoff-views` at 0bb1658, then
+  `make signoff` (which found every stage up to date) and `make handoff` with the clone at the commits that hold
+  those views. A build of `release-1.0` from an empty `build/` with `make signoff` and `make handoff` in one go has
+  not yet finished.
 - Hold at FF has 3.5 ps of margin (input `hub_rsp_valid`), and the decoder top's flat timing may read a block's
   hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which sign-off read
   1.5 ps lower on clean-3.
