@@ -581,6 +581,9 @@ script was not committed, and no sign-off ran on it)::
 All 16 endpoints left under 8 ps at FF (4.66 to 7.78 ps) are write-data inputs of the ``g_bank[2]`` SRAM, each driven
 straight by its launch flop, which is RVT already, so no Vt swap is left on those paths. Their hold follows the
 SRAM's clock, which the tree stage hangs 7.5 ps before the mean of all flops (``cts: g_bank\[2\]... hung on
-clknet_leaf_39_clk``) but which reaches the macro after its own write-data flops. More margin there needs the tree
+clknet_leaf_39_clk``) but which reaches the macro after its own write-data flops: on clean-3's final database
+with the flow's SPEF at FF, 193.7 ps at the macro's clock pin, behind ``sram_clock_buffer_4`` (62.8 ps, also the
+worst IR point of the virus load), against 178.6 ps at the clock pin of the flop for ``wd_in[116]``, with the
+macro's 50 ps hold time. More margin there needs the tree
 stage to place each SRAM's clock against the flops that feed its inputs rather than against the mean of all flops,
 or hold buffers with an incremental route; either changes the routed database and so belongs to a next release.
