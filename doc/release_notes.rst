@@ -18,6 +18,10 @@ clone checked out at the commits that hold those views, ``make signoff`` (which 
 ``make handoff``. The stages to the tree equal those of the earlier builds byte for byte, as runs at a fixed
 thread count do here.
 
+clean-4, a fresh clone of ``release-1.0`` with an empty ``build/``, then ran ``make signoff`` and ``make handoff``
+in one go: SIGNOFF PASS (30 checks, the record included), own checks 9 of 9, hand-off rc 0, with the same figures,
+netlist and views as clean-3 (``runs/clean-4``).
+
 What the block does
 ~~~~~~~~~~~~~~~~~~~
 

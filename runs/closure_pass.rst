@@ -587,3 +587,20 @@ worst IR point of the virus load), against 178.6 ps at the clock pin of the flop
 macro's 50 ps hold time. More margin there needs the tree
 stage to place each SRAM's clock against the flops that feed its inputs rather than against the mean of all flops,
 or hold buffers with an incremental route; either changes the routed database and so belongs to a next release.
+
+Release 1.0 built in one go (clean-4)
+-------------------------------------
+
+clean-4 is a fresh clone of ``release-1.0`` (38f105c) with an empty ``build/``, where ``make signoff`` and then
+``make handoff`` ran in one go (``runs/clean-4/signoff_release-1.0.txt``). Every stage printed clean-3's lines
+(global route, ECO, final), the netlist ``final.v`` is identical, and the committed views equal the built ones. The
+routed databases differ from clean-3's only in a few router patch shapes and in the files' dates, so the GDS,
+SPEF and activity files have other checksums (``runs/clean-4/MANIFEST``); every sign-off figure is the same::
+
+  PASS  rebuilt      5 of 5 items passed
+  PASS  record       38 of 38 items passed
+  SIGNOFF PASS mvb: 30 passed; not applicable: frozen, antenna, levels, faults
+  signoff: 9 passed, 0 failed
+  handoff rc 0
+
+A ``signoff run --release`` on clean-4 was started beside ``make handoff`` and had not ended when this was written.

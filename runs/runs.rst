@@ -51,6 +51,7 @@ clean-3   0c758bf    GDS after ECO     +4.4      0.0        +5.0      0         
 clean-3   0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       closure_pass.rst
 clean-3   0c758bf    release, PASS     +4.4      0.0        +3.5      0          0         32,085       closure_pass.rst
 eco-7     0c758bf    Vt swaps, 8 ps    +4.4      0.0        +4.7      0          not run   (final)      closure_pass.rst
+clean-4   0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       closure_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

@@ -61,10 +61,11 @@ make targets named in the same `make signoff`, all on that final database.
 
 Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
 
-- The release build ran in two parts rather than in one go: `make final` and `make handoff-views` at 0bb1658, then
-  `make signoff` (which found every stage up to date) and `make handoff` with the clone at the commits that hold
-  those views. A build of `release-1.0` from an empty `build/` with `make signoff` and `make handoff` in one go has
-  not yet finished.
+- The release build clean-3 ran in two parts (`make final` first). clean-4, a fresh clone of `release-1.0` with an
+  empty `build/`, then ran `make signoff` and `make handoff` in one go: SIGNOFF PASS, 30 passed with the record
+  check, own checks 9 of 9, hand-off rc 0, the same figures and views (`runs/clean-4`). Its GDS, SPEF and activity
+  file differ from clean-3's in bytes (router patches, dates), so the sums above are clean-3's. Its own
+  `signoff run --release` had not ended when this was written.
 - Hold at FF has 3.5 ps of margin (input `hub_rsp_valid`), and the decoder top's flat timing may read a block's
   hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which sign-off read
   1.5 ps lower on clean-3.
