@@ -20,7 +20,7 @@ thread count do here.
 
 clean-4, a fresh clone of ``release-1.0`` with an empty ``build/``, then ran ``make signoff`` and ``make handoff``
 in one go: SIGNOFF PASS (30 checks, the record included), own checks 9 of 9, hand-off rc 0, with the same figures,
-netlist and views as clean-3 (``runs/clean-4``).
+netlist and views as clean-3, and ``signoff run --release`` on it passed as well (``runs/clean-4``).
 
 What the block does
 ~~~~~~~~~~~~~~~~~~~

@@ -603,4 +603,4 @@ SPEF and activity files have other checksums (``runs/clean-4/MANIFEST``); every 
   signoff: 9 passed, 0 failed
   handoff rc 0
 
-A ``signoff run --release`` on clean-4 was started beside ``make handoff`` and had not ended when this was written.
+``signoff run --release`` on clean-4, beside ``make handoff``, ended in SIGNOFF PASS with 30 checks passed.

@@ -65,7 +65,7 @@ Nothing stands in `signoff/pending`. These are the known limits of the signed-of
   empty `build/`, then ran `make signoff` and `make handoff` in one go: SIGNOFF PASS, 30 passed with the record
   check, own checks 9 of 9, hand-off rc 0, the same figures and views (`runs/clean-4`). Its GDS, SPEF and activity
   file differ from clean-3's in bytes (router patches, dates), so the sums above are clean-3's. Its own
-  `signoff run --release` had not ended when this was written.
+  `signoff run --release` passed too (30 checks).
 - Hold at FF has 3.5 ps of margin (input `hub_rsp_valid`), and the decoder top's flat timing may read a block's
   hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which sign-off read
   1.5 ps lower on clean-3.
