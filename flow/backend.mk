@@ -13,12 +13,13 @@ export BACKEND_BUILD = $(BUILD)
 OPENROAD_BACKEND ?= QT_QPA_PLATFORM=offscreen NUM_CORES=$(BACKEND_THREADS) \
   openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
-.PHONY: stitch cts route eco final gds backend-checks
+.PHONY: stitch cts route eco straps final gds backend-checks
 
 stitch: $(BUILD)/5_stitch.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
+straps: $(BUILD)/7_straps.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -40,7 +41,12 @@ $(BUILD)/7_eco.odb: $(BUILD)/7_eco.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_extract.log flow/extract.tcl
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_eco.log flow/eco.tcl
 
-$(BUILD)/final.sums: $(BUILD)/7_eco.odb flow/final.tcl $(BACKEND_SETUP)
+# The grid gets M7 straps beyond the bump array on the routed database, clear of every signal wire.
+$(BUILD)/7_straps.sums: $(BUILD)/7_eco.odb flow/straps.tcl
+$(BUILD)/7_straps.odb: $(BUILD)/7_straps.sums
+	$(OPENROAD_BACKEND) -log $(BUILD)/7_straps.log flow/straps.tcl
+
+$(BUILD)/final.sums: $(BUILD)/7_straps.odb flow/final.tcl $(BACKEND_SETUP)
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png &: $(BUILD)/final.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/8_final.log flow/final.tcl
 

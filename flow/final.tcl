@@ -4,7 +4,7 @@ suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
 set build $::env(BACKEND_BUILD)
-read_db $build/7_eco.odb
+read_db $build/7_straps.odb
 source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
