@@ -105,6 +105,16 @@ layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
 
+# DEF pins are metal, but the reader puts them on the pin purpose alone, and the routed wire covers only part of
+# each. They go on the drawn layer too, so that the top can land anywhere on a pin of the abstract.
+for index in list(layout.layer_indexes()):
+    info = layout.get_info(index)
+    if info.datatype == 251:
+        drawn = layout.find_layer(info.layer, 0)
+        if drawn is None:
+            drawn = layout.insert_layer(pya.LayerInfo(info.layer, 0))
+        top.shapes(drawn).insert(top.shapes(index))
+
 for cell in layout.each_cell():
     if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA"):
         cell.clear()

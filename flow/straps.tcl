@@ -100,7 +100,56 @@ foreach name {VDD VSS} {
   set all_m7 [concat $all_m7 [dict get $shapes($name) M7]]
 }
 
+# Straps of one column: the free runs between signal shapes, each cut back to its first and last crossing with
+# a strap of its net on M6 or M8, and kept only where it reaches both
+proc column_straps {name x0 x1 y0 y1} {
+  global signal_boxes keepout shapes
+  set blocked {}
+  foreach box $signal_boxes {
+    lassign $box box_x0 box_y0 box_x1 box_y1
+    if {$box_x0 < $x1 + $keepout && $box_x1 > $x0 - $keepout && $box_y0 < $y1 && $box_y1 > $y0} {
+      lappend blocked [list [expr {$box_y0 - $keepout}] [expr {$box_y1 + $keepout}]]
+    }
+  }
+  set runs {}
+  set start $y0
+  foreach span [lsort -integer -index 0 $blocked] {
+    lassign $span low high
+    if {$low > $start} { lappend runs [list $start $low] }
+    set start [expr {max($start, $high)}]
+  }
+  if {$start < $y1} { lappend runs [list $start $y1] }
+
+  set straps {}
+  foreach run $runs {
+    lassign $run low high
+    set crossings {}
+    set reached {}
+    foreach {layer pair} {M6 M6-M7 M8 M7-M8} {
+      foreach box [dict get $shapes($name) $layer] {
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        if {$box_x0 <= $x0 && $box_x1 >= $x1 && $box_y0 >= $low && $box_y1 <= $high} {
+          lappend crossings [list $pair $box_y0 $box_y1]
+          if {$pair ni $reached} { lappend reached $pair }
+        }
+      }
+    }
+    if {[llength $reached] < 2} { continue }
+    set bottom [tcl::mathfunc::min {*}[lmap crossing $crossings {lindex $crossing 1}]]
+    set top [tcl::mathfunc::max {*}[lmap crossing $crossings {lindex $crossing 2}]]
+    lappend straps [list $bottom $top $crossings]
+  }
+  return $straps
+}
+
 # Straps and vias
+# Each new column starts midway between the grid's own and may move up to 1.5 um either way on the M7 track
+# pitch, to where its straps are longest, because the channels carry north-south signals on M7. It keeps 1 um
+# from every other M7 strap.
+set track [expr {round(0.064 * $dbu)}]
+set steps {0}
+for {set step 1} {$step <= 23} {incr step} { lappend steps $step [expr {-$step}] }
+set strap_spacing [expr {round(1.0 * $dbu)}]
 set report [open $reports/7_straps.rpt w]
 set layer_m7 [$tech findLayer M7]
 foreach name {VDD VSS} {
@@ -111,54 +160,33 @@ foreach name {VDD VSS} {
   set via_count [dict create M6-M7 0 M7-M8 0]
 
   foreach strap [dict get $shapes($name) M7] {
-    lassign $strap x0 y0 x1 y1
-    set x0 [expr {$x0 - $half_pitch}]
-    set x1 [expr {$x1 - $half_pitch}]
-    if {$x0 < [$core xMin]} { continue }
-    if {$x1 <= $strip_x && $y1 <= $strip_y} { continue }
-    if {$x1 <= $strip_x} { set y0 [expr {max($y0, $strip_y)}] }
+    lassign $strap middle_x0 y0 middle_x1 y1
+    set middle_x0 [expr {$middle_x0 - $half_pitch}]
+    set middle_x1 [expr {$middle_x1 - $half_pitch}]
+    if {$middle_x1 <= $strip_x && $y1 <= $strip_y} { continue }
+    if {$middle_x1 <= $strip_x} { set y0 [expr {max($y0, $strip_y)}] }
 
-    # Free runs of the column
-    foreach other $all_m7 {
-      lassign $other other_x0 - other_x1 -
-      if {$other_x0 < $x1 + $keepout && $other_x1 > $x0 - $keepout} {
-        error "straps: the column at x = [expr {$x0 / double($dbu)}] um meets a grid strap"
+    set best ""
+    foreach step $steps {
+      set x0 [expr {$middle_x0 + $step * $track}]
+      set x1 [expr {$middle_x1 + $step * $track}]
+      if {$x0 < [$core xMin] || $x1 > [$core xMax]} { continue }
+      set clear 1
+      foreach other $all_m7 {
+        lassign $other other_x0 - other_x1 -
+        if {$other_x0 < $x1 + $strap_spacing && $other_x1 > $x0 - $strap_spacing} { set clear 0; break }
       }
+      if {!$clear} { continue }
+      set straps [column_straps $name $x0 $x1 $y0 $y1]
+      set covered [tcl::mathop::+ 0 {*}[lmap piece $straps {expr {[lindex $piece 1] - [lindex $piece 0]}}]]
+      if {$best eq "" || $covered > [lindex $best 0]} { set best [list $covered $x0 $x1 $straps] }
     }
-    set blocked {}
-    foreach box $signal_boxes {
-      lassign $box box_x0 box_y0 box_x1 box_y1
-      if {$box_x0 < $x1 + $keepout && $box_x1 > $x0 - $keepout && $box_y0 < $y1 && $box_y1 > $y0} {
-        lappend blocked [list [expr {$box_y0 - $keepout}] [expr {$box_y1 + $keepout}]]
-      }
-    }
-    set runs {}
-    set start $y0
-    foreach span [lsort -integer -index 0 $blocked] {
-      lassign $span low high
-      if {$low > $start} { lappend runs [list $start $low] }
-      set start [expr {max($start, $high)}]
-    }
-    if {$start < $y1} { lappend runs [list $start $y1] }
+    if {$best eq "" || [lindex $best 0] == 0} { continue }
+    lassign $best covered x0 x1 straps
+    lappend all_m7 [list $x0 $y0 $x1 $y1]
 
-    # A run becomes a strap from its first to its last crossing with a strap of its net on M6 or M8,
-    # and only where it reaches both.
-    foreach run $runs {
-      lassign $run low high
-      set crossings {}
-      set reached {}
-      foreach {layer pair} {M6 M6-M7 M8 M7-M8} {
-        foreach box [dict get $shapes($name) $layer] {
-          lassign $box box_x0 box_y0 box_x1 box_y1
-          if {$box_x0 <= $x0 && $box_x1 >= $x1 && $box_y0 >= $low && $box_y1 <= $high} {
-            lappend crossings [list $pair $box_y0 $box_y1]
-            if {$pair ni $reached} { lappend reached $pair }
-          }
-        }
-      }
-      if {[llength $reached] < 2} { continue }
-      set bottom [tcl::mathfunc::min {*}[lmap crossing $crossings {lindex $crossing 1}]]
-      set top [tcl::mathfunc::max {*}[lmap crossing $crossings {lindex $crossing 2}]]
+    foreach piece $straps {
+      lassign $piece bottom top crossings
       odb::dbSBox_create $swire $layer_m7 $x0 $bottom $x1 $top STRIPE
       incr segments
       incr length [expr {$top - $bottom}]

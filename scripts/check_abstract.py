@@ -44,11 +44,13 @@ def read_lef(path):
 
 
 def read_layer_map(path):
-    """GDS layer and datatype of each metal's drawing and pin shapes, from the platform's KLayout technology."""
+    """GDS layer and datatype of each metal's drawn shapes, from the platform's KLayout technology. Pin shapes
+    don't count, because a pin purpose with no drawn metal under it is no connection for the top."""
     text = open(path).read()
     found = defaultdict(list)
     for metal, purpose, number, datatype in re.findall(r"'(M\d+)(\.PIN)? : (\d+)/(\d+)'", text):
-        found[metal].append((int(number), int(datatype)))
+        if not purpose:
+            found[metal].append((int(number), int(datatype)))
     if not found:
         fail(f"no metal layers in {path}")
     return found
@@ -104,7 +106,7 @@ def main():
     if misses:
         for miss in misses[:20]:
             print(f"  not on {miss.split()[1]} in the GDS: {miss}")
-        fail(f"{len(misses)} of {len(pins)} pin shapes are not on metal of their layer in {args.gds}")
+        fail(f"{len(misses)} of {len(pins)} pin shapes are not on drawn metal of their layer in {args.gds}")
     if any(edge is None for edge, layer in edges):
         fail("some signal pins touch no edge or two")
 
@@ -114,7 +116,7 @@ def main():
     supply = Counter(pin[0] for pin in pins if pin[1] in ("POWER", "GROUND"))
     for net, count in sorted(supply.items()):
         print(f"check_abstract: {count:5d} {net} shapes")
-    print(f"PASS check_abstract: all {len(pins)} pin shapes lie on metal of their layer in the GDS")
+    print(f"PASS check_abstract: all {len(pins)} pin shapes lie on drawn metal of their layer in the GDS")
 
 
 if __name__ == "__main__":
