@@ -27,10 +27,10 @@ mvb,core_area_um2,52488
 mvb,die_area_um2,55324.7
 mvb,excepted_endpoints,328
 mvb,exceptions,16
-mvb,hold_slack_ns,0.003533
+mvb,hold_slack_ns,0.003488
 mvb,max_delays_ns,1
 mvb,period_ns,1
-mvb,power_mw,115.342
+mvb,power_mw,115.344
 mvb,setup_slack_ns,0.004398
 mvb,synth_cells,88311
 mvb,timed_endpoints,80199
