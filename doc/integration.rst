@@ -3,8 +3,9 @@ Adzebill-MVB integration notes
 
 These notes are for the decoder top that instantiates ``mvb``. The ports, fields and registers are in the interface
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
-are measured on run clean-3, a build from a fresh clone of commit 0bb1658 with an empty ``build/``, and power and
-IR figures on its sign-off runs at commit 47969e0, which ended in SIGNOFF PASS.
+are measured on run straps-3, the release 1.1 build, and power and IR figures on its sign-off runs at commit
+7c4d3f8, which ended in SIGNOFF PASS. Its stages up to the ECO are those of run clean-3, a build from a fresh clone
+with an empty ``build/``.
 
 Placement and pins
 ------------------
@@ -39,7 +40,7 @@ the edges, and has no obstruction on M9, where the supply straps are its pins.
 Power and bumps
 ---------------
 
-M8 and M9 carry the block's power mesh. The M9 straps run north to south, 1.6 um wide on a 10 um pitch, with 16 VDD
+M8 and M9 carry the block's power mesh. The M9 straps run north to south, 2 um wide on a 10 um pitch, with 16 VDD
 straps centred at x = 8.16 + 10k um and 17 VSS straps centred at x = 3.16 + 10k um. They are the block's supply
 pins in the abstract. The mesh expects the top's 50 um bump array with VDD and VSS alternating along each row and column,
 the first bump centre (a VDD bump) 25 um from the block's lower-left corner, and each bump landing on the M9
@@ -62,15 +63,16 @@ The static drop is within the limit of 2.4% (16.8 mV) of 0.70 V on both rails at
 ====== ====== =================== ==================================================
 Load   Rail   Worst drop          Place
 ====== ====== =================== ==================================================
-virus  VDD    12.85 mV (1.84%)    SRAM clock buffer ``sram_clock_buffer_4`` at (131.9, 310.2) um
-virus  VSS    10.64 mV (1.52%)    SRAM ``g_bank[11]`` at (155.8, 46.2) um
-shift  VDD    5.55 mV (0.79%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
-shift  VSS    5.83 mV (0.83%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
+virus  VDD    12.19 mV (1.74%)    SRAM clock buffer ``sram_clock_buffer_4`` at (131.9, 310.2) um
+virus  VSS    10.37 mV (1.48%)    SRAM ``g_bank[11]`` at (155.8, 46.2) um
+shift  VDD    5.20 mV (0.74%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
+shift  VSS    5.67 mV (0.81%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
 ====== ====== =================== ==================================================
 
-Every hot spot lies at the east edge of the macro strip, farthest from the M9 straps that the west bumps feed.
-``ir/hotspots.txt`` in the hand-off lists the worst regions of each rail and load, with the cells under them and
-the layer that carries most of the drop there.
+Every hot spot lies north of the last bump row or east of the last bump column, where the mesh carries current
+farthest, and the grid has extra M7 straps there (specification, Power grid and IR drop). ``ir/hotspots.txt`` in
+the hand-off lists the worst regions of each rail and load, with the cells under them and the layer that carries
+most of the drop there.
 
 Clocks and resets
 -----------------
@@ -87,13 +89,13 @@ sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin
 3.1 fF.
 
 ====================================== ================ ================ =====================================
-Figure (run clean-3)                   SS               FF               Measured by
+Figure (run straps-3)                  SS               FF               Measured by
 ====================================== ================ ================ =====================================
-``clk`` insertion delay, flop mean     228.3 ps         156.4 ps         timing model session, from the pin
+``clk`` insertion delay, flop mean     228.4 ps         156.4 ps         timing model session, from the pin
 ``csr_clk`` insertion delay, mean      48.3 ps          32.4 ps          same
-``clk`` skew over flops and SRAMs      76.2 ps          54.5 ps          ``scripts/clock_skew.tcl``
-``clk`` skew over flops                64.6 ps          54.5 ps          same
-SRAM clock offset from the flop mean   -44.9 to 5.1 ps  -25.5 to 8.1 ps  same
+``clk`` skew over flops and SRAMs      76.4 ps          54.7 ps          ``scripts/clock_skew.tcl``
+``clk`` skew over flops                64.7 ps          54.7 ps          same
+SRAM clock offset from the flop mean   -44.9 to 5.3 ps  -25.6 to 8.3 ps  same
 ====================================== ================ ================ =====================================
 
 The clock skew script and sign-off give a flop mean of 275.9 ps at SS and 174.5 ps at FF for ``clk``, because the
@@ -182,7 +184,7 @@ register's setup time, minus the clock's insertion delay to that register. A top
 clock edge at the ``mvb`` clock pin.
 
 The models were checked against the flat block at the worst port of every interface, on setup and hold at each
-corner (``timing_models.rpt`` in the hand-off, measured on run clean-3). The port delays in that check count from
+corner (``timing_models.rpt`` in the hand-off, measured on run straps-3). The port delays in that check count from
 the clock edge at the pin, so its slacks compare like with like but are not sign-off figures. Without derates the
 input arcs agree exactly, and the output setup arcs within 10.5 ps at SS. Two differences remain:
 
@@ -208,7 +210,7 @@ made from another database than ``final.odb``. ``MANIFEST`` lists every file wit
 File                            Contents
 =============================== ================================================================================
 ``mvb.gds``                     layout, a copy of the final GDS (the SRAMs are empty cells)
-``mvb.lef``                     abstract, checked against the GDS (``abstract_check.txt``)
+``mvb.lef``                     abstract, each pin checked to lie on drawn metal in the GDS (``abstract_check.txt``)
 ``mvb_SS.lib`` and others       timing models, see above, with ``timing_models.rpt``
 ``mvb_top.sdc``                 boundary constraints
 ``mvb.v.gz``                    final netlist, without fillers and tap cells
@@ -222,7 +224,7 @@ File                            Contents
 =============================== ================================================================================
 
 The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on clean-3, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+workload run (5,151.5 to 12,839.5 ns on straps-3, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
 we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
 toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
 0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
@@ -242,16 +244,14 @@ The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary
 Open items
 ----------
 
-The block is signed off (SIGNOFF PASS on run clean-3). These limits remain:
+The block is signed off (SIGNOFF PASS on run straps-3). These limits remain:
 
 - Hold at FF has 3.5 ps of margin, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. The top's flat timing
   may read a block's hold a few ps worse than the block alone, so check this path there first.
-- The skew over all ``clk`` sinks is 76.2 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.9 ps
+- The skew over all ``clk`` sinks is 76.4 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.9 ps
   before the flop mean. The top adds its own skew to the block's.
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
-- On clean-1, 1,323 of the 1,342 signal pin rectangles had no drawing metal (datatype 0) under them in the GDS and
-  were there only as pin shapes (datatype 251). This has not been checked again on clean-3, and whether the top's
-  checks take that datatype as metal has not been checked.
 - The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
   accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.
-- The hot spots are listed but no stage has cleared them yet. The worst virus VDD point is an SRAM clock buffer.
+- The straps stage lowered the hot spots by up to 0.66 mV, but clock buffers were not moved for them, because that
+  needs a new detailed route. The worst virus VDD point is still beside an SRAM clock buffer.

@@ -1,6 +1,44 @@
 Adzebill-MVB release notes
 ==========================
 
+Release 1.1
+-----------
+
+Release 1.1 is the commit tagged ``release-1.1``. The RTL, constraints and every stage up to the ECO are those of
+release 1.0. Two changes follow the ECO stage:
+
+- A straps stage (``flow/straps.tcl``) adds M7 straps to the grid north of the last bump row and east of the last
+  bump column, where every IR hot spot lay, on the routed database and clear of every signal route. The worst
+  static drop at the virus load falls from 12.85 to 12.19 mV on VDD and from 10.64 to 10.37 mV on VSS.
+- The GDS now carries the block's signal pins on the drawn metal layers as well as on the pin purpose. In release
+  1.0 the routed wire covered only part of each pin, and 32 pins had no drawn metal at all, so the top could land
+  on a pin with no metal under it. The abstract check now counts drawn metal only.
+
+The build is run straps-3: ``make signoff SIGNOFF_RECORD=--record`` at 7c4d3f8 on a copy of release 1.0's build,
+where make found the stages to the ECO up to date and ran the straps and final stages. It ended in SIGNOFF PASS
+(29 checks) with our own checks 9 of 9, and at 6675261 ``make handoff`` built the hand-off (rc 0) and
+``signoff run signoff/mvb.toml --release`` ended in SIGNOFF PASS (30 checks, the record included). The runs are in
+``runs/runs.rst`` and ``runs/grid_straps.rst``, with the tools' lines in ``runs/straps-3``. No clean build from a
+fresh clone was run for this release.
+
+================================ ========================== ============================ ============================
+Target                           Specification              Release 1.0 (clean-3)        Release 1.1 (straps-3)
+================================ ========================== ============================ ============================
+Static IR drop, virus load       at most 2.4% of 0.70 V     1.84% VDD, 1.52% VSS         1.74% VDD, 1.48% VSS
+Static IR drop, scan shift load  at most 2.4%               0.79% VDD, 0.83% VSS         0.74% VDD, 0.81% VSS
+Skew over all ``clk`` sinks      at most 80 ps              76.2 ps at SS                76.4 ps at SS
+Hold, every mode and corner      no negative slack          +3.5 ps at FF                +3.5 ps at FF (3.488)
+================================ ========================== ============================ ============================
+
+Every other figure of release 1.0 below is unchanged: setup, clock slew, power at both loads, cells, wire,
+SLVT share, scan, BIST and the bench. The views are those listed for release 1.0, rebuilt from the new final
+database. Their table values moved by up to 0.7 ps at SS, the top SDC's late ``clk`` latency by 0.1 ps, and the
+abstract is unchanged.
+
+Known limits of release 1.1 are those of release 1.0, with two changes. The hot spots are lowered, but clock
+buffers were not moved for them, because a move needs a detailed route of the whole block. Hold at FF has 3.488 ps
+and the skew 3.6 ps of margin.
+
 Release 1.0
 -----------
 

@@ -390,6 +390,13 @@ signals. The M8 mesh is 2 um wide at a 6 um pitch and the M9 straps are 2 um wid
 on both layers, because a cell can be 50 um or more from the nearest bump of its net and the mesh carries its
 current all that way.
 
+The bump array leaves two strips farther from the bumps than the rest of the core: north of the last bump row
+(y = 275 um, 57.6 um below the north edge) and east of the last bump column (x = 125 um, 41.3 um inside the east
+edge). Every hot spot lies in them. There the grid gets a second M7 strap of each net between its own, wherever
+the signal routes on M7 leave room. The straps are added on the routed database (``flow/straps.tcl``), 0.3 um
+clear of every signal shape, so no route changes, and each runs only between crossings with an M6 and an M8 strap
+of its net, with vias at both.
+
 Each rail may drop 3% of 0.70 V at 1.25 times the virus power. Static drop is linear in current, so that is 2.4%
 (16.8 mV) at the virus power itself, the limit that sign-off applies.
 
@@ -399,7 +406,7 @@ Part                Budget   Notes
 M8 and M9           4 mV     mesh between bumps
 M5 to M7            5 mV     straps and their vias
 M1 to M4            6 mV     rails, macro pins and their vias
-Reserve             1.8 mV   hot spots under the crossbar and lane scalers
+Reserve             1.8 mV   hot spots
 Total               16.8 mV  2.4% of 0.70 V
 =================== ======== =======================================================================
 

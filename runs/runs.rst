@@ -52,6 +52,10 @@ clean-3   0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0         
 clean-3   0c758bf    release, PASS     +4.4      0.0        +3.5      0          0         32,085       closure_pass.rst
 eco-7     0c758bf    Vt swaps, 8 ps    +4.4      0.0        +4.7      0          not run   (final)      closure_pass.rst
 clean-4   0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       closure_pass.rst
+straps-1  0c758bf    IR trial          +4.4      0.0        +5.0      0          0         32,085       grid_straps.rst
+straps-2  0c758bf    IR trial          +4.4      0.0        +5.0      0          0         32,085       grid_straps.rst
+straps-3  0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       grid_straps.rst
+straps-3  0c758bf    release, PASS     +4.4      0.0        +3.5      0          0         32,085       grid_straps.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

@@ -206,6 +206,7 @@ def main():
                         help="DEF whose DIEAREA gives the outline")
     parser.add_argument("--supply", type=float, default=0.70, help="supply voltage in V")
     parser.add_argument("--out", type=Path, default=Path("build/mvb/ir_maps"))
+    parser.add_argument("--scale-mv", type=float, help="top of the colour scale in mV, to compare maps of two runs")
     arguments = parser.parse_args()
 
     die = read_die(arguments.def_file)
@@ -220,6 +221,10 @@ def main():
 
     # One colour scale for all maps, so the loads can be compared by eye.
     top_mv = max(float(drops.max()) for *_, drops in maps)
+    if arguments.scale_mv is not None:
+        if arguments.scale_mv < top_mv:
+            fail(f"--scale-mv {arguments.scale_mv} is below the worst drop, {top_mv:.2f} mV")
+        top_mv = arguments.scale_mv
     if top_mv <= 0.0:
         top_mv = 1.0
 

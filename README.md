@@ -9,21 +9,20 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 <img src="doc/images/routed.png" width="250" alt="Routed layout: lanes in the west strip, twelve SRAMs in three rows of four in the east strip">
 
 The picture is the routed layout of run clean-3, made by `flow/final.tcl` and reduced with `make picture-routed`.
+It leaves the supply nets out, so it is also the layout of release 1.1, whose signal routes are the same.
 
-**Signed off: SIGNOFF PASS.** Run clean-3 built the block from a fresh clone of commit 0bb1658 with an empty
-`build/` (`make final`, then `make handoff-views`), and `make signoff SIGNOFF_RECORD=--record` at commit 47969e0,
-which adds only that build's timing views and drops the last pending row, ended in **SIGNOFF PASS**, 29 checks
-passed, with our own checks 9 passed and 0 failed on the same final database (`runs/clean-3/signoff_47969e0.txt`,
-`runs/clean-3/own_checks.txt`, record in `runs/closure_pass.rst`, section "The 72 ps leaf slew tree routed, and
-the release build"). `signoff/pending` is gone. `runs/signoff.csv` holds that run's figures.
+**Signed off: SIGNOFF PASS.** Run straps-3 is a copy of release 1.0's build (clean-3, a fresh clone with an empty
+`build/`) with the straps stage and the final stage run at commit 7c4d3f8, the only stages whose inputs changed.
+`make signoff SIGNOFF_RECORD=--record` there ended in **SIGNOFF PASS**, 29 checks passed, with our own checks 9
+passed and 0 failed on the same final database (`runs/straps-3/signoff_7c4d3f8.txt`, `runs/straps-3/own_checks.txt`,
+record in `runs/grid_straps.rst`). `signoff/pending` is gone. `runs/signoff.csv` holds that run's figures.
 
-**Release 1.0.** `signoff run signoff/mvb.toml --release` on the same build at commit f03510d, which adds the
-record of that run, ended in **SIGNOFF PASS**, 30 checks passed with every figure within 2% of the record
-(`runs/clean-3/release_f03510d.txt`), and `make handoff` there built every hand-off view (rc 0). Release 1.0 is the
-commit tagged `release-1.0`: its RTL, constraints, flow and compared views (`views/mvb.lef`, `views/mvb_*.lib`,
-`views/mvb_top.sdc`) are those of f03510d, and the commits after f03510d change only documents, records and the
-IR summary views from the same build. The release notes are in doc/release_notes.rst. `bash .ci/run` on a fresh
-clone of `release-1.0` with an empty HOME gave `ci: 5 passed, 0 failed`.
+**Release 1.1.** `signoff run signoff/mvb.toml --release` on the same build at commit 6675261, which adds the record
+of that run, ended in **SIGNOFF PASS**, 30 checks passed with every figure within 2% of the record (`runs/straps-3/release_6675261.txt`), and `make handoff` there built every
+hand-off view (rc 0). Release 1.1 is the commit tagged `release-1.1`: its RTL, constraints, flow and compared views
+are those of 7c4d3f8, and the commits after it change only documents, records, the IR summary views and the
+`--scale-mv` option of `scripts/ir_map.py`. Release 1.0 (tag `release-1.0`) and what 1.1 changes are described in
+doc/release_notes.rst.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -31,9 +30,9 @@ goal. From here an RTL change needs a reason from a report, a review or a failin
 
 ## Targets and results
 
-Figures are from run clean-3 (RTL 0c758bf, flow files as at 9f30f80; stages from a fresh clone of 0bb1658):
-sign-off figures from `make signoff` at 47969e0, at the virus load and at the scan shift load, own checks from the
-make targets named in the same `make signoff`, all on that final database.
+Figures are from run straps-3 (RTL 0c758bf; stages to the ECO from clean-3, flow files as at 9f30f80; straps and
+final stages at 7c4d3f8): sign-off figures from `make signoff` at 7c4d3f8, at the virus load and at the scan shift
+load, own checks from the make targets named in the same `make signoff`, all on that final database.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -47,12 +46,12 @@ make targets named in the same `make signoff`, all on that final database.
 | Setup, every mode and corner | no negative slack | +4.4 ps at SS in func (`u_xbar.lane_record[333]` to `g_lane[2].u_lane.select_factor_q[51]`) | pass |
 | Hold, every mode and corner | no negative slack | +3.5 ps at FF in func and shift (input `hub_rsp_valid` to `u_fill.rsp_valid_q`; the ECO stage moved 75 flops to RVT for the SRAM write data) | pass |
 | Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 56.2 ps against 60 ps, no pin over (clocks 16 of 16) | pass |
-| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.84% VDD (12.85 mV), 1.52% VSS (10.64 mV), 115.3 mW | pass |
-| Static IR drop, scan shift load | at most 2.4% | 0.79% VDD (5.55 mV), 0.83% VSS (5.83 mV), 54.4 mW | pass |
+| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.74% VDD (12.19 mV), 1.48% VSS (10.37 mV), 115.3 mW | pass |
+| Static IR drop, scan shift load | at most 2.4% | 0.74% VDD (5.20 mV), 0.81% VSS (5.67 mV), 54.4 mW | pass |
 | RTL against the final netlist | proved or simulated equal | rtl 7 of 7, equiv 6 of 6 | pass |
 | Routing, DRC, LVS | clean | 0 router violations and 0 opens of 106,757 nets, 775,611 um of wire, drc 3 of 3, lvs 7 of 7 | pass |
 | SLVT share | at most 32% of cells | 6.8% (`make backend-checks`) | pass (own check) |
-| Core clock skew over all `clk` sinks | at most 80 ps | 76.2 ps at SS, 54.5 ps at FF (flops alone 64.6 and 54.5); SRAM clocks -44.9 to +5.1 ps from the flop mean at SS | pass (own check) |
+| Core clock skew over all `clk` sinks | at most 80 ps | 76.4 ps at SS, 54.7 ps at FF (flops alone 64.7 and 54.7); SRAM clocks -44.9 to +5.3 ps from the flop mean at SS | pass (own check) |
 | Scan | at least 16 chains, shift through all | 16 on `clk`, 1 on `csr_clk`, 18,501 flops, 1,301 shift cycles | pass (own check) |
 | Four-state reset | no control output unknown after reset | none on final.v, and the cut reset of `u_bist.quiesce` is caught | pass (own check) |
 | Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 61.6% of the core in cells, taps and macros after routing | frozen |
@@ -61,22 +60,22 @@ make targets named in the same `make signoff`, all on that final database.
 
 Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
 
-- The release build clean-3 ran in two parts (`make final` first). clean-4, a fresh clone of `release-1.0` with an
-  empty `build/`, then ran `make signoff` and `make handoff` in one go: SIGNOFF PASS, 30 passed with the record
-  check, own checks 9 of 9, hand-off rc 0, the same figures and views (`runs/clean-4`). Its GDS, SPEF and activity
-  file differ from clean-3's in bytes (router patches, dates), so the sums above are clean-3's. Its own
-  `signoff run --release` passed too (30 checks).
-- Hold at FF has 3.5 ps of margin (input `hub_rsp_valid`), and the decoder top's flat timing may read a block's
-  hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which sign-off read
-  1.5 ps lower on clean-3.
-- The skew over all `clk` sinks is 76.2 ps at SS against 80 ps, because the SRAM clocks reach up to 44.9 ps before
-  the flop mean; the flops alone spread 64.6 ps.
+- Release 1.1 was not built from a fresh clone. Its stages up to the ECO have the same inputs as release 1.0's,
+  which clean-3 (in two parts) and clean-4 (a fresh clone of `release-1.0` with an empty `build/`, `make signoff`
+  and `make handoff` in one go, `runs/clean-4`) built with the same figures. Routed databases from two builds
+  differ in a few router patch shapes, so the GDS and SPEF of another build have other checksums than those below.
+- Hold at FF has 3.5 ps of margin (3.488 ps, input `hub_rsp_valid`), and the decoder top's flat timing may read a
+  block's hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which
+  sign-off read 1.5 ps lower.
+- The skew over all `clk` sinks is 76.4 ps at SS against 80 ps, because the SRAM clocks reach up to 44.9 ps before
+  the flop mean; the flops alone spread 64.7 ps.
 - Mutant 10 of the mutants check (the hold path of `col_tag` in `rtl/mvb_regs.sv`) survives. The register file runs
   on a clock that ticks only on a write, so the hold path is used only while `scan_en` opens the gate, and no
   functional test reaches it.
 - The virus load falls short of its description in the specification (section Power loads).
-- The IR hot spots are listed in the hand-off, but no stage clears them yet. The worst virus VDD point is an SRAM
-  clock buffer (`sram_clock_buffer_4`, 12.85 mV).
+- The straps stage lowered the IR hot spots (worst virus drop 12.85 to 12.19 mV), but no clock buffer was moved
+  for them, because a move needs a detailed route of the whole block, which this machine's memory cannot hold on
+  the closed database. The worst virus VDD point is still beside an SRAM clock buffer (`sram_clock_buffer_4`).
 - The timing models carry no derates and their output hold is optimistic (doc/integration.rst, Timing models).
 
 ## Using it
@@ -90,6 +89,7 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `bash .ci/run` | the test command: `make ci`, which runs the bench and lock checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its fault test |
 | `make bench` | `signoff run signoff/mvb.toml --only lock,design,bench` |
 | `make synth`, `make place` | synthesis, then floorplan, power grid, scan swap, global and detailed placement |
+| `make straps` | the extra M7 straps north of the last bump row and east of the last bump column, on the routed database after the ECO stage (`build/mvb/7_straps.odb`); `make final` runs it |
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
 | `make bist-final`, `make bist-fault` | memory BIST through the register port on `build/mvb/final.v` in Icarus Verilog, then the same with one data bit of bank 6 stuck, which BIST must report (logs and reports in `build/mvb/bist_*`) |
@@ -97,16 +97,18 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make handoff-views`, `make handoff-ir-view`, `make handoff-fault` | copy the abstract, timing models and boundary SDC to `views/`, which sign-off compares with the built ones, and after sign-off the IR summary; show the abstract check failing on a moved pin |
 | `make handoff-saif-fault`, `make handoff-hotspots-fault` | show the SAIF read-back failing on a file whose 2,000 busiest data pins lost their toggles, and the hot-spot report naming a planted spot first |
 
-The large views come from the build and are not committed. From clean-3's hand-off (`make handoff` at commit
-f03510d on the clean-3 build, after its `make signoff`; the full list with the small views is in
-`runs/clean-3/handoff/MANIFEST`):
+The large views come from the build and are not committed. From straps-3's hand-off (`make handoff` at commit
+6675261 on the straps-3 build, after its `make signoff`; the full list with the small views is in
+`runs/straps-3/handoff/MANIFEST`):
 
 | File | Bytes | sha256 |
 |---|---|---|
-| `mvb.gds` | 171,045,760 | `3ea09bc996d9965ac639f1358bee117e5fae0fc1fac913334284cce8956e96db` |
+| `mvb.gds` | 171,217,404 | `7cbd71c0b8478f9faa1f09a376f584490afc487e02ce97589d19c911e7f43ff9` |
 | `mvb.v.gz` | 1,669,794 | `e04f1182add92439eb4824660f731d34c8c348c3ef260ddf296b4b477ed33b94` |
-| `mvb.spef.gz` | 49,918,208 | `b6798f7b14114e83f25c3c47550513c24a70bd654d98a4e2ef0250a6ea5204b5` |
-| `virus_activity.saif.gz` | 1,698,391 | `fa457f6b9a19824c4dc318b42fd8d972902931271ed16c75d2aca7065f9e2b2f` |
+| `mvb.spef.gz` | 49,907,361 | `5a6585967ab352ba4c8c68c93ed253df5ca9986f60c4e0d3f8ea1137825a005e` |
+| `virus_activity.saif.gz` | 1,698,391 | `bcb7dc826f323743ba255834c81eec10af338b9b74723ead54d5ee35c9e030ff` |
+
+The netlist is release 1.0's, byte for byte.
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 
