@@ -604,3 +604,32 @@ SPEF and activity files have other checksums (``runs/clean-4/MANIFEST``); every 
   handoff rc 0
 
 ``signoff run --release`` on clean-4, beside ``make handoff``, ended in SIGNOFF PASS with 30 checks passed.
+
+More candidates for the SRAM clocks (cts-11)
+--------------------------------------------
+
+After release 1.1, the tree stage ran once in a scratch folder from release 1.0's stitched database, with
+``flow/cts.tcl`` changed in one place (a copy, not committed): each SRAM clock buffer tried the eight best-ranked
+tree nets instead of three. It ran at 4 threads, where the flow uses 8, and was stopped after the SRAM clocks were
+hung, so nothing after that point was judged. The offsets moved both ways, because each hang loads the nets that
+the next SRAM tries::
+
+  cts: g_bank\[2\].u_bank.u_sram.u_macro hung on clknet_leaf_39_clk, -5.9 ps on average
+  cts: g_bank\[3\].u_bank.u_sram.u_macro hung on clknet_2_2_0_clk, -37.6 ps on average
+  cts: g_bank\[7\].u_bank.u_sram.u_macro hung on clknet_leaf_64_clk, -6.2 ps on average
+  cts: SS flop mean 317.0 ps, flop spread 78.7 ps, SRAM offsets -70.1 to 7.5 ps
+  cts: FF flop mean 196.5 ps, flop spread 63.4 ps, SRAM offsets -37.9 to 5.1 ps
+
+=============== ================= =================
+SRAM            cts-10, 3 nets    cts-11, 8 nets
+=============== ================= =================
+``g_bank[2]``   -7.5 ps           -5.9 ps
+``g_bank[3]``   +1.1 ps           -37.6 ps
+``g_bank[6]``   -9.4 ps           -43.9 ps
+``g_bank[7]``   -24.4 ps          -6.2 ps
+SS range        -36.9 to -2.2 ps  -70.1 to +7.5 ps
+=============== ================= =================
+
+``g_bank[2]``, whose write data sets the hold floor of the SRAM inputs, stays late, and the SS range would put the
+skew over all ``clk`` sinks far past 80 ps. A wider search alone is therefore no fix. The hang needs a target for
+each SRAM against the flops that feed it, chosen for all twelve together under the skew limit.

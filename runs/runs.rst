@@ -56,6 +56,7 @@ straps-1  0c758bf    IR trial          +4.4      0.0        +5.0      0         
 straps-2  0c758bf    IR trial          +4.4      0.0        +5.0      0          0         32,085       grid_straps.rst
 straps-3  0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       grid_straps.rst
 straps-3  0c758bf    release, PASS     +4.4      0.0        +3.5      0          0         32,085       grid_straps.rst
+cts-11    0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       closure_pass.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
