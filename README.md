@@ -23,6 +23,7 @@ hand-off view (rc 0). Release 1.1 is the commit tagged `release-1.1`: its RTL, c
 are those of 7c4d3f8, and the commits after it change only documents, records, the IR summary views and the
 `--scale-mv` option of `scripts/ir_map.py`. Release 1.0 (tag `release-1.0`) and what 1.1 changes are described in
 doc/release_notes.rst.
+`bash .ci/run` on a fresh clone of `release-1.1` with an empty HOME gave `ci: 5 passed, 0 failed`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
