@@ -18,12 +18,12 @@ passed and 0 failed on the same final database (`runs/straps-3/signoff_7c4d3f8.t
 record in `runs/grid_straps.rst`). `signoff/pending` is gone. `runs/signoff.csv` holds that run's figures.
 
 **Release 1.1.** `signoff run signoff/mvb.toml --release` on the same build at commit 6675261, which adds the record
-of that run, ended in **SIGNOFF PASS**, 30 checks passed with every figure within 2% of the record (`runs/straps-3/release_6675261.txt`), and `make handoff` there built every
-hand-off view (rc 0). Release 1.1 is the commit tagged `release-1.1`: its RTL, constraints, flow and compared views
-are those of 7c4d3f8, and the commits after it change only documents, records, the IR summary views and the
-`--scale-mv` option of `scripts/ir_map.py`. Release 1.0 (tag `release-1.0`) and what 1.1 changes are described in
-doc/release_notes.rst.
-`bash .ci/run` on a fresh clone of `release-1.1` with an empty HOME gave `ci: 5 passed, 0 failed`.
+of that run, ended in **SIGNOFF PASS**, 30 checks passed with every figure within 2% of the record
+(`runs/straps-3/release_6675261.txt`), and `make handoff` there built every hand-off view (rc 0). Release 1.1 is the
+commit tagged `release-1.1`: its RTL, constraints, flow and compared views are those of 7c4d3f8, and the commits after
+it change only documents, records, the IR summary views and the `--scale-mv` option of `scripts/ir_map.py`. Release
+1.0 (tag `release-1.0`) and what 1.1 changes are described in doc/release_notes.rst. `bash .ci/run` on a fresh clone
+of `release-1.1` with an empty HOME gave `ci: 5 passed, 0 failed`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
