@@ -13,11 +13,12 @@ export BACKEND_BUILD = $(BUILD)
 OPENROAD_BACKEND ?= QT_QPA_PLATFORM=offscreen NUM_CORES=$(BACKEND_THREADS) \
   openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
-.PHONY: stitch cts route eco straps final gds backend-checks
+.PHONY: stitch cts route clocks eco straps final gds backend-checks
 
 stitch: $(BUILD)/5_stitch.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
+clocks: $(BUILD)/7_clocks.odb
 eco: $(BUILD)/7_eco.odb
 straps: $(BUILD)/7_straps.odb
 final: $(BUILD)/final.odb
@@ -35,8 +36,14 @@ $(BUILD)/7_route.sums: $(BUILD)/6_cts.odb flow/route.tcl $(BACKEND_SETUP)
 $(BUILD)/7_route.odb: $(BUILD)/7_route.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_route.log flow/route.tcl
 
+# Clock cells at IR hot spots move to the spots of flow/clock_moves.txt, the SRAM clocks are hung for their
+# target, and the block is routed again.
+$(BUILD)/7_clocks.sums: $(BUILD)/7_route.odb flow/clocks.tcl flow/clock_moves.txt $(BACKEND_SETUP)
+$(BUILD)/7_clocks.odb: $(BUILD)/7_clocks.sums
+	$(OPENROAD_BACKEND) -log $(BUILD)/7_clocks.log flow/clocks.tcl
+
 # The last hold misses are repaired on the routed database by Vt swaps, timed with its own extraction.
-$(BUILD)/7_eco.sums: $(BUILD)/7_route.odb flow/extract.tcl flow/eco.tcl $(BACKEND_SETUP)
+$(BUILD)/7_eco.sums: $(BUILD)/7_clocks.odb flow/extract.tcl flow/eco.tcl $(BACKEND_SETUP)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_extract.log flow/extract.tcl
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_eco.log flow/eco.tcl
