@@ -1,4 +1,4 @@
-# Clock cells of mvb on the routed database: cells moved off IR hot spots, and SRAM clocks hung for their target
+# Clock cells of mvb on the routed database: cells moved off IR hot spots, and the block routed again
 
 suppress_message STA 1212
 suppress_message STA 1111
@@ -117,16 +117,8 @@ foreach sram $srams ss [dict get $routed SS srams] ff [dict get $routed FF srams
     [[[[lindex $sram 1] findITerm A] getNet] getName] $ss $ff [sram_input_hold [lindex $sram 0]]]
 }
 
-# Target of the SRAM clocks
-# An SRAM's inputs need their hold from an early clock, and its outputs have over 100 ps of hold and 600 ps of
-# setup to spare (release 1.1). An SRAM clocked before the earliest flop widens the skew over all sinks, which
-# the specification holds to 80 ps, and in release 1.1 bank 7 at 231 ps did so (76.4 ps against 64.7 over
-# the flops). So each SRAM aims at the earliest flop's arrival at SS, and none is hung earlier than that.
-set target $flop_min
-note [format "target: SRAM clocks at %.1f ps at SS, the earliest flop" $target]
-
 # Placement estimates
-# A candidate is judged by the change it makes in the placement estimate, added to the routed arrival.
+# A move is judged by the change it makes in the placement estimate of its sinks' clock arrival.
 set_propagated_clock [all_clocks]
 proc estimate {} {
   estimate_parasitics -placement
@@ -142,11 +134,12 @@ global_route -start_incremental
 
 # Moves off the hot spots
 # flow/clock_moves.txt gives each clock cell that was a hot spot's worst instance a spot, from the drop maps of
-# the last signed-off database. The cell goes to the nearest legal place with every other cell locked. A cell
-# that drives flops keeps its move only while its flops' estimated arrivals stay inside the flops' estimated
-# range at SS and within move_limit ps of where they were; an SRAM clock buffer's change is left to the
-# hanging below, which sees the new place. The limit is the hold margin that the ECO stage after this one
-# repairs to, so a flop moved by it is still seen there.
+# the last signed-off database. The cell goes to the nearest legal place with every other cell locked. It keeps
+# its move only while its sinks' estimated clock arrivals stay within move_limit ps of where they were at SS,
+# and, for a cell that drives flops, inside the flops' estimated range. The limit is the hold margin that the
+# ECO stage after this one repairs to, so a sink moved by it is still seen there. SRAM clocks are not rehung
+# here: clocks-3 judged rehung SRAM clocks by the placement estimate, and after routing they came up to 24 ps
+# from it (bank 7 at 267.2 ps against 243.3 estimated, bank 6 at 229.9 against 250.2).
 set move_limit 5.0
 set moves_file flow/clock_moves.txt
 set handle [open $moves_file]
@@ -198,8 +191,8 @@ foreach move $moves {
   set after [lmap pin $sinks {clk_arrival $pin SS}]
   set shift [tcl::mathfunc::max {*}[lmap a $after b $before {expr {abs($a - $b)}}]]
   set kept 1
-  if {!$sram_buffer && ($shift > $move_limit || [tcl::mathfunc::min {*}$after] < [lindex $estimated_flops 0] ||
-      [tcl::mathfunc::max {*}$after] > [lindex $estimated_flops 1])} {
+  if {$shift > $move_limit || (!$sram_buffer && ([tcl::mathfunc::min {*}$after] < [lindex $estimated_flops 0] ||
+      [tcl::mathfunc::max {*}$after] > [lindex $estimated_flops 1]))} {
     place_alone $inst $old_x $old_y
     estimate
     set kept 0
@@ -209,117 +202,12 @@ foreach move $moves {
     [expr {$new_y / double($dbu)}] $shift [expr {$kept ? "kept" : "undone"}]]
 }
 
-# Nets of the ungated register tree, from the port down to the clock gates, flops and SRAM buffers
-set tree_nets {}
-set front [list [[$block findBTerm clk] getNet]]
-while {[llength $front] > 0} {
-  set next {}
-  foreach net $front {
-    lappend tree_nets $net
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] &&
-          ![string match sram_clock_buffer_* [$inst getName]]} {
-        lappend next [[$inst findITerm Y] getNet]
-      }
-    }
-  }
-  set front $next
-}
-
-# Hanging the SRAMs
-# Each SRAM buffer tries the tree nets with a sink within reach of it, ranked by a guess: the driver's arrival,
-# 0.5 r c L squared on M5 for the wire from the driver (19 ohm and 0.2 fF a micron), and 45 ps from the buffer's
-# input to the SRAM pin, as release 1.1 read them. It tries up to four, judged by the estimate, and stops at one
-# within window ps after the target. An SRAM clocked before the target takes the candidate nearest after it,
-# if that lies within the window, since a later one would cost the SRAM's inputs their hold; an SRAM clocked
-# after the target changes only for a gain of at least 5 ps. A change that widens the flops' estimated range by
-# more than 1 ps at SS (a long wire on a trunk net slows its whole subtree) is taken back.
-set reach [expr {60 * $dbu}]
-set window 10.0
-set flops_before [flop_range SS]
-note [format "estimate: SS flops %.1f to %.1f ps before the hanging (placement estimate)" {*}[lrange $flops_before 0 1]]
-foreach sram $srams routed_ss [dict get $routed SS srams] estimated_ss [dict get $estimated SS] {
-  lassign $sram inst buffer pin
-  set input [$buffer findITerm A]
-  set present [$input getNet]
-  set place [center [$buffer getBBox]]
-  set candidates {}
-  foreach net $tree_nets {
-    if {$net eq $present} { continue }
-    set nearest ""
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} { set driver $other; continue }
-      set where [center [$other getBBox]]
-      if {$nearest eq "" || [distance $place $where] < [distance $place $nearest]} { set nearest $where }
-    }
-    if {$driver eq "" || $nearest eq "" || [distance $place $nearest] > $reach} { continue }
-    set length [expr {[distance $place [center [$driver getBBox]]] / double($dbu)}]
-    set guess [expr {[clk_arrival [sta_pin $driver] SS] + 0.0019 * $length * $length + 45.0 + \
-      $routed_ss - $estimated_ss - $target}]
-    lappend candidates [list $net [expr {abs($guess - $window / 2)}]]
-  }
-  set best $present
-  set tried 0
-  set best_predicted [expr {$routed_ss + [clk_arrival $pin SS] - $estimated_ss}]
-  note [format "try:  %-36s %-22s SS %6.1f ps (estimated, present)" [$inst getName] [$present getName] $best_predicted]
-  if {$best_predicted < $target || $best_predicted > $target + $window} {
-    set early [expr {$best_predicted < $target}]
-    foreach candidate [lrange [lsort -real -index 1 $candidates] 0 3] {
-      set net [lindex $candidate 0]
-      $input disconnect
-      $input connect $net
-      estimate
-      set tried 1
-      set predicted [expr {$routed_ss + [clk_arrival $pin SS] - $estimated_ss}]
-      note [format "try:  %-36s %-22s SS %6.1f ps (estimated)" [$inst getName] [$net getName] $predicted]
-      if {$predicted < $target} { continue }
-      if {$early} {
-        set better [expr {$predicted <= $target + $window && ($best eq $present || $predicted < $best_predicted)}]
-      } else {
-        set better [expr {$predicted + 5.0 <= $best_predicted}]
-      }
-      if {$better} {
-        set best $net
-        set best_predicted $predicted
-      }
-      if {$best ne $present && $best_predicted <= $target + $window} { break }
-    }
-  }
-  $input disconnect
-  $input connect $best
-  set verdict "kept"
-  if {$best ne $present} {
-    estimate
-    set flops [flop_range SS]
-    if {[lindex $flops 0] < [lindex $flops_before 0] - 1.0 || [lindex $flops 1] > [lindex $flops_before 1] + 1.0} {
-      set verdict [format "taken back, flops %.1f to %.1f ps" {*}[lrange $flops 0 1]]
-      $input disconnect
-      $input connect $present
-      estimate
-      set tried 0
-      set best $present
-      set best_predicted [expr {$routed_ss + [clk_arrival $pin SS] - $estimated_ss}]
-    } else {
-      set verdict "changed"
-      set flops_before $flops
-      set tried 0
-    }
-  }
-  if {$tried} { estimate }
-  note [format "hang: %-36s %-22s -> %-22s SS %6.1f -> %6.1f ps (estimated), %s" [$inst getName] \
-    [$present getName] [$best getName] $routed_ss $best_predicted $verdict]
-}
-estimate
 foreach corner {SS FF} {
-  lassign [flop_range $corner] low high
-  set arrivals [sram_arrivals $corner]
-  set moved [lmap now $arrivals was [dict get $estimated $corner] then [dict get $routed $corner srams] {
+  set moved [lmap now [sram_arrivals $corner] was [dict get $estimated $corner] then [dict get $routed $corner srams] {
     expr {$then + $now - $was}
   }]
-  note [format "estimate: %s flops %.1f to %.1f ps (placement estimate), SRAMs %.1f to %.1f ps (routed before plus the change)" \
-    $corner $low $high [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
+  note [format "estimate: %s SRAMs %.1f to %.1f ps (routed before plus the change)" $corner \
+    [tcl::mathfunc::min {*}$moved] [tcl::mathfunc::max {*}$moved]]
 }
 
 # Global route of the changed nets

@@ -1,0 +1,96 @@
+Clock cells at the hot spots and SRAM clock targets (release 1.2)
+==================================================================
+
+Release 1.1 cleared its IR hot spots by grid straps only, and listed two weaknesses of the clock: the worst
+virus VDD point sat beside an SRAM clock buffer, and the SRAM clocks spread the skew over all ``clk`` sinks to
+76.4 ps against 80. This record covers the clock stage that works on both, the trials that shaped it, and the
+sign-off of the database it made.
+
+Why clock cells, and which
+--------------------------
+
+Sign-off's voltage files of straps-3 (release 1.1, ``build/signoff/mvb-virus/ir``) give the drop at every
+supply pin, fillers included. A filler draws no current, so its pins read the mesh at a free place. Near the
+worst VDD pin, ``sram_clock_buffer_4`` at (131.9, 310.2) um with 12.19 mV, free places 14.7 um to the south read
+9.21 mV on VDD and 6.71 mV on VSS, and the flop beside the buffer in the same row read 12.188 mV.
+
+``scripts/clock_moves.py`` takes each clock cell that the hot-spot list of the same database
+(``views/hotspots.txt`` of release 1.1) names as the worst instance of a virus hot spot, and gives it the free
+place within 15 um where the drop of both rails together is least. Its output, ``flow/clock_moves.txt``, is
+committed and is the stage's input::
+
+  clkbuf_leaf_79_clk 134.028 23.490  # VSS hot spot; drops there VDD 4.47 VSS 10.26 mV ..., at the spot VDD 2.37 VSS 8.80 mV, 7.2 um away
+  sram_clock_buffer_3 85.320 297.270  # VSS hot spot; drops there VDD 9.16 VSS 9.86 mV ..., at the spot VDD 6.08 VSS 6.98 mV, 14.9 um away
+  sram_clock_buffer_4 133.758 295.650  # VDD/VSS hot spot; drops there VDD 12.19 VSS 10.15 mV ..., at the spot VDD 9.21 VSS 6.71 mV, 14.7 um away
+  u_fill.u_read_clock_gate.u_icg_clone_27 132.732 315.090  # VDD hot spot; drops there VDD 10.99 VSS 9.81 mV ..., at the spot VDD 9.46 VSS 7.97 mV, 15.0 um away
+
+The SRAM clocks of release 1.1 (routed, SS) reached 231.0 ps at bank 7 and 275 to 281 ps at banks 2 and 3,
+against flops from 242.7 to 307.2 ps. Bank 7 alone set the early end of the skew; banks 2 and 3 had the least
+hold at their inputs (4.97 and 5.01 ps at FF in sign-off).
+
+Moving a routed cell (clocks-1)
+-------------------------------
+
+clocks-1 moved ``sram_clock_buffer_4`` 10.5 um south on a copy of the routed database, stripped the wires of
+its two nets only, and ran the global router's incremental mode and ``detailed_route`` with 8 threads. The
+router did not keep to those nets: it assigned tracks to all 440,205 vertical wires again, reached 39 GB at 20%
+of its first pass, and stopped after 8 minutes on a net that had not been touched::
+
+  [ERROR DRT-1231] Pin u_xbar.g_source\[0\].g_lane\[1\].record_q\[54\]$_DFF_P_/SE does not have access point
+
+So the stage strips every signal wire, keeps the global route's guides, and routes the whole block again, as
+the route stage does (40.9 GB at its peak there, 46 minutes).
+
+The clock stage, first form (clocks-2 and clocks-3)
+---------------------------------------------------
+
+``flow/clocks.tcl`` (``make clocks``) reads the routed database, ``7_route.odb``, and writes ``7_clocks.odb``,
+which the extraction and ECO stages now read. It first extracts the routed database for the arrivals before
+any change. In its first form (commit 0714d8d) it then judged every change by the placement estimate, the
+change added to the routed arrival:
+
+- Moves. Each cell of ``flow/clock_moves.txt`` goes to the nearest legal place to its spot, every other cell
+  locked. A cell that drives flops keeps its move only while its flops stay within 5 ps of their estimated
+  arrival at SS and inside the flops' estimated range (the 5 ps is the hold margin that the ECO stage repairs
+  to). An SRAM buffer's move is left to the hanging, which sees the new place.
+- Hanging. The target of every SRAM clock is the earliest flop's routed arrival at SS (242.7 ps). An SRAM outside
+  the window of 10 ps after the target tries up to four register-tree nets within 60 um, ranked by a guess
+  (driver arrival, 0.5 r c L squared from the driver on M5, 45 ps from buffer input to SRAM pin). One clocked
+  before the target takes the nearest candidate after it within the window; one clocked after changes only for
+  at least 5 ps. A change that widens the flops' estimated range by more than 1 ps is taken back.
+
+clocks-2, the first run, was stopped before detailed routing: its hanging judged only the SRAM's own arrival.
+clocks-3 added the flops' range, and its taken-back lines show why: with bank 2's buffer off
+``clknet_leaf_39_clk`` the earliest flop came 16 ps earlier in the estimate (279.4 to 263.5 ps), and with bank 3
+on ``clknet_3_7_0_clk`` the latest came 6 ps later. Its choices (``runs/clocks-3/7_clocks.rpt``)::
+
+  clocks: move: clkbuf_leaf_79_clk                       from 140.56 25.38 to 133.70 23.22 um, its sinks moved by up to 3.2 ps at SS: undone
+  clocks: move: sram_clock_buffer_3                      from 92.23 310.23 to 84.89 296.46 um, its sinks moved by up to 7.9 ps at SS: kept
+  clocks: move: sram_clock_buffer_4                      from 131.44 309.96 to 133.00 296.73 um, its sinks moved by up to 2.3 ps at SS: kept
+  clocks: move: u_fill.u_read_clock_gate.u_icg_clone_27  from 141.26 326.70 to 132.35 314.82 um, its sinks moved by up to 5.7 ps at SS: undone
+  clocks: hang: g_bank\[4\].u_bank.u_sram.u_macro    clknet_leaf_44_clk     -> clknet_3_4_0_clk       SS  264.1 ->  257.4 ps (estimated), changed
+  clocks: hang: g_bank\[6\].u_bank.u_sram.u_macro    clknet_leaf_64_clk     -> clknet_3_5_0_clk       SS  270.1 ->  250.2 ps (estimated), changed
+  clocks: hang: g_bank\[7\].u_bank.u_sram.u_macro    clknet_3_5_0_clk       -> clknet_3_3_0_clk       SS  231.0 ->  243.3 ps (estimated), changed
+  clocks: route: 106691 signal nets stripped of their wires
+
+``clkbuf_leaf_79_clk``'s move stayed under the 5 ps limit but took its flops out of the flops' estimated range,
+and the clock gate clone's moved them 5.7 ps, so both stayed. The detailed route ended with 0 violations and 0
+antenna violations in 42 min 46 s, at 41.1 GB at its peak.
+
+The routed database did not follow the estimate (``runs/clocks-3/sram_clocks.txt``, read after the final
+stage). Bank 7 came at 267.2 ps at SS, 24 ps after its estimate, and bank 6 at 229.9 ps, 20 ps before it; bank 3,
+which was not rehung but shares ``clknet_3_4_0_clk`` with bank 4's new buffer, moved from 275.3 to 245.0 ps, and
+the latest flop from 307.2 to 317.1 ps. The skew over all ``clk`` sinks became 87.2 ps at SS, over the 80 ps of the
+specification. The ECO stage (``runs/clocks-3/7_eco.rpt``) swapped 121 flops, nearly all bank 7's write data,
+and left 63 hold endpoints at bank 7's inputs, down to -4.4 ps at FF, and 2 setup endpoints at -2.6 ps at SS
+(``runs/clocks-3/8_final_timing.rpt``). clocks-3 was not signed off.
+
+The clock stage, moves only (clocks-4)
+--------------------------------------
+
+The placement estimate misjudges a long clock wire on a trunk net by tens of ps, and the router may take such a
+net another way once a sink is added, so the stage no longer rehangs SRAM clocks. A move, an SRAM buffer's too,
+is kept only while its sinks' estimated arrivals stay within 5 ps of where they were, and a flop driver's also
+inside the flops' estimated range.
+
+PLACEHOLDER_CLOCKS4
