@@ -5,7 +5,9 @@ These notes are for the decoder top that instantiates ``mvb``. The ports, fields
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
 are measured on run straps-3, the release 1.1 build, and power and IR figures on its sign-off runs at commit
 7c4d3f8, which ended in SIGNOFF PASS. Its stages up to the ECO are those of run clean-3, a build from a fresh clone
-with an empty ``build/``.
+with an empty ``build/``. The hand-off of record is release 1.1's (tag ``release-1.1``). The small views under
+``views/`` at later commits come from run clocks-4, which adds the clock stage and is not signed off (one routing
+marker, see the README); its timing views differ from release 1.1's by about 1 ps of ``clk`` latency.
 
 Placement and pins
 ------------------
@@ -253,5 +255,6 @@ The block is signed off (SIGNOFF PASS on run straps-3). These limits remain:
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
 - The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
   accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.
-- The straps stage lowered the hot spots by up to 0.66 mV, but clock buffers were not moved for them, because that
-  needs a new detailed route. The worst virus VDD point is still beside an SRAM clock buffer.
+- The straps stage lowered the hot spots by up to 0.66 mV. In release 1.1 the worst virus VDD point is still
+  beside an SRAM clock buffer; the clock stage after it moves that buffer (11.00 mV on run clocks-4, not yet
+  signed off).

@@ -1,6 +1,14 @@
 Adzebill-MVB release notes
 ==========================
 
+Since release 1.1 (not released)
+--------------------------------
+
+A clock stage (``flow/clocks.tcl``) after the route stage moves clock cells off the IR hot spots of release 1.1
+and routes the block again. Its build, run clocks-4, moved ``sram_clock_buffer_4`` and lowered the worst virus VDD
+drop from 12.19 to 11.00 mV, with setup +2.1 ps and hold +4.0 ps in sign-off, but sign-off failed on one M3
+corner-spacing marker in routing, so it is not released (``runs/clock_stage.rst``).
+
 Release 1.1
 -----------
 

@@ -93,4 +93,77 @@ net another way once a sink is added, so the stage no longer rehangs SRAM clocks
 is kept only while its sinks' estimated arrivals stay within 5 ps of where they were, and a flop driver's also
 inside the flops' estimated range.
 
-PLACEHOLDER_CLOCKS4
+clocks-4 ran the stage at commit 84ea95d's ``flow/clocks.tcl`` on the same routed database
+(``runs/clocks-4/7_clocks.rpt``)::
+
+  move: clkbuf_leaf_79_clk                       from 140.56 25.38 to 133.70 23.22 um, its sinks moved by up to 3.2 ps at SS: undone
+  move: sram_clock_buffer_3                      from 92.23 310.23 to 84.89 296.46 um, its sinks moved by up to 7.9 ps at SS: undone
+  move: sram_clock_buffer_4                      from 131.44 309.96 to 133.00 296.73 um, its sinks moved by up to 2.3 ps at SS: kept
+  move: u_fill.u_read_clock_gate.u_icg_clone_27  from 141.26 326.70 to 132.35 314.82 um, its sinks moved by up to 5.7 ps at SS: undone
+  route: 106714 signal nets stripped of their wires
+
+One cell moved: ``sram_clock_buffer_4``, the worst instance of the virus VDD rail, 13.3 um south. The detailed
+route ended with 0 violations in 40 min 10 s at 41.0 GB at its peak, and 0 antenna violations. The ECO stage
+then needed one Vt swap (``runs/clocks-4/7_eco.rpt``)::
+
+  eco: before  SS setup     2.1 ps hold    13.9 ps, FF setup   161.1 ps hold     3.6 ps, 0 slew violations
+  eco: after   SS setup     2.1 ps hold    18.4 ps, FF setup   161.1 ps hold     7.0 ps, 0 slew violations
+
+After the straps and final stages, the flow's own extraction read (``runs/clocks-4/8_final_timing.rpt``)::
+
+  SS  setup WNS      2.1 ps  TNS        0.0 ps  hold WNS     17.4 ps  TNS        0.0 ps
+  FF  setup WNS    162.9 ps  TNS        0.0 ps  hold WNS      7.0 ps  TNS        0.0 ps
+
+and the skew check (``runs/clocks-4/clock_skew.txt``)::
+
+  SS           75.8       64.5        275.0     -44.6 to    -5.5
+  FF           55.5       55.5        173.9     -25.3 to    -1.7
+
+Release 1.1's route had given +4.4 ps of setup at SS and +5.0 ps of hold at FF at the same point; the whole-block
+route moves every path by a few ps either way, so setup lost 2.3 ps and hold gained 2 ps.
+
+Sign-off of clocks-4
+--------------------
+
+clocks-4's build is a copy of release 1.1's (straps-3); make found the stages to the route up to date and ran the
+clock stage and every stage after it. ``make signoff SIGNOFF_RECORD=--record`` at 84ea95d ran the full sign-off
+at the virus load beside power and IR at the shift load (``runs/clocks-4/signoff_84ea95d.txt``)::
+
+  FAIL  routing      5 of 6 items passed, 2583 s
+          fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: scan_enable_0_630_net and scan_enable_1_39_net at 50.463 235.956 um
+  SIGNOFF FAIL mvb (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, levels, faults, record
+
+Every other check passed, the rebuilt views among them. The detailed router had reported 0 violations, so the
+marker is a corner-spacing case that the router's own check does not see; release 1.1's route had none. The run
+wrote its figures to ``runs/signoff.csv``, and that file was put back to straps-3's record, since only a passing
+run is signed off. Sign-off's figures against release 1.1:
+
+======================================= ============================= =============================
+Figure                                  Release 1.1 (straps-3)        clocks-4
+======================================= ============================= =============================
+Setup, SS                               +4.398 ps                     +2.138 ps (same path)
+Hold, FF                                +3.488 ps (``hub_rsp_valid``) +4.034 ps (same path)
+Virus IR, VDD                           12.19 mV at                   11.00 mV at the clock gate
+                                        ``sram_clock_buffer_4``       clone ``u_icg_clone_27``
+Virus IR, VSS                           10.37 mV, SRAM ``g_bank[11]`` 10.37 mV, same pin
+Shift IR, VDD and VSS                   5.20 and 5.67 mV              5.20 and 5.67 mV
+Power, virus and shift                  115.3 and 54.4 mW             115.3 and 54.4 mW
+Clock slew at TT                        56.2 ps                       54.7 ps
+Port skew                               28.9 ps                       28.6 ps
+Skew over all ``clk`` sinks (own check) 76.4 ps at SS                 75.8 ps at SS
+Wire                                    775,611 um                    775,690 um
+======================================= ============================= =============================
+
+So the move cleared the worst VDD hot spot by 1.19 mV, and the new worst VDD point is the clock gate clone that
+the stage left in place for its flops' sake. The hot-spot list of clocks-4 (``runs/clocks-4/hotspots.txt``, made
+with ``scripts/ir_hotspots.py`` on the same sign-off files) and its IR maps beside release 1.1's
+(``runs/straps-3``) are the before and after.
+
+What is open
+------------
+
+- The routing marker. A fix needs a scripted routing ECO on the routed database for the two ``scan_en`` nets, or a
+  route that avoids it, then sign-off, hand-off and a release run. None was run in this session.
+- Three of the four listed clock cells stayed, for their sinks' timing. Moving a flop driver needs its flops'
+  arrival held too, which belongs to the tree stage.
+- SRAM clock targets on the routed database failed (clocks-3); they belong to the tree stage as well.

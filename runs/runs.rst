@@ -57,6 +57,11 @@ straps-2  0c758bf    IR trial          +4.4      0.0        +5.0      0         
 straps-3  0c758bf    sign-off, PASS    +4.4      0.0        +3.5      0          0         32,085       grid_straps.rst
 straps-3  0c758bf    release, PASS     +4.4      0.0        +3.5      0          0         32,085       grid_straps.rst
 cts-11    0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       closure_pass.rst
+clocks-1  0c758bf    route, stopped    not read  not read   not read  not read   not run   (trial)      clock_stage.rst
+clocks-2  0c758bf    stopped in stage  not read  not read   not read  not read   not run   (tree)       clock_stage.rst
+clocks-3  0c758bf    GDS, not signed   -2.6      -0.004     -4.4      not read   0         (final)      clock_stage.rst
+clocks-4  0c758bf    GDS               +2.1      0.0        +7.0      not read   0         (final)      clock_stage.rst
+clocks-4  0c758bf    sign-off, FAIL    +2.1      0.0        +4.0      not read   1         (final)      clock_stage.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

@@ -8,10 +8,22 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 
 <img src="doc/images/routed.png" width="250" alt="Routed layout: lanes in the west strip, twelve SRAMs in three rows of four in the east strip">
 
-The picture is the routed layout of run clean-3, made by `flow/final.tcl` and reduced with `make picture-routed`.
-It leaves the supply nets out, so it is also the layout of release 1.1, whose signal routes are the same.
+The picture is the routed layout of run clocks-4, made by `flow/final.tcl` and reduced with `make picture-routed`.
+It leaves the supply nets out. The clock stage routes the whole block again, so its signal routes differ in detail
+from those of release 1.1.
 
-**Signed off: SIGNOFF PASS.** Run straps-3 is a copy of release 1.0's build (clean-3, a fresh clone with an empty
+**At this commit: not signed off.** The clock stage (`make clocks`, `flow/clocks.tcl`, record in
+`runs/clock_stage.rst`) moves clock cells off the IR hot spots on the routed database and routes the block again.
+Its build, clocks-4 (a copy of release 1.1's build, where make ran the clock stage and every stage after it at
+commit 84ea95d), ended `make signoff SIGNOFF_RECORD=--record` in **SIGNOFF FAIL**: 28 checks passed and routing
+failed on one M3 corner-spacing marker, between `scan_enable_0_630_net` and `scan_enable_1_39_net` at
+(50.463, 235.956) um, which the router's own check had not reported (`runs/clocks-4/signoff_84ea95d.txt`). The
+run moved `sram_clock_buffer_4` 13.3 um south, and the worst virus VDD drop fell from 12.19 to 11.00 mV; setup is
++2.1 ps at SS, hold +4.0 ps at FF, the skew over all `clk` sinks 75.8 ps at SS. The record in `runs/signoff.csv`
+stays that of straps-3, and the small views in `views/` are clocks-4's (sign-off's rebuilt check passed on them).
+Release 1.1 is the last signed-off build.
+
+**Release 1.1: SIGNOFF PASS.** Run straps-3 is a copy of release 1.0's build (clean-3, a fresh clone with an empty
 `build/`) with the straps stage and the final stage run at commit 7c4d3f8, the only stages whose inputs changed.
 `make signoff SIGNOFF_RECORD=--record` there ended in **SIGNOFF PASS**, 29 checks passed, with our own checks 9
 passed and 0 failed on the same final database (`runs/straps-3/signoff_7c4d3f8.txt`, `runs/straps-3/own_checks.txt`,
@@ -31,9 +43,13 @@ goal. From here an RTL change needs a reason from a report, a review or a failin
 
 ## Targets and results
 
-Figures are from run straps-3 (RTL 0c758bf; stages to the ECO from clean-3, flow files as at 9f30f80; straps and
-final stages at 7c4d3f8): sign-off figures from `make signoff` at 7c4d3f8, at the virus load and at the scan shift
-load, own checks from the make targets named in the same `make signoff`, all on that final database.
+Figures are from run straps-3, release 1.1 (RTL 0c758bf; stages to the ECO from clean-3, flow files as at
+9f30f80; straps and final stages at 7c4d3f8): sign-off figures from `make signoff` at 7c4d3f8, at the virus load
+and at the scan shift load, own checks from the make targets named in the same `make signoff`, all on that final
+database. Run clocks-4 (not signed off, see above) read, in the same `make signoff` at 84ea95d: setup +2.138 ps at
+SS, hold +4.034 ps at FF (same path), virus IR 11.00 mV VDD (1.57%, at `u_fill.u_read_clock_gate.u_icg_clone_27`)
+and 10.37 mV VSS, shift IR 5.20 and 5.67 mV, power 115.3 and 54.4 mW, clock slew 54.7 ps at TT, port skew 28.6 ps,
+775,690 um of wire, and every other check as in the table.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -59,24 +75,32 @@ load, own checks from the make targets named in the same `make signoff`, all on 
 
 ## Open
 
-Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
+Nothing stands in `signoff/pending`. These are the known limits of the signed-off block, with what the clock
+stage changed:
+
+- The build of this commit (clocks-4) fails sign-off on one M3 corner-spacing marker between two `scan_en`
+  buffer nets, which the router did not report. It needs a scripted routing ECO on the routed database, or a
+  route that avoids it, and then `make signoff`, `make handoff` and a release run; none of these was run.
+- The clock stage moved one clock cell. Three more named by release 1.1's hot spots stayed: `sram_clock_buffer_3`
+  would have moved its SRAM's clock 7.9 ps, the clock gate clone `u_icg_clone_27` its flops 5.7 ps, and
+  `clkbuf_leaf_79_clk` its flops out of the flops' range. The worst virus VDD point is now that clock gate clone
+  (11.00 mV), and the worst VSS point the SRAM `g_bank[11]` (10.37 mV), which no move reaches.
+- Rehanging SRAM clocks on the routed database failed (clocks-3): the placement estimate missed routed SRAM
+  arrivals by up to 24 ps, and the skew reached 87.2 ps. The SRAM clock targets belong in the tree stage.
 
 - Release 1.1 was not built from a fresh clone. Its stages up to the ECO have the same inputs as release 1.0's,
   which clean-3 (in two parts) and clean-4 (a fresh clone of `release-1.0` with an empty `build/`, `make signoff`
   and `make handoff` in one go, `runs/clean-4`) built with the same figures. Routed databases from two builds
   differ in a few router patch shapes, so the GDS and SPEF of another build have other checksums than those below.
-- Hold at FF has 3.5 ps of margin (3.488 ps, input `hub_rsp_valid`), and the decoder top's flat timing may read a
+- Hold at FF has 3.5 ps of margin in release 1.1 (3.488 ps, input `hub_rsp_valid`; 4.034 ps on clocks-4), and the decoder top's flat timing may read a
   block's hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which
   sign-off read 1.5 ps lower.
-- The skew over all `clk` sinks is 76.4 ps at SS against 80 ps, because the SRAM clocks reach up to 44.9 ps before
+- The skew over all `clk` sinks is 76.4 ps at SS against 80 ps in release 1.1 (75.8 ps on clocks-4), because the SRAM clocks reach up to 44.9 ps before
   the flop mean; the flops alone spread 64.7 ps.
 - Mutant 10 of the mutants check (the hold path of `col_tag` in `rtl/mvb_regs.sv`) survives. The register file runs
   on a clock that ticks only on a write, so the hold path is used only while `scan_en` opens the gate, and no
   functional test reaches it.
 - The virus load falls short of its description in the specification (section Power loads).
-- The straps stage lowered the IR hot spots (worst virus drop 12.85 to 12.19 mV), but no clock buffer was moved
-  for them, because a move needs a detailed route of the whole block, which this machine's memory cannot hold on
-  the closed database. The worst virus VDD point is still beside an SRAM clock buffer (`sram_clock_buffer_4`).
 - The timing models carry no derates and their output hold is optimistic (doc/integration.rst, Timing models).
 
 ## Using it
@@ -90,6 +114,7 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `bash .ci/run` | the test command: `make ci`, which runs the bench and lock checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its fault test |
 | `make bench` | `signoff run signoff/mvb.toml --only lock,design,bench` |
 | `make synth`, `make place` | synthesis, then floorplan, power grid, scan swap, global and detailed placement |
+| `make clocks` | the clock stage on the routed database: moves the clock cells of `flow/clock_moves.txt` (made by `scripts/clock_moves.py` from the IR maps and hot-spot list of release 1.1), each kept while its sinks move 5 ps or less, and routes the block again (`build/mvb/7_clocks.odb`, about 55 minutes and 41 GB); `make final` runs it |
 | `make straps` | the extra M7 straps north of the last bump row and east of the last bump column, on the routed database after the ECO stage (`build/mvb/7_straps.odb`); `make final` runs it |
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
