@@ -133,7 +133,9 @@ at the virus load beside power and IR at the shift load (``runs/clocks-4/signoff
           fail rules/Corner_Spacing/M3: 1 in .../routing/violations.txt: scan_enable_0_630_net and scan_enable_1_39_net at 50.463 235.956 um
   SIGNOFF FAIL mvb (not signed off): 28 passed; failed: routing; not applicable: frozen, antenna, levels, faults, record
 
-Every other check passed, the rebuilt views among them. The detailed router had reported 0 violations, so the
+Every other check passed, the rebuilt views among them. The own checks of the same ``make signoff`` ran 8 passed
+and 1 failed, the failure being the virus sign-off run above (``runs/clocks-4/own_checks.txt``: scan shift of all
+17 chains, SLVT 6.8%, skew 75.8 ps, four-state reset and its fault, BIST and its fault, IR maps, utilization). The detailed router had reported 0 violations, so the
 marker is a corner-spacing case that the router's own check does not see; release 1.1's route had none. The run
 wrote its figures to ``runs/signoff.csv``, and that file was put back to straps-3's record, since only a passing
 run is signed off. Sign-off's figures against release 1.1:
