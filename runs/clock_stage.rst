@@ -161,11 +161,25 @@ the stage left in place for its flops' sake. The hot-spot list of clocks-4 (``ru
 with ``scripts/ir_hotspots.py`` on the same sign-off files) and its IR maps beside release 1.1's
 (``runs/straps-3``) are the before and after.
 
+Routing fix trial (fix-1)
+-------------------------
+
+fix-1 is a trial on a scratch copy of clocks-4's ``7_clocks.odb``, run by a script that is not part of the flow.
+It stripped the wires of the two nets of the marker and ran ``detailed_route`` with 8 threads. With those two
+alone it stopped at 20% of the first pass on the same pin as clocks-1 (DRT-1231 on
+``u_xbar.g_source[0].g_lane[1].record_q[54]$_DFF_P_/SE``). With that pin's net, ``scan_enable_0_733``, stripped as
+well, it routed the three nets: 58, 24, 17 and then 0 violations, at 37.8 GB, in about 40 minutes
+(``runs/fix-1/route.txt``). The ECO, straps and final stages then ran on it in the same scratch folder (one Vt
+swap; flow timing +2.1 ps setup at SS and +6.7 ps hold at FF, ``runs/fix-1/8_final_timing.rpt``), and
+``signoff run --only routing`` on that final database passed, 6 of 6 (``runs/fix-1/routing.txt``). No full
+sign-off was run on it.
+
 What is open
 ------------
 
-- The routing marker. A fix needs a scripted routing ECO on the routed database for the two ``scan_en`` nets, or a
-  route that avoids it, then sign-off, hand-off and a release run. None was run in this session.
+- The routing marker. fix-1 shows the repair: strip the marker's nets and the net of any pin that DRT-1231 names,
+  and route again. It has to become a scripted stage after the clock stage, with its net list committed, and be
+  followed by ``make signoff``, ``make handoff`` and a release run. None of these was run.
 - Three of the four listed clock cells stayed, for their sinks' timing. Moving a flop driver needs its flops'
   arrival held too, which belongs to the tree stage.
 - SRAM clock targets on the routed database failed (clocks-3); they belong to the tree stage as well.

@@ -79,8 +79,9 @@ Nothing stands in `signoff/pending`. These are the known limits of the signed-of
 stage changed:
 
 - The build of this commit (clocks-4) fails sign-off on one M3 corner-spacing marker between two `scan_en`
-  buffer nets, which the router did not report. It needs a scripted routing ECO on the routed database, or a
-  route that avoids it, and then `make signoff`, `make handoff` and a release run; none of these was run.
+  buffer nets, which the router did not report. A scratch trial (fix-1 in `runs/clock_stage.rst`) rerouted those
+  nets and one more, and sign-off's routing check alone then passed. That repair still has to become a scripted
+  stage, followed by `make signoff`, `make handoff` and a release run; none of these was run.
 - The clock stage moved one clock cell. Three more named by release 1.1's hot spots stayed: `sram_clock_buffer_3`
   would have moved its SRAM's clock 7.9 ps, the clock gate clone `u_icg_clone_27` its flops 5.7 ps, and
   `clkbuf_leaf_79_clk` its flops out of the flops' range. The worst virus VDD point is now that clock gate clone
