@@ -13,12 +13,13 @@ export BACKEND_BUILD = $(BUILD)
 OPENROAD_BACKEND ?= QT_QPA_PLATFORM=offscreen NUM_CORES=$(BACKEND_THREADS) \
   openroad -no_init -no_splash -exit -threads $(BACKEND_THREADS)
 
-.PHONY: stitch cts route clocks eco straps final gds backend-checks
+.PHONY: stitch cts route clocks reroute eco straps final gds backend-checks
 
 stitch: $(BUILD)/5_stitch.odb
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 clocks: $(BUILD)/7_clocks.odb
+reroute: $(BUILD)/7_reroute.odb
 eco: $(BUILD)/7_eco.odb
 straps: $(BUILD)/7_straps.odb
 final: $(BUILD)/final.odb
@@ -42,8 +43,13 @@ $(BUILD)/7_clocks.sums: $(BUILD)/7_route.odb flow/clocks.tcl flow/clock_moves.tx
 $(BUILD)/7_clocks.odb: $(BUILD)/7_clocks.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_clocks.log flow/clocks.tcl
 
+# The nets of flow/reroute_nets.txt lose their wires, and detailed routing runs again with the guides kept.
+$(BUILD)/7_reroute.sums: $(BUILD)/7_clocks.odb flow/reroute.tcl flow/reroute_nets.txt $(BACKEND_SETUP)
+$(BUILD)/7_reroute.odb: $(BUILD)/7_reroute.sums
+	$(OPENROAD_BACKEND) -log $(BUILD)/7_reroute.log flow/reroute.tcl
+
 # The last hold misses are repaired on the routed database by Vt swaps, timed with its own extraction.
-$(BUILD)/7_eco.sums: $(BUILD)/7_clocks.odb flow/extract.tcl flow/eco.tcl $(BACKEND_SETUP)
+$(BUILD)/7_eco.sums: $(BUILD)/7_reroute.odb flow/extract.tcl flow/eco.tcl $(BACKEND_SETUP)
 $(BUILD)/7_eco.odb: $(BUILD)/7_eco.sums
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_extract.log flow/extract.tcl
 	$(OPENROAD_BACKEND) -log $(BUILD)/7_eco.log flow/eco.tcl

@@ -5,7 +5,7 @@ suppress_message STA 1111
 suppress_message STA 1140
 suppress_message EST 27
 set build $::env(BACKEND_BUILD)
-read_db $build/7_clocks.odb
+read_db $build/7_reroute.odb
 source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)

@@ -116,6 +116,7 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make bench` | `signoff run signoff/mvb.toml --only lock,design,bench` |
 | `make synth`, `make place` | synthesis, then floorplan, power grid, scan swap, global and detailed placement |
 | `make clocks` | the clock stage on the routed database: moves the clock cells of `flow/clock_moves.txt` (made by `scripts/clock_moves.py` from the IR maps and hot-spot list of release 1.1), each kept while its sinks move 5 ps or less, and routes the block again (`build/mvb/7_clocks.odb`, about 55 minutes and 41 GB); `make final` runs it |
+| `make reroute` | strips the wires of the nets in `flow/reroute_nets.txt` (the two nets of clocks-4's sign-off routing marker and the net of the pin that the router could not reach without them) from the clock stage's database, keeps the guides and runs detailed routing again (`build/mvb/7_reroute.odb`, about 45 minutes and 38 GB); `make final` runs it |
 | `make straps` | the extra M7 straps north of the last bump row and east of the last bump column, on the routed database after the ECO stage (`build/mvb/7_straps.odb`); `make final` runs it |
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
