@@ -174,6 +174,27 @@ swap; flow timing +2.1 ps setup at SS and +6.7 ps hold at FF, ``runs/fix-1/8_fin
 ``signoff run --only routing`` on that final database passed, 6 of 6 (``runs/fix-1/routing.txt``). No full
 sign-off was run on it.
 
+Reroute stage (reroute-1)
+-------------------------
+
+fix-1's repair is now a stage of the flow: ``flow/reroute.tcl`` (``make reroute``) reads the clock stage's
+``7_clocks.odb``, destroys the wires of each net listed in ``flow/reroute_nets.txt``, keeps their global-route
+guides, runs ``detailed_route`` with 8 threads, checks antennas and that every net is routed, and writes
+``7_reroute.odb``, which the extraction and ECO stages now read. The list holds the two nets of clocks-4's marker
+and ``scan_enable_0_733``, the net of the pin that DRT-1231 named when the two were rerouted alone. The stage
+stops with an error on a listed net that is missing from the database, has no wire or has no guides; run on a
+list that names a missing net, it stopped before routing and wrote no database (``runs/reroute-1/bad_list.txt``).
+
+reroute-1 is clocks-4's build with ``make reroute`` and ``make final`` run at 8bca898: make found every stage up
+to the clock stage up to date. The detailed router went through 58, 24, 17 and 0 violations in 21 minutes of
+routing (about 31 minutes for the stage) at a peak of 38.7 GB, with no antenna violation
+(``runs/reroute-1/route.txt``, ``runs/reroute-1/7_reroute.rpt``). Its ``7_reroute.odb`` and, after the ECO,
+straps and final stages, its ``final.odb`` have the same sha256 sums as fix-1's scratch databases, so at a fixed
+thread count the stage repeats the trial exactly. The ECO stage swapped one cell (``runs/reroute-1/7_eco.rpt``),
+and the final stage's timing is that of fix-1: setup +2.1 ps at SS, hold +6.7 ps at FF
+(``runs/reroute-1/8_final_timing.rpt``). The timing views were rebuilt from it (``make handoff-views``, commit
+a9ddfa3); the ``clk`` latency in ``mvb_top.sdc`` moved by 0.1 to 0.2 ps.
+
 What is open
 ------------
 

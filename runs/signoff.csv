@@ -27,11 +27,11 @@ mvb,core_area_um2,52488
 mvb,die_area_um2,55324.7
 mvb,excepted_endpoints,328
 mvb,exceptions,16
-mvb,hold_slack_ns,0.003488
+mvb,hold_slack_ns,0.004
 mvb,max_delays_ns,1
 mvb,period_ns,1
-mvb,power_mw,115.344
-mvb,setup_slack_ns,0.004398
+mvb,power_mw,115.337
+mvb,setup_slack_ns,0.002142
 mvb,synth_cells,88311
 mvb,timed_endpoints,80199
-mvb,wire_length_um,775611
+mvb,wire_length_um,775689
