@@ -277,4 +277,11 @@ and final-1, and the closure pass (runs, Closure pass) carries its fix.
    * - L7
      - runs/signoff.csv came from a failing run.
      - Renewed with ``--record`` from the closing run.
-     - Renewed from ``make signoff`` at 47969e0 on the clean-3 build, which ended in SIGNOFF PASS. Closed
+     - Renewed from ``make signoff`` at 47969e0 on the clean-3 build, which ended in SIGNOFF PASS. Later
+       renewed from the passing runs of release 1.1 (straps-3, 7c4d3f8) and release 1.2 (reroute-1, a9ddfa3). Closed
+   * - L8
+     - After the clock stage routed the block again (clocks-4), sign-off's routing check found one M3
+       corner-spacing marker between two ``scan_en`` buffer nets, which the detailed router had reported clean.
+     - A reroute stage strips the listed nets' wires and routes them again with the guides kept. The list also
+       names the net of a pin that the router could not reach (DRT-1231) when the two nets were rerouted alone.
+     - reroute-1: 0 router violations, sign-off routing 6 of 6 and SIGNOFF PASS at a9ddfa3. Closed

@@ -3,11 +3,10 @@ Adzebill-MVB integration notes
 
 These notes are for the decoder top that instantiates ``mvb``. The ports, fields and registers are in the interface
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
-are measured on run straps-3, the release 1.1 build, and power and IR figures on its sign-off runs at commit
-7c4d3f8, which ended in SIGNOFF PASS. Its stages up to the ECO are those of run clean-3, a build from a fresh clone
-with an empty ``build/``. The hand-off of record is release 1.1's (tag ``release-1.1``). The small views under
-``views/`` at later commits come from run clocks-4, which adds the clock stage and is not signed off (one routing
-marker, see the README); its timing views differ from release 1.1's by about 1 ps of ``clk`` latency.
+are measured on run reroute-1, the release 1.2 build, and power and IR figures on its sign-off runs at commit
+a9ddfa3, which ended in SIGNOFF PASS. Its stages up to the route are those of run clean-3, a build from a fresh clone
+with an empty ``build/``, with the clock stage and the reroute stage added after the route. The hand-off of record
+is release 1.2's (tag ``release-1.2``), and the small views under ``views/`` are that build's.
 
 Placement and pins
 ------------------
@@ -60,12 +59,15 @@ scan shift (``+test=latency``   5,000 ns       54.4 mW        40.9 mW SRAMs, 1.3
 ``+load=shift``, 10 ns clocks)
 =============================== ============== ============== =============================================
 
+The totals are reroute-1's. The split into SRAMs, clock and leakage was read on run straps-3 (release 1.1), whose
+totals were the same.
+
 The static drop is within the limit of 2.4% (16.8 mV) of 0.70 V on both rails at both loads.
 
 ====== ====== =================== ==================================================
 Load   Rail   Worst drop          Place
 ====== ====== =================== ==================================================
-virus  VDD    12.19 mV (1.74%)    SRAM clock buffer ``sram_clock_buffer_4`` at (131.9, 310.2) um
+virus  VDD    11.00 mV (1.57%)    clock gate clone ``u_fill.u_read_clock_gate.u_icg_clone_27`` at (141.9, 327.0) um
 virus  VSS    10.37 mV (1.48%)    SRAM ``g_bank[11]`` at (155.8, 46.2) um
 shift  VDD    5.20 mV (0.74%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
 shift  VSS    5.67 mV (0.81%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
@@ -91,16 +93,16 @@ sinks of the same tree and sit at a small offset from the flops. The ``clk`` pin
 3.1 fF.
 
 ====================================== ================ ================ =====================================
-Figure (run straps-3)                  SS               FF               Measured by
+Figure (run reroute-1)                 SS               FF               Measured by
 ====================================== ================ ================ =====================================
-``clk`` insertion delay, flop mean     228.4 ps         156.4 ps         timing model session, from the pin
-``csr_clk`` insertion delay, mean      48.3 ps          32.4 ps          same
-``clk`` skew over flops and SRAMs      76.4 ps          54.7 ps          ``scripts/clock_skew.tcl``
-``clk`` skew over flops                64.7 ps          54.7 ps          same
-SRAM clock offset from the flop mean   -44.9 to 5.3 ps  -25.6 to 8.3 ps  same
+``clk`` insertion delay, flop mean     227.6 ps         155.8 ps         timing model session, from the pin
+``csr_clk`` insertion delay, mean      48.1 ps          32.1 ps          same
+``clk`` skew over flops and SRAMs      75.8 ps          55.2 ps          ``scripts/clock_skew.tcl``
+``clk`` skew over flops                64.5 ps          55.2 ps          same
+SRAM clock offset from the flop mean   -44.3 to -5.2 ps -25.1 to -1.4 ps same
 ====================================== ================ ================ =====================================
 
-The clock skew script and sign-off give a flop mean of 275.9 ps at SS and 174.5 ps at FF for ``clk``, because the
+The clock skew script and sign-off give a flop mean of 275.1 ps at SS and 174.1 ps at FF for ``clk``, because the
 block's SDC drives every input, ``clk`` too, from a BUFx2. The figures above, the models and ``mvb_top.sdc`` count
 from the pin itself. The top's own driver adds its delay to them.
 
@@ -186,15 +188,15 @@ register's setup time, minus the clock's insertion delay to that register. A top
 clock edge at the ``mvb`` clock pin.
 
 The models were checked against the flat block at the worst port of every interface, on setup and hold at each
-corner (``timing_models.rpt`` in the hand-off, measured on run straps-3). The port delays in that check count from
+corner (``timing_models.rpt`` in the hand-off, measured on run reroute-1). The port delays in that check count from
 the clock edge at the pin, so its slacks compare like with like but are not sign-off figures. Without derates the
-input arcs agree exactly, and the output setup arcs within 10.5 ps at SS. Two differences remain:
+input arcs agree exactly, and the output setup arcs within 10.1 ps at SS. Two differences remain:
 
 - ``write_timing_model`` leaves out the block's derates (5% on cells and nets, 10% on the SRAMs). The derates take
-  up to 33.4 ps at SS and 18.8 ps at FF, so the top should keep that margin on the block's interfaces or derate the
+  up to 33.4 ps at SS and 18.9 ps at FF, so the top should keep that margin on the block's interfaces or derate the
   model instance.
-- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 60.4 ps more hold
-  slack at SS and 37.6 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
+- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 56.3 ps more hold
+  slack at SS and 34.3 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
   need that much hold margin.
 
 ``mvb_top.sdc`` is the boundary the block was signed off with, in plain numbers: clocks and their uncertainty, the
@@ -226,7 +228,7 @@ File                            Contents
 =============================== ================================================================================
 
 The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on straps-3, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+workload run (5,151.5 to 12,839.5 ns on reroute-1, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
 we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
 toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
 0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
@@ -246,15 +248,14 @@ The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary
 Open items
 ----------
 
-The block is signed off (SIGNOFF PASS on run straps-3). These limits remain:
+The block is signed off (SIGNOFF PASS on run reroute-1). These limits remain:
 
-- Hold at FF has 3.5 ps of margin, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. The top's flat timing
+- Hold at FF has 4.0 ps of margin, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. The top's flat timing
   may read a block's hold a few ps worse than the block alone, so check this path there first.
-- The skew over all ``clk`` sinks is 76.4 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.9 ps
+- The skew over all ``clk`` sinks is 75.8 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.3 ps
   before the flop mean. The top adds its own skew to the block's.
 - The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
 - The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
   accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.
-- The straps stage lowered the hot spots by up to 0.66 mV. In release 1.1 the worst virus VDD point is still
-  beside an SRAM clock buffer; the clock stage after it moves that buffer (11.00 mV on run clocks-4, not yet
-  signed off).
+- The worst virus VDD point is a clock gate clone on the north edge (11.00 mV), which the clock stage left in place
+  because moving it would shift its flops' clock by 5.7 ps. The worst VSS point is the SRAM ``g_bank[11]`` pin.

@@ -1,13 +1,53 @@
 Adzebill-MVB release notes
 ==========================
 
-Since release 1.1 (not released)
---------------------------------
+Release 1.2
+-----------
 
-A clock stage (``flow/clocks.tcl``) after the route stage moves clock cells off the IR hot spots of release 1.1
-and routes the block again. Its build, run clocks-4, moved ``sram_clock_buffer_4`` and lowered the worst virus VDD
-drop from 12.19 to 11.00 mV, with setup +2.1 ps and hold +4.0 ps in sign-off, but sign-off failed on one M3
-corner-spacing marker in routing, so it is not released (``runs/clock_stage.rst``).
+Release 1.2 is the commit tagged ``release-1.2``. The RTL, constraints and every stage up to the route are those
+of release 1.0. Two stages are new, between the route and the ECO:
+
+- A clock stage (``flow/clocks.tcl``) moves the clock cells that release 1.1's IR hot spots name
+  (``flow/clock_moves.txt``, made by ``scripts/clock_moves.py``) to the nearby spot with the least drop, keeps
+  each move only while its sinks' clock moves 5 ps or less, and routes the whole block again. One cell moved:
+  ``sram_clock_buffer_4``, 13.3 um south. The worst static drop at the virus load falls from 12.19 to 11.00 mV
+  on VDD.
+- A reroute stage (``flow/reroute.tcl``) strips the wires of the nets in ``flow/reroute_nets.txt`` and runs
+  detailed routing again with the guides kept. The list holds the two ``scan_en`` buffer nets of an M3
+  corner-spacing marker that sign-off found on the clock stage's route and the router did not, and one more net
+  whose pin the router could not reach without them.
+
+The ECO stage, which ran again on the new route, swapped one flop for hold where release 1.1 swapped 75.
+
+The build is run reroute-1: release 1.1's build with the clock stage run at 84ea95d and the reroute stage and the
+stages after it at 8bca898; make found every stage before the clock stage up to date. ``make signoff
+SIGNOFF_RECORD=--record`` at a9ddfa3 ended in SIGNOFF PASS (29 checks) with our own checks 9 of 9, and ``make
+handoff`` built the hand-off (rc 0). At e2589ad, which adds the records of
+those runs, ``signoff run signoff/mvb.toml --release`` ended in SIGNOFF PASS (30 checks, the record included).
+The runs are in ``runs/runs.rst`` and ``runs/clock_stage.rst``,
+with the tools' lines in ``runs/clocks-4`` and ``runs/reroute-1``. No clean build from a fresh clone was run for
+this release.
+
+================================ ========================== ============================ ============================
+Target                           Specification              Release 1.1 (straps-3)       Release 1.2 (reroute-1)
+================================ ========================== ============================ ============================
+Setup, every mode and corner     no negative slack          +4.4 ps at SS                +2.1 ps at SS
+Hold, every mode and corner      no negative slack          +3.5 ps at FF (3.488)        +4.0 ps at FF
+Static IR drop, virus load       at most 2.4% of 0.70 V     1.74% VDD, 1.48% VSS         1.57% VDD, 1.48% VSS
+Static IR drop, scan shift load  at most 2.4%               0.74% VDD, 0.81% VSS         0.74% VDD, 0.81% VSS
+Clock slew at TT                 at most 60 ps              56.2 ps                      54.7 ps
+Skew over all ``clk`` sinks      at most 80 ps              76.4 ps at SS                75.8 ps at SS
+================================ ========================== ============================ ============================
+
+Power at both loads (115.3 and 54.4 mW), cells, SLVT share, scan, BIST and the bench are unchanged, and the wire
+grew from 775,611 to 775,689 um. The views are those listed for release 1.0, rebuilt from the new final database.
+The late ``clk`` latency in ``mvb_top.sdc`` fell from 228.4 to 227.6 ps and the early one from 156.4 to 155.8 ps,
+and the abstract is unchanged.
+
+Known limits of release 1.2 are those of release 1.1, with these changes. The worst virus VDD point is now a clock
+gate clone on the north edge (11.00 mV), which the stage left in place for its flops' clock. Hold at FF has 4.0 ps
+and the skew 4.2 ps of margin. The reroute list is fixed by hand from one sign-off run, so a new route upstream
+needs it renewed.
 
 Release 1.1
 -----------

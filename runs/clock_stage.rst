@@ -3,8 +3,8 @@ Clock cells at the hot spots and SRAM clock targets (release 1.2)
 
 Release 1.1 cleared its IR hot spots by grid straps only, and listed two weaknesses of the clock: the worst
 virus VDD point sat beside an SRAM clock buffer, and the SRAM clocks spread the skew over all ``clk`` sinks to
-76.4 ps against 80. This record covers the clock stage that works on both, the trials that shaped it, and the
-sign-off of the database it made.
+76.4 ps against 80. This record covers the clock stage that works on both, the trials that shaped it, the
+reroute stage that cleared the routing marker of its first sign-off, and the sign-off of release 1.2.
 
 Why clock cells, and which
 --------------------------
@@ -195,12 +195,42 @@ and the final stage's timing is that of fix-1: setup +2.1 ps at SS, hold +6.7 ps
 (``runs/reroute-1/8_final_timing.rpt``). The timing views were rebuilt from it (``make handoff-views``, commit
 a9ddfa3); the ``clk`` latency in ``mvb_top.sdc`` moved by 0.1 to 0.2 ps.
 
+Sign-off of reroute-1 and release 1.2
+-------------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` at a9ddfa3 on the reroute-1 build ended in SIGNOFF PASS
+(``runs/reroute-1/signoff_a9ddfa3.txt``)::
+
+  PASS  routing      6 of 6 items passed, 2271 s
+  SIGNOFF PASS mvb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+The own checks of the same run passed 9 of 9 (``runs/reroute-1/own_checks.txt``), and ``make handoff`` built
+every view (rc 0; ``runs/reroute-1/handoff`` holds its MANIFEST and reports). ``runs/signoff.csv`` holds this
+run's figures. At e2589ad, which commits those records,
+``signoff run signoff/mvb.toml -j 8 --release`` on the same build ended in SIGNOFF PASS, 30 checks with the
+record's 38 figures (``runs/reroute-1/release_e2589ad.txt``).
+
+======================================= ============================= =============================
+Figure                                  clocks-4 (sign-off FAIL)      reroute-1 (release 1.2)
+======================================= ============================= =============================
+Routing                                 1 Corner_Spacing/M3 marker    6 of 6 passed
+Setup, SS                               +2.138 ps                     +2.142 ps (same endpoint)
+Hold, FF                                +4.034 ps (``hub_rsp_valid``) +4.000 ps (same path)
+Virus IR, VDD and VSS                   11.00 and 10.37 mV            11.00 and 10.37 mV
+Shift IR, VDD and VSS                   5.20 and 5.67 mV              5.20 and 5.67 mV
+Clock slew at TT, port skew             54.7 and 28.6 ps              54.7 and 28.5 ps
+Skew over all ``clk`` sinks (own check) 75.8 ps at SS, 55.5 at FF     75.8 ps at SS, 55.2 at FF
+Wire                                    775,690 um                    775,689 um
+======================================= ============================= =============================
+
+The three rerouted nets moved the figures by fractions of a ps. The IR maps of the own checks are in
+``runs/reroute-1/ir``.
+
 What is open
 ------------
 
-- The routing marker. fix-1 shows the repair: strip the marker's nets and the net of any pin that DRT-1231 names,
-  and route again. It has to become a scripted stage after the clock stage, with its net list committed, and be
-  followed by ``make signoff``, ``make handoff`` and a release run. None of these was run.
 - Three of the four listed clock cells stayed, for their sinks' timing. Moving a flop driver needs its flops'
   arrival held too, which belongs to the tree stage.
 - SRAM clock targets on the routed database failed (clocks-3); they belong to the tree stage as well.
+- The reroute list is written by hand from one sign-off run's marker. Any change upstream of the reroute stage
+  needs the list checked against the next sign-off's routing check.

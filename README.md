@@ -8,34 +8,23 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 
 <img src="doc/images/routed.png" width="250" alt="Routed layout: lanes in the west strip, twelve SRAMs in three rows of four in the east strip">
 
-The picture is the routed layout of run clocks-4, made by `flow/final.tcl` and reduced with `make picture-routed`.
-It leaves the supply nets out. The clock stage routes the whole block again, so its signal routes differ in detail
-from those of release 1.1.
+The picture is the routed layout of run reroute-1, the release 1.2 build, made by `flow/final.tcl` and reduced
+with `make picture-routed`. It leaves the supply nets out.
 
-**At this commit: not signed off.** The clock stage (`make clocks`, `flow/clocks.tcl`, record in
-`runs/clock_stage.rst`) moves clock cells off the IR hot spots on the routed database and routes the block again.
-Its build, clocks-4 (a copy of release 1.1's build, where make ran the clock stage and every stage after it at
-commit 84ea95d), ended `make signoff SIGNOFF_RECORD=--record` in **SIGNOFF FAIL**: 28 checks passed and routing
-failed on one M3 corner-spacing marker, between `scan_enable_0_630_net` and `scan_enable_1_39_net` at
-(50.463, 235.956) um, which the router's own check had not reported (`runs/clocks-4/signoff_84ea95d.txt`). The
-run moved `sram_clock_buffer_4` 13.3 um south, and the worst virus VDD drop fell from 12.19 to 11.00 mV; setup is
-+2.1 ps at SS, hold +4.0 ps at FF, the skew over all `clk` sinks 75.8 ps at SS. The record in `runs/signoff.csv`
-stays that of straps-3, and the small views in `views/` are clocks-4's (sign-off's rebuilt check passed on them).
-Release 1.1 is the last signed-off build.
+**Release 1.2: SIGNOFF PASS.** Run reroute-1 is release 1.1's build (straps-3) with the clock stage (run
+clocks-4, `make clocks` at 84ea95d) and the reroute stage run on it (`make reroute` and `make final` at 8bca898);
+make found every stage before the clock stage up to date. `make signoff SIGNOFF_RECORD=--record` at a9ddfa3 ended
+in **SIGNOFF PASS**, 29 checks passed, with our own checks 9 passed and 0 failed on the same final database
+(`runs/reroute-1/signoff_a9ddfa3.txt`, `runs/reroute-1/own_checks.txt`, record in `runs/clock_stage.rst`), and
+`make handoff` there built every hand-off view (rc 0). `runs/signoff.csv` holds that run's figures.
+`signoff run signoff/mvb.toml --release` on the same build at e2589ad, which adds those records, ended in
+**SIGNOFF PASS**, 30 checks passed with the record's 38 figures (`runs/reroute-1/release_e2589ad.txt`).
 
-**Release 1.1: SIGNOFF PASS.** Run straps-3 is a copy of release 1.0's build (clean-3, a fresh clone with an empty
-`build/`) with the straps stage and the final stage run at commit 7c4d3f8, the only stages whose inputs changed.
-`make signoff SIGNOFF_RECORD=--record` there ended in **SIGNOFF PASS**, 29 checks passed, with our own checks 9
-passed and 0 failed on the same final database (`runs/straps-3/signoff_7c4d3f8.txt`, `runs/straps-3/own_checks.txt`,
-record in `runs/grid_straps.rst`). `signoff/pending` is gone. `runs/signoff.csv` holds that run's figures.
-
-**Release 1.1.** `signoff run signoff/mvb.toml --release` on the same build at commit 6675261, which adds the record
-of that run, ended in **SIGNOFF PASS**, 30 checks passed with every figure within 2% of the record
-(`runs/straps-3/release_6675261.txt`), and `make handoff` there built every hand-off view (rc 0). Release 1.1 is the
-commit tagged `release-1.1`: its RTL, constraints, flow and compared views are those of 7c4d3f8, and the commits after
-it change only documents, records, the IR summary views and the `--scale-mv` option of `scripts/ir_map.py`. Release
-1.0 (tag `release-1.0`) and what 1.1 changes are described in doc/release_notes.rst. `bash .ci/run` on a fresh clone
-of `release-1.1` with an empty HOME gave `ci: 5 passed, 0 failed`.
+The clock stage moved the SRAM clock buffer `sram_clock_buffer_4` 13.3 um south, off the worst virus VDD hot spot
+of release 1.1, and routed the block again; the worst virus VDD drop fell from 12.19 to 11.00 mV. That route left
+one M3 corner-spacing marker that sign-off found and the router did not, and the reroute stage strips the two
+nets at the marker and one more (`flow/reroute_nets.txt`) and routes them again. Release 1.0 and 1.1 are
+described in doc/release_notes.rst; `release-1.1` (tag) stays available.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -43,13 +32,10 @@ goal. From here an RTL change needs a reason from a report, a review or a failin
 
 ## Targets and results
 
-Figures are from run straps-3, release 1.1 (RTL 0c758bf; stages to the ECO from clean-3, flow files as at
-9f30f80; straps and final stages at 7c4d3f8): sign-off figures from `make signoff` at 7c4d3f8, at the virus load
-and at the scan shift load, own checks from the make targets named in the same `make signoff`, all on that final
-database. Run clocks-4 (not signed off, see above) read, in the same `make signoff` at 84ea95d: setup +2.138 ps at
-SS, hold +4.034 ps at FF (same path), virus IR 11.00 mV VDD (1.57%, at `u_fill.u_read_clock_gate.u_icg_clone_27`)
-and 10.37 mV VSS, shift IR 5.20 and 5.67 mV, power 115.3 and 54.4 mW, clock slew 54.7 ps at TT, port skew 28.6 ps,
-775,690 um of wire, and every other check as in the table.
+Figures are from run reroute-1, release 1.2 (RTL 0c758bf; stages to the route of release 1.0's build clean-3, then
+the clock stage, the reroute stage and the stages after it): sign-off figures from `make signoff` at a9ddfa3, at
+the virus load and at the scan shift load, own checks from the make targets named in the same `make signoff`, all
+on that final database.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -60,44 +46,42 @@ and 10.37 mV VSS, shift IR 5.20 and 5.67 mV, power 115.3 and 54.4 mW, clock slew
 | Mutants | 26 of 30, and 14 of 20 in control logic | 96.7%, and 100% in control logic (one survivor in the register file, listed under Open) | pass |
 | Line and branch coverage | at least 90% | 100% lines, 99.1% branches | pass |
 | Size | at most 1.5 times the planned cells | 88,311 cells synthesized, 104,515 standard cells placed | pass |
-| Setup, every mode and corner | no negative slack | +4.4 ps at SS in func (`u_xbar.lane_record[333]` to `g_lane[2].u_lane.select_factor_q[51]`) | pass |
-| Hold, every mode and corner | no negative slack | +3.5 ps at FF in func and shift (input `hub_rsp_valid` to `u_fill.rsp_valid_q`; the ECO stage moved 75 flops to RVT for the SRAM write data) | pass |
-| Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 56.2 ps against 60 ps, no pin over (clocks 16 of 16) | pass |
-| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.74% VDD (12.19 mV), 1.48% VSS (10.37 mV), 115.3 mW | pass |
+| Setup, every mode and corner | no negative slack | +2.1 ps at SS in func (`u_xbar.lane_record[335]` to `g_lane[2].u_lane.select_factor_q[51]`) | pass |
+| Hold, every mode and corner | no negative slack | +4.0 ps at FF in func and shift (input `hub_rsp_valid` to `u_fill.rsp_valid_q`) | pass |
+| Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 54.7 ps against 60 ps, no pin over (clocks 16 of 16), port skew 28.5 ps against 50 ps | pass |
+| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.57% VDD (11.00 mV), 1.48% VSS (10.37 mV), 115.3 mW | pass |
 | Static IR drop, scan shift load | at most 2.4% | 0.74% VDD (5.20 mV), 0.81% VSS (5.67 mV), 54.4 mW | pass |
 | RTL against the final netlist | proved or simulated equal | rtl 7 of 7, equiv 6 of 6 | pass |
-| Routing, DRC, LVS | clean | 0 router violations and 0 opens of 106,757 nets, 775,611 um of wire, drc 3 of 3, lvs 7 of 7 | pass |
+| Routing, DRC, LVS | clean | 0 router violations and 0 opens of 106,757 nets, 775,689 um of wire, drc 3 of 3, lvs 7 of 7 | pass |
 | SLVT share | at most 32% of cells | 6.8% (`make backend-checks`) | pass (own check) |
-| Core clock skew over all `clk` sinks | at most 80 ps | 76.4 ps at SS, 54.7 ps at FF (flops alone 64.7 and 54.7); SRAM clocks -44.9 to +5.3 ps from the flop mean at SS | pass (own check) |
+| Core clock skew over all `clk` sinks | at most 80 ps | 75.8 ps at SS, 55.2 ps at FF (flops alone 64.5 and 55.2); SRAM clocks -44.3 to -5.2 ps from the flop mean at SS | pass (own check) |
 | Scan | at least 16 chains, shift through all | 16 on `clk`, 1 on `csr_clk`, 18,501 flops, 1,301 shift cycles | pass (own check) |
 | Four-state reset | no control output unknown after reset | none on final.v, and the cut reset of `u_bist.quiesce` is caught | pass (own check) |
 | Outline | 2:1 rectangle, 56% utilization | 166.32 x 332.64 um die, 61.6% of the core in cells, taps and macros after routing | frozen |
 
 ## Open
 
-Nothing stands in `signoff/pending`. These are the known limits of the signed-off block, with what the clock
-stage changed:
+Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
 
-- The build of this commit (clocks-4) fails sign-off on one M3 corner-spacing marker between two `scan_en`
-  buffer nets, which the router did not report. A scratch trial (fix-1 in `runs/clock_stage.rst`) rerouted those
-  nets and one more, and sign-off's routing check alone then passed. That repair still has to become a scripted
-  stage, followed by `make signoff`, `make handoff` and a release run; none of these was run.
 - The clock stage moved one clock cell. Three more named by release 1.1's hot spots stayed: `sram_clock_buffer_3`
   would have moved its SRAM's clock 7.9 ps, the clock gate clone `u_icg_clone_27` its flops 5.7 ps, and
   `clkbuf_leaf_79_clk` its flops out of the flops' range. The worst virus VDD point is now that clock gate clone
   (11.00 mV), and the worst VSS point the SRAM `g_bank[11]` (10.37 mV), which no move reaches.
 - Rehanging SRAM clocks on the routed database failed (clocks-3): the placement estimate missed routed SRAM
   arrivals by up to 24 ps, and the skew reached 87.2 ps. The SRAM clock targets belong in the tree stage.
-
-- Release 1.1 was not built from a fresh clone. Its stages up to the ECO have the same inputs as release 1.0's,
-  which clean-3 (in two parts) and clean-4 (a fresh clone of `release-1.0` with an empty `build/`, `make signoff`
-  and `make handoff` in one go, `runs/clean-4`) built with the same figures. Routed databases from two builds
-  differ in a few router patch shapes, so the GDS and SPEF of another build have other checksums than those below.
-- Hold at FF has 3.5 ps of margin in release 1.1 (3.488 ps, input `hub_rsp_valid`; 4.034 ps on clocks-4), and the decoder top's flat timing may read a
-  block's hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which
-  sign-off read 1.5 ps lower.
-- The skew over all `clk` sinks is 76.4 ps at SS against 80 ps in release 1.1 (75.8 ps on clocks-4), because the SRAM clocks reach up to 44.9 ps before
-  the flop mean; the flops alone spread 64.7 ps.
+- The reroute stage's net list is fixed by hand from a sign-off marker. A new route upstream (another tree,
+  another clock move) can leave markers on other nets, and then the list must be renewed from that sign-off run.
+- Neither release 1.1 nor 1.2 was built from a fresh clone. Their stages up to the ECO have the same inputs as
+  release 1.0's, which clean-3 (in two parts) and clean-4 (a fresh clone of `release-1.0` with an empty `build/`,
+  `make signoff` and `make handoff` in one go, `runs/clean-4`) built with the same figures. The clock and reroute
+  stages repeat exactly at 8 threads here (reroute-1 gave the scratch trial's databases byte for byte), but
+  routed databases from two machines may differ in a few router patch shapes, so the GDS and SPEF of another
+  build can have other checksums than those below.
+- Hold at FF has 4.0 ps of margin (input `hub_rsp_valid`), and the decoder top's flat timing may read a block's
+  hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which sign-off
+  read 1.5 to 2.7 ps lower.
+- The skew over all `clk` sinks is 75.8 ps at SS against 80 ps, because the SRAM clocks reach up to 44.3 ps before
+  the flop mean; the flops alone spread 64.5 ps.
 - Mutant 10 of the mutants check (the hold path of `col_tag` in `rtl/mvb_regs.sv`) survives. The register file runs
   on a clock that ticks only on a write, so the hold path is used only while `scan_en` opens the gate, and no
   functional test reaches it.
@@ -125,18 +109,18 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make handoff-views`, `make handoff-ir-view`, `make handoff-fault` | copy the abstract, timing models and boundary SDC to `views/`, which sign-off compares with the built ones, and after sign-off the IR summary; show the abstract check failing on a moved pin |
 | `make handoff-saif-fault`, `make handoff-hotspots-fault` | show the SAIF read-back failing on a file whose 2,000 busiest data pins lost their toggles, and the hot-spot report naming a planted spot first |
 
-The large views come from the build and are not committed. From straps-3's hand-off (`make handoff` at commit
-6675261 on the straps-3 build, after its `make signoff`; the full list with the small views is in
-`runs/straps-3/handoff/MANIFEST`):
+The large views come from the build and are not committed. From reroute-1's hand-off (`make handoff` at commit
+a9ddfa3 on the reroute-1 build, after its `make signoff`; the full list with the small views is in
+`runs/reroute-1/handoff/MANIFEST`):
 
 | File | Bytes | sha256 |
 |---|---|---|
-| `mvb.gds` | 171,217,404 | `7cbd71c0b8478f9faa1f09a376f584490afc487e02ce97589d19c911e7f43ff9` |
-| `mvb.v.gz` | 1,669,794 | `e04f1182add92439eb4824660f731d34c8c348c3ef260ddf296b4b477ed33b94` |
-| `mvb.spef.gz` | 49,907,361 | `5a6585967ab352ba4c8c68c93ed253df5ca9986f60c4e0d3f8ea1137825a005e` |
-| `virus_activity.saif.gz` | 1,698,391 | `bcb7dc826f323743ba255834c81eec10af338b9b74723ead54d5ee35c9e030ff` |
+| `mvb.gds` | 171,336,722 | `0376cb35485495139bd7af5f571253e7e6898ab3df65a170a40dc34a785f68d4` |
+| `mvb.v.gz` | 1,669,713 | `3a34c42e19ee34e4c91828b05feee2ec123a9234118f5204d6b2268c93ff08e1` |
+| `mvb.spef.gz` | 50,004,716 | `24bc1a79a9def0c26c21591f8684032e6343a5d33f45128f1b73482c77d6ac6c` |
+| `virus_activity.saif.gz` | 1,698,390 | `704d26bbbd9311cee76b465efbaad23c80e6ed79146292d94428889edf83ee42` |
 
-The netlist is release 1.0's, byte for byte.
+The netlist differs from release 1.1's in the Vt swaps of the ECO stage, which ran again on the new route.
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 
