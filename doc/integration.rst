@@ -165,8 +165,9 @@ Chains        Clock       Flops each   Region                         Ports
 16            ``csr_clk`` 76           west strip                     ``scan_in[16]``, ``scan_out[16]``
 ============= =========== ============ ============================== ================================
 
-Chains 0, 2, 4, 6, 10, 11 and 15 invert, and the others do not. A full shift takes 1,301 cycles. The order of the
-flops in every chain is in ``scan_chains_cts.txt`` of the build.
+Chains 0, 2, 4, 6, 10, 11 and 15 invert, and the others do not. A full shift takes 1,237 cycles, the length of
+the longest chain (our scan check shifts 1,301, with 64 cycles of margin). The order of the flops in every chain is
+in ``scan_chains_cts.txt`` of the build.
 
 Timing models
 -------------

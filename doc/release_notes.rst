@@ -19,6 +19,12 @@ of release 1.0. Two stages are new, between the route and the ECO:
 
 The ECO stage, which ran again on the new route, swapped one flop for hold where release 1.1 swapped 75.
 
+The testbench's resets run now ends with the registers carried through shift mode. It programs every read-write
+register, shifts each ``clk`` chain out and back in with ``csr_clk`` stopped, and expects every register to read as
+before. In the RTL and the synthesized netlist, which have no chains, this runs the register file's gated clock
+with no write, so mutant 10 (the hold path of ``col_tag``) is now caught: mutants 30 of 30, branch coverage 99.5%.
+In the final netlist the run finds the 16 chains' lengths and polarities and restores them.
+
 The build is run reroute-1: release 1.1's build with the clock stage run at 84ea95d and the reroute stage and the
 stages after it at 8bca898; make found every stage before the clock stage up to date. ``make signoff
 SIGNOFF_RECORD=--record`` at a9ddfa3 ended in SIGNOFF PASS (29 checks) with our own checks 9 of 9, and ``make
@@ -47,7 +53,7 @@ and the abstract is unchanged.
 Known limits of release 1.2 are those of release 1.1, with these changes. The worst virus VDD point is now a clock
 gate clone on the north edge (11.00 mV), which the stage left in place for its flops' clock. Hold at FF has 4.0 ps
 and the skew 4.2 ps of margin. The reroute list is fixed by hand from one sign-off run, so a new route upstream
-needs it renewed.
+needs it renewed. No mutant survives.
 
 Release 1.1
 -----------
