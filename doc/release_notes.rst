@@ -28,11 +28,12 @@ In the final netlist the run finds the 16 chains' lengths and polarities and res
 The build is run reroute-1: release 1.1's build with the clock stage run at 84ea95d and the reroute stage and the
 stages after it at 8bca898; make found every stage before the clock stage up to date. ``make signoff
 SIGNOFF_RECORD=--record`` at a9ddfa3 ended in SIGNOFF PASS (29 checks) with our own checks 9 of 9, and ``make
-handoff`` built the hand-off (rc 0). At e2589ad, which adds the records of
-those runs, ``signoff run signoff/mvb.toml --release`` ended in SIGNOFF PASS (30 checks, the record included).
-The runs are in ``runs/runs.rst`` and ``runs/clock_stage.rst``,
-with the tools' lines in ``runs/clocks-4`` and ``runs/reroute-1``. No clean build from a fresh clone was run for
-this release.
+handoff`` built the hand-off (rc 0). At e2589ad, which adds the records of those runs, ``signoff run
+signoff/mvb.toml --release`` ended in SIGNOFF PASS (30 checks, the record included), and at 47d0857, which adds the
+register test above, it passed again with mutants 30 of 30. Release 1.2 is the commit tagged ``release-1.2``, whose
+design and testbench are those of 47d0857. ``bash .ci/run`` on a fresh clone of 47d0857 with an empty HOME gave
+``ci: 5 passed, 0 failed``. The runs are in ``runs/runs.rst`` and ``runs/clock_stage.rst``, with the tools' lines in
+``runs/clocks-4`` and ``runs/reroute-1``. No clean build from a fresh clone was run for this release.
 
 ================================ ========================== ============================ ============================
 Target                           Specification              Release 1.1 (straps-3)       Release 1.2 (reroute-1)

@@ -208,7 +208,9 @@ The own checks of the same run passed 9 of 9 (``runs/reroute-1/own_checks.txt``)
 every view (rc 0; ``runs/reroute-1/handoff`` holds its MANIFEST and reports). ``runs/signoff.csv`` holds this
 run's figures. At e2589ad, which commits those records,
 ``signoff run signoff/mvb.toml -j 8 --release`` on the same build ended in SIGNOFF PASS, 30 checks with the
-record's 38 figures (``runs/reroute-1/release_e2589ad.txt``).
+record's 38 figures (``runs/reroute-1/release_e2589ad.txt``). At 47d0857, which adds the register test to the
+testbench's resets run, the same release run passed again, with mutants 30 of 30 and branch coverage 99.5%
+(``runs/reroute-1/release_47d0857.txt``; the register test's own run is in ``runs/reroute-1/register_test.txt``).
 
 ======================================= ============================= =============================
 Figure                                  clocks-4 (sign-off FAIL)      reroute-1 (release 1.2)

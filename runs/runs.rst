@@ -66,6 +66,7 @@ fix-1     0c758bf    routing check     +2.1      0.0        +6.7      not read  
 reroute-1 0c758bf    GDS               +2.1      0.0        +6.7      not read   0         (final)      clock_stage.rst
 reroute-1 0c758bf    sign-off, PASS    +2.1      0.0        +4.0      not read   0         32,085       clock_stage.rst
 reroute-1 0c758bf    release, PASS     +2.1      0.0        +4.0      not read   0         32,085       clock_stage.rst
+reroute-1 0c758bf    release, PASS     +2.1      0.0        +4.0      not read   0         32,085       clock_stage.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

@@ -18,7 +18,12 @@ in **SIGNOFF PASS**, 29 checks passed, with our own checks 9 passed and 0 failed
 (`runs/reroute-1/signoff_a9ddfa3.txt`, `runs/reroute-1/own_checks.txt`, record in `runs/clock_stage.rst`), and
 `make handoff` there built every hand-off view (rc 0). `runs/signoff.csv` holds that run's figures.
 `signoff run signoff/mvb.toml --release` on the same build at e2589ad, which adds those records, ended in
-**SIGNOFF PASS**, 30 checks passed with the record's 38 figures (`runs/reroute-1/release_e2589ad.txt`).
+**SIGNOFF PASS**, 30 checks passed with the record's 38 figures (`runs/reroute-1/release_e2589ad.txt`). The next
+commit, 47d0857, adds a register test to the testbench's resets run (mutant 10 is now caught), and the same
+release run at 47d0857 ended in **SIGNOFF PASS** again, 30 checks, with mutants 30 of 30
+(`runs/reroute-1/release_47d0857.txt`). Release 1.2 is the commit tagged `release-1.2`: its RTL, constraints, flow,
+testbench and compared views are those of 47d0857, and the commits after it change only documents and records.
+`bash .ci/run` on a fresh clone of 47d0857 with an empty HOME gave `ci: 5 passed, 0 failed` (26 minutes).
 
 The clock stage moved the SRAM clock buffer `sram_clock_buffer_4` 13.3 um south, off the worst virus VDD hot spot
 of release 1.1, and routed the block again; the worst virus VDD drop fell from 12.19 to 11.00 mV. That route left
@@ -43,8 +48,8 @@ on that final database.
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
 | Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 100%, and 100% in control logic (30 and 20 of 20 caught, in the release run) | pass |
-| Line and branch coverage | at least 90% | 100% lines, 99.5% branches (release run) | pass |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught (release run at 47d0857) | pass |
+| Line and branch coverage | at least 90% | 100% lines, 99.5% branches (release run at 47d0857) | pass |
 | Size | at most 1.5 times the planned cells | 88,311 cells synthesized, 104,515 standard cells placed | pass |
 | Setup, every mode and corner | no negative slack | +2.1 ps at SS in func (`u_xbar.lane_record[335]` to `g_lane[2].u_lane.select_factor_q[51]`) | pass |
 | Hold, every mode and corner | no negative slack | +4.0 ps at FF in func and shift (input `hub_rsp_valid` to `u_fill.rsp_valid_q`) | pass |
