@@ -225,8 +225,10 @@ Skew over all ``clk`` sinks (own check) 75.8 ps at SS, 55.5 at FF     75.8 ps at
 Wire                                    775,690 um                    775,689 um
 ======================================= ============================= =============================
 
-The three rerouted nets moved the figures by fractions of a ps. The IR maps of the own checks are in
-``runs/reroute-1/ir``.
+The three rerouted nets moved the figures by fractions of a ps. The before and after of the hot-spot work are the
+IR maps in ``runs/reroute-1/ir/release-1.1`` (release 1.1's sign-off files) and ``runs/reroute-1/ir`` (this
+sign-off's files), both drawn by ``scripts/ir_map.py`` on a common scale of 13 mV. The VDD hot spot at
+``sram_clock_buffer_4`` (12.19 mV) is gone, and the north edge now peaks at 11.00 mV.
 
 What is open
 ------------
