@@ -89,3 +89,12 @@ picture: $(BUILD)/4_dpl.odb
 .PHONY: picture-routed
 picture-routed: $(BUILD)/final.png
 	convert $(BUILD)/final.png -resize 500x -colors 128 -strip doc/images/routed.png
+
+# Output sums of every stage, to find the first stage where two builds part
+STAGE_OUTPUTS := synth.v 2_floorplan.odb 3_pdn.odb 3_scan.odb 4_gpl.odb 4_dpl.odb 5_stitch.odb scan_chains.txt \
+  6_cts.odb 7_groute.odb 7_route.odb 7_clocks.odb 7_reroute.odb 7_eco.odb 7_straps.odb final.odb final.v
+
+.PHONY: stage-sums
+stage-sums:
+	@cd $(BUILD) && for file in $(STAGE_OUTPUTS); do \
+	  if [ -f $$file ]; then sha256sum $$file; else echo "missing  $$file"; fi; done

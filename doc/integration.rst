@@ -172,33 +172,53 @@ in ``scan_chains_cts.txt`` of the build.
 Timing models
 -------------
 
-The block is delivered with one Liberty model for each corner, written by OpenSTA's ``write_timing_model`` from the
-routed block with its extracted parasitics and the functional constraints, one corner in each session.
-``mvb_SS.lib`` is for setup, ``mvb_FF.lib`` for hold and ``mvb_TT.lib`` for typical timing. The models carry timing
-only, so power comes from the figures above and the activity file.
+The block is delivered with two Liberty models for each corner, one for setup (``mvb_SS_setup.lib``,
+``mvb_TT_setup.lib``, ``mvb_FF_setup.lib``) and one for hold (``mvb_SS_hold.lib`` and so on). The top reads both
+models of a corner, the setup model for late paths and the hold model for early ones. In OpenSTA that is::
+
+  read_liberty -corner ss -max mvb_SS_setup.lib
+  read_liberty -corner ss -min mvb_SS_hold.lib
+
+and other timers have the same split (a minimum library beside the maximum one). Read alone, the setup model's
+outputs are too late for hold and the hold model's too early for setup. The models carry timing only, so power
+comes from the figures above and the activity file.
 
 Each input has a setup and a hold arc to its clock pin, and each output a clock-to-output arc. The arcs include the
-block's own clock tree, so the top times the model with its clocks propagated to the block's pins. The clock pins
+block's own clock tree, so the top times the models with its clocks propagated to the block's pins. The clock pins
 carry the insertion delay as ``min_clock_tree_path`` and ``max_clock_tree_path``, for the top's clock tree
 synthesis. ``scan_mode`` is held at 0 and ``scan_en`` is left free, as in the flow, so the scan ports have arcs
-too. The top holds ``scan_en`` at 0 in functional timing.
+too. The top holds ``scan_en`` at 0 in functional timing. The 32 inputs that reach no cell (bit 71 of each lane's
+request, ``mw_data[159:146]`` and ``hub_rsp_rdata[255:241]``) have no arcs, and neither have the constant outputs
+``hub_req_addr[4:0]``.
 
 For example, the setup arc of ``mw_valid`` at SS is the data path from the pin to its register, plus the
 register's setup time, minus the clock's insertion delay to that register. A top register that launches
 ``mw_valid`` therefore has ``period - uncertainty - setup arc`` for its clock-to-output and wire, counted from the
 clock edge at the ``mvb`` clock pin.
 
-The models were checked against the flat block at the worst port of every interface, on setup and hold at each
-corner (``timing_models.rpt`` in the hand-off, measured on run reroute-1). The port delays in that check count from
-the clock edge at the pin, so its slacks compare like with like but are not sign-off figures. Without derates the
-input arcs agree exactly, and the output setup arcs within 10.1 ps at SS. Two differences remain:
+How the models are made
+~~~~~~~~~~~~~~~~~~~~~~~
 
-- ``write_timing_model`` leaves out the block's derates (5% on cells and nets, 10% on the SRAMs). The derates take
-  up to 33.4 ps at SS and 18.9 ps at FF, so the top should keep that margin on the block's interfaces or derate the
-  model instance.
-- Each output has one clock-to-output arc, and it follows the late path. The model shows up to 56.3 ps more hold
-  slack at SS and 34.3 ps at FF (both on ``mw_ready``) than the flat block, so the receiving registers in the top
-  need that much hold margin.
+OpenSTA's ``write_timing_model`` writes one model a corner, in a session with only that corner loaded, from the
+routed block with its extracted parasitics and the functional constraints. That raw model is optimistic in two
+ways. It leaves out the block's derates (5% on cells and nets, 10% on the SRAMs), and it gives each output one
+clock-to-output arc from the late path, so an output whose early path is shorter reads hold slack that the block
+does not have (up to 160 ps on ``csr_ack`` at SS). OpenSTA keeps only the first of two parallel arcs between the
+same pins, so one model can't carry both a late and an early arc.
+
+So we measure, in the same session, the worst setup and hold slack of every port in flat timing with the derates
+(the port's slack in the timing graph), and the same slack through the raw model in a wrapper that instantiates it
+with the same constraints. ``flow/handoff_arcs.py`` then moves every arc by the difference, so that the model
+reads 0.5 ps less slack than the flat block at each port, check and corner. Input setup and hold constraints move
+in both models. The setup model's clock-to-output arcs are moved to the late path with late derates, and the hold
+model's to the early path with early derates. The move is a constant for each arc, so the models follow the load
+and slew tables of the raw model around the sign-off conditions (5 fF on each output, the clock pin's own slew).
+
+The model check (``timing_models.rpt`` in the hand-off, from ``scripts/check_models.py``) times every port through
+the finished models, with the setup model as the maximum and the hold model as the minimum library, and fails
+where a model reads more than 1 ps more slack than flat timing with the derates, or where a port has a path in one
+and not the other. The port delays in that check count from the clock edge at the pin, so its slacks compare like
+with like but are not sign-off figures. ``make handoff-model-fault`` shows the check failing on the raw models.
 
 ``mvb_top.sdc`` is the boundary the block was signed off with, in plain numbers: clocks and their uncertainty, the
 port delays, the output load and input driver, the crossings between the clocks and the clock latencies above, as
@@ -216,7 +236,7 @@ File                            Contents
 =============================== ================================================================================
 ``mvb.gds``                     layout, a copy of the final GDS (the SRAMs are empty cells)
 ``mvb.lef``                     abstract, each pin checked to lie on drawn metal in the GDS (``abstract_check.txt``)
-``mvb_SS.lib`` and others       timing models, see above, with ``timing_models.rpt``
+``mvb_SS_setup.lib`` and more   timing models, see above, with ``timing_models.rpt``
 ``mvb_top.sdc``                 boundary constraints
 ``mvb.v.gz``                    final netlist, without fillers and tap cells
 ``mvb.spef.gz``                 extracted parasitics. The kit's extraction rules have one corner, so this file
@@ -243,7 +263,7 @@ The check reads the file back into ``mvb.v`` at TT and compares total power with
 Rounding moves a pin by at most half a toggle and half a ns in the window, which is far below 0.1% of the total, so
 the check fails at a difference above 1% or when fewer than 99% of the sign-off's pins and ports are annotated.
 
-The small views (``mvb.lef``, the three models, ``mvb_top.sdc`` and ``ir_summary.txt``) are committed under
+The small views (``mvb.lef``, the six models, ``mvb_top.sdc`` and ``ir_summary.txt``) are committed under
 ``views/`` with ``make handoff-views``, and sign-off compares them with the ones just built.
 
 Open items

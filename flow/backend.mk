@@ -3,7 +3,7 @@
 BACKEND_PLACED ?= $(BUILD)/4_dpl.odb
 BACKEND_SDC ?= constraints/mvb_func.sdc
 BACKEND_THREADS ?= 8
-BACKEND_SCRATCH ?= /var/cache/mvb/backend
+BACKEND_SCRATCH ?= $(BUILD)/scratch/backend
 BACKEND_SETUP = flow/common.tcl flow/config.tcl $(BACKEND_SDC)
 
 export BACKEND_PLACED BACKEND_SDC

@@ -15,14 +15,15 @@ OPENROAD_HANDOFF ?= QT_QPA_PLATFORM=offscreen NUM_CORES=$(HANDOFF_THREADS) tasks
   openroad -no_init -no_splash -exit -threads $(HANDOFF_THREADS)
 STA_HANDOFF ?= taskset -c $(HANDOFF_CPUS) sta -no_init -no_splash -exit
 
-HANDOFF_VIEWS := $(HANDOFF)/mvb.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mvb_$(corner).lib) \
+HANDOFF_VIEWS := $(HANDOFF)/mvb.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/mvb_$(corner)_setup.lib $(HANDOFF)/mvb_$(corner)_hold.lib) \
   $(HANDOFF)/mvb_top.sdc
 HANDOFF_LARGE := $(HANDOFF)/mvb.gds $(HANDOFF)/mvb.v.gz $(HANDOFF)/mvb.spef.gz $(HANDOFF)/virus_activity.saif.gz \
   $(HANDOFF)/ir/signoff.done
 HANDOFF_REPORTS := $(HANDOFF)/abstract_check.txt $(HANDOFF)/timing_models.rpt $(HANDOFF)/clock_skew.txt \
   $(HANDOFF)/saif_check.txt
 
-.PHONY: handoff handoff-views handoff-fault handoff-saif-fault
+.PHONY: handoff handoff-views handoff-fault handoff-saif-fault handoff-model-fault
 
 handoff: $(HANDOFF)/MANIFEST
 
@@ -66,33 +67,51 @@ $(HANDOFF_WORK)/model.sdc $(HANDOFF_WORK)/wrapper.sdc: $(HANDOFF_WORK)/%.sdc: $(
 	@mkdir -p $(@D)
 	tclsh flow/handoff_sdc.tcl $(HANDOFF_SDC) $@ $*
 
-$(HANDOFF)/mvb_%.lib $(HANDOFF_WORK)/facts_%.txt $(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb $(BUILD)/final.spef \
-    $(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl flow/config.tcl
+# The raw model reads both sides of every arc from the late path without derates, and OpenSTA keeps only the
+# first of two parallel arcs. So each corner gets a setup model and a hold model, with every arc moved onto the
+# flat block's derated slack at each port, and the late or the early clock-to-output arcs.
+$(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/facts_%.txt $(HANDOFF_WORK)/flat_%.txt: $(BUILD)/final.odb \
+    $(BUILD)/final.spef $(HANDOFF_WORK)/model.sdc flow/handoff_model.tcl flow/config.tcl
 	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(OPENROAD_HANDOFF) -log $(HANDOFF_WORK)/model_$*.log flow/handoff_model.tcl
 
-.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).txt)
+.SECONDARY: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/flat_$(corner).txt $(HANDOFF_WORK)/raw_$(corner).lib \
+  $(HANDOFF_WORK)/raw_compare_$(corner).txt)
 
-$(HANDOFF_WORK)/compare_%.txt: $(HANDOFF)/mvb_%.lib $(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/wrapper.sdc \
-    flow/handoff_wrapper.tcl $(BUILD)/final.v
-	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(STA_HANDOFF) flow/handoff_wrapper.tcl > $(HANDOFF_WORK)/wrapper_$*.log 2>&1 || \
-	  { cat $(HANDOFF_WORK)/wrapper_$*.log; exit 1; }
+HANDOFF_WRAPPER_INPUTS = $(HANDOFF_WORK)/flat_%.txt $(HANDOFF_WORK)/wrapper.sdc flow/handoff_wrapper.tcl $(BUILD)/final.v
 
-# model against flat timing at the ports
-$(HANDOFF)/timing_models.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(corner).txt)
+$(HANDOFF_WORK)/raw_compare_%.txt: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WRAPPER_INPUTS)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SETUP_LIB=$< HANDOFF_HOLD_LIB=$< HANDOFF_COMPARE=$@ \
+	  $(STA_HANDOFF) flow/handoff_wrapper.tcl > $(HANDOFF_WORK)/raw_wrapper_$*.log 2>&1 || \
+	  { cat $(HANDOFF_WORK)/raw_wrapper_$*.log; exit 1; }
+
+$(HANDOFF)/mvb_%_setup.lib $(HANDOFF)/mvb_%_hold.lib: $(HANDOFF_WORK)/raw_%.lib $(HANDOFF_WORK)/flat_%.txt \
+    $(HANDOFF_WORK)/raw_compare_%.txt flow/handoff_arcs.py
+	$(HANDOFF_PYTHON) flow/handoff_arcs.py --raw $< --flat $(HANDOFF_WORK)/flat_$*.txt \
+	  --model $(HANDOFF_WORK)/raw_compare_$*.txt --setup $(HANDOFF)/mvb_$*_setup.lib --hold $(HANDOFF)/mvb_$*_hold.lib
+
+$(HANDOFF_WORK)/compare_%.txt: $(HANDOFF)/mvb_%_setup.lib $(HANDOFF)/mvb_%_hold.lib $(HANDOFF_WRAPPER_INPUTS)
+	HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_SETUP_LIB=$(HANDOFF)/mvb_$*_setup.lib \
+	  HANDOFF_HOLD_LIB=$(HANDOFF)/mvb_$*_hold.lib HANDOFF_COMPARE=$@ $(STA_HANDOFF) flow/handoff_wrapper.tcl \
+	  > $(HANDOFF_WORK)/wrapper_$*.log 2>&1 || { cat $(HANDOFF_WORK)/wrapper_$*.log; exit 1; }
+
+# every port of the models against flat timing
+$(HANDOFF)/timing_models.rpt: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/compare_$(corner).txt) \
+    scripts/check_models.py
 	{ echo "# make handoff on $(BUILD)/final.odb, sha256 $$(sha256sum $(BUILD)/final.odb | cut -c1-16)"; \
-	  echo "# Slack in ps at the worst port of each interface, flat with derates (flat) and without (bare), and through the model."; \
-	  echo "# Port delays count from the clock edge at the pin, so these are not sign-off slacks."; \
-	  printf '%-6s %-4s %-5s %-20s %9s %9s %9s %9s %9s\n' corner dir check port flat bare model model-bare model-flat; \
-	  cat $^; echo; \
-	  awk 'function wider(key, value) { if (value < 0) value = -value; if (value > most[key]) most[key] = value } \
-	       !($$1 in seen) { seen[$$1] = 1; order[++corners] = $$1 } \
-	       $$7 == "none" { lost[$$1]++; next } \
-	       { wider($$1 " " ($$2 == "in" ? "in" : "out " $$3), $$8); wider($$1 " derate", $$6 - $$5) } \
-	       END { for (n = 1; n <= corners; n++) { corner = order[n]; \
-	         printf "%s: model against the flat block without derates, inputs within %.1f ps, output setup within %.1f ps, output hold up to %.1f ps more slack; the derates take up to %.1f ps; %d ports without an arc\n", \
-	           corner, most[corner " in"], most[corner " out setup"], most[corner " out hold"], most[corner " derate"], lost[corner] } }' $^; \
-	} > $@
-	@cat $@
+	  echo "# Slack in ps of every port through the model less flat slack with derates (model-flat), by corner and check."; \
+	  echo "# Port delays count from the clock edge at the pin, so these are not sign-off slacks. Every port: work/models_all.txt"; \
+	  $(HANDOFF_PYTHON) scripts/check_models.py --all $(HANDOFF_WORK)/models_all.txt $(filter %.txt,$^); \
+	} > $@.new; status=$$?; cat $@.new; test $$status -eq 0 && mv $@.new $@
+
+# The check must fail on the models as write_timing_model leaves them.
+handoff-model-fault: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/raw_compare_$(corner).txt)
+	@mkdir -p $(HANDOFF_WORK)/faults
+	if $(HANDOFF_PYTHON) scripts/check_models.py $^ > $(HANDOFF_WORK)/faults/raw_models.txt; then \
+	  cat $(HANDOFF_WORK)/faults/raw_models.txt; echo "handoff-model-fault: the raw models passed the check"; exit 1; fi
+	grep -E '^FAIL (SS|TT|FF) out hold mw_ready:' $(HANDOFF_WORK)/faults/raw_models.txt || \
+	  { cat $(HANDOFF_WORK)/faults/raw_models.txt; echo "handoff-model-fault: the check did not name mw_ready"; exit 1; }
+	@tail -1 $(HANDOFF_WORK)/faults/raw_models.txt
+	@echo "handoff-model-fault: the raw models were caught"
 
 # boundary constraints and clock figures
 $(HANDOFF)/mvb_top.sdc: $(HANDOFF_SDC) flow/handoff_sdc.tcl $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/facts_$(corner).txt)
@@ -195,7 +214,7 @@ $(HANDOFF)/ir/signoff.done: $(HANDOFF_VIRUS)/report.json $(HANDOFF_SHIFT)/report
 # checksums and sizes of everything handed off
 $(HANDOFF)/MANIFEST: $(HANDOFF_VIEWS) $(HANDOFF)/ir/ir_summary.txt $(HANDOFF_LARGE) $(HANDOFF_REPORTS)
 	echo "# sha256, bytes and file, from $(BUILD)/final.odb with sha256 $$(sha256sum $(BUILD)/final.odb | cut -d' ' -f1)" > $@
-	cd $(HANDOFF) && find . -path ./work -prune -o -type f ! -name MANIFEST ! -name signoff.done -printf '%P\n' | sort | \
+	cd $(HANDOFF) && find . -path ./work -prune -o -type f ! -name MANIFEST ! -name signoff.done -printf '%P\n' | LC_ALL=C sort | \
 	  while read file; do printf '%s  %12d  %s\n' "$$(sha256sum "$$file" | cut -d' ' -f1)" "$$(stat -c %s "$$file")" "$$file"; done \
 	  >> MANIFEST
 	@cat $@

@@ -22,8 +22,6 @@ read_spef $build_dir/final.spef
 read_sdc $work/model.sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name mvb_$corner -cell_name $design_name $handoff/mvb_$corner.lib
-
 # Clock facts
 # The mean arrival is the one the block's port budgets count from.
 source /opt/signoff/sdc.tcl
@@ -34,34 +32,42 @@ foreach clock {clk csr_clk} {
 close $facts
 
 # Flat timing at the ports
-# The worst port of each interface for setup and hold, and its slack with the block's derates and without.
-set interfaces {
-  in  {fetch_req_valid* fetch_req_data* fetch_rsp_ready*}
-  in  {mw_valid mw_data*}
-  in  {hub_req_ready hub_rsp_valid hub_rsp_rdata*}
-  in  {csr_req csr_write csr_addr* csr_wdata*}
-  out {fetch_req_ready* fetch_rsp_valid* fetch_rsp_data*}
-  out {mw_ready}
-  out {hub_req_valid hub_req_write hub_req_addr* hub_req_wdata* hub_rsp_ready}
-  out {csr_ack csr_rdata*}
-}
-set worst {}
-foreach {direction ports} $interfaces {
-  foreach side {max min} {
-    set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
-    set path [lindex [find_timing_paths $from_to [get_ports $ports] -path_delay $side] 0]
-    set point [get_property $path [expr {$direction eq "in" ? "startpoint" : "endpoint"}]]
-    lappend worst [list $direction $side [get_full_name $point] [get_property $path slack]]
+# Every port's worst setup and hold slack, with the block's derates and without. The model check and the arc
+# edits compare the model against the derated figures.
+set ports [lsort [lmap port [concat [all_inputs] [all_outputs]] {get_full_name $port}]]
+set clock_ports {clk csr_clk}
+
+# The worst slack through a port, which is the worst over its paths, from the timing graph. A port that reaches
+# no cell (reserved request and data bits) reads minus its port delay there, so it is marked as having no path.
+proc port_slacks {ports clock_ports} {
+  set block [ord::get_db_block]
+  set slacks {}
+  foreach port $ports {
+    if {$port in $clock_ports} continue
+    set net [[$block findBTerm $port] getNet]
+    set connected [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
+    foreach {check property} {setup slack_max hold slack_min} {
+      set slack [get_property [get_ports $port] $property]
+      dict set slacks $port $check [expr {!$connected || abs($slack) > 1e20 ? "none" : [format %.3f $slack]}]
+    }
   }
+  return $slacks
 }
 
+set derated [port_slacks $ports $clock_ports]
 unset_timing_derate
+set bare [port_slacks $ports $clock_ports]
+
 set flat [open $work/flat_$corner.txt w]
-foreach line $worst {
-  lassign $line direction side port derated
-  set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
-  set path [lindex [find_timing_paths $from_to [get_ports $port] -path_delay $side] 0]
-  puts $flat [format "%s %s %s %.1f %.1f" $direction [dict get {max setup min hold} $side] $port $derated \
-    [get_property $path slack]]
+dict for {port checks} $derated {
+  set direction [expr {[get_property [get_ports $port] direction] eq "input" ? "in" : "out"}]
+  dict for {check slack} $checks {
+    puts $flat [format "%s %s %s %s %s" $direction $check $port $slack [dict get $bare $port $check]]
+  }
 }
 close $flat
+
+# The raw model reads both sides from the late path without derates. flow/handoff_arcs.py moves its arcs onto
+# the flat figures above.
+write_timing_model -library_name mvb_$corner -cell_name $design_name $work/raw_$corner.lib
+

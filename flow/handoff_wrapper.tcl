@@ -4,6 +4,9 @@ source flow/config.tcl
 set corner $::env(HANDOFF_CORNER)
 set handoff $::env(HANDOFF_DIR)
 set work $handoff/work
+set setup_lib $::env(HANDOFF_SETUP_LIB)
+set hold_lib $::env(HANDOFF_HOLD_LIB)
+set compare_file $::env(HANDOFF_COMPARE)
 
 # Wrapper
 # The ports of the final netlist, passed straight to one instance of the model.
@@ -28,27 +31,21 @@ puts $wrapper "  $design_name u_$design_name ([join [lmap port $declarations {fo
 puts $wrapper "endmodule"
 close $wrapper
 
-read_liberty $handoff/${design_name}_$corner.lib
+read_liberty -max $setup_lib
+read_liberty -min $hold_lib
 read_verilog $work/wrapper_$corner.v
 link_design ${design_name}_wrapper
 read_sdc $work/wrapper.sdc
 set_propagated_clock [all_clocks]
 
-# Same ports as the flat run
+# Every port of the flat run
 set flat [open $work/flat_$corner.txt]
-set compare [open $work/compare_$corner.txt w]
+set compare [open $compare_file w]
 foreach line [split [string trim [read $flat]] \n] {
-  lassign $line direction check port derated plain
-  set side [dict get {setup max hold min} $check]
-  set from_to [expr {$direction eq "in" ? "-from" : "-to"}]
-  set path [lindex [find_timing_paths $from_to [get_ports $port] -path_delay $side] 0]
-  if {$path eq ""} {
-    puts $compare [format "%-6s %-4s %-5s %-20s %9.1f %9.1f %9s" $corner $direction $check $port $derated $plain none]
-    continue
-  }
-  set model [get_property $path slack]
-  puts $compare [format "%-6s %-4s %-5s %-20s %9.1f %9.1f %9.1f %9.1f %9.1f" $corner $direction $check $port $derated \
-    $plain $model [expr {$model - $plain}] [expr {$model - $derated}]]
+  lassign $line direction check port derated bare
+  set slack [get_property [get_ports $port] [dict get {setup slack_max hold slack_min} $check]]
+  set model [expr {abs($slack) > 1e20 ? "none" : [format %.3f $slack]}]
+  puts $compare [format "%-6s %-4s %-5s %-20s %9s %9s %9s" $corner $direction $check $port $derated $bare $model]
 }
 close $flat
 close $compare

@@ -5,7 +5,7 @@ PNR_DENSITY ?= 0.60
 PNR_THREADS ?= 4
 PNR_CPUS ?= 0-3
 PNR_SDC ?= constraints/mvb_func.sdc
-PNR_SCRATCH ?= /var/cache/mvb/pnr
+PNR_SCRATCH ?= $(BUILD)/scratch/pnr
 export PNR_CORE_UTIL PNR_DENSITY PNR_SDC RTL_FILES
 
 # The picture at placement comes from an offscreen view.

@@ -1,6 +1,6 @@
 # Own checks beside sign-off: four-state reset simulation, IR maps and utilization
 
-CHECKS_SCRATCH ?= /var/cache/mvb/checks
+CHECKS_SCRATCH ?= $(BUILD)/scratch/checks
 OPENROAD_CHECKS ?= openroad -no_init -no_splash -exit -threads 1
 
 .PHONY: signoff four-state four-state-fault ir-maps utilization

@@ -34,7 +34,7 @@ def main():
     parser.add_argument("--netlist", type=Path, default=Path("build/mvb/synth.v"))
     parser.add_argument("--bench", type=Path, default=Path("tb/mvb_four_state_tb.sv"))
     parser.add_argument("--sram-model", type=Path, default=Path("tb/fakeram_256x128.sv"))
-    parser.add_argument("--work", type=Path, default=Path("/var/cache/mvb/checks/four_state"))
+    parser.add_argument("--work", type=Path, default=Path("build/mvb/scratch/checks/four_state"))
     parser.add_argument("--cycles", type=int, default=400)
     parser.add_argument("--reset-ns", type=float, default=25.0)
     parser.add_argument("--timeout", type=int, default=600)

@@ -102,7 +102,7 @@ def main():
     parser.add_argument("--netlist", type=Path, default=Path("build/mvb/final.v"))
     parser.add_argument("--chains", type=Path, default=Path("build/mvb/scan_chains.txt"))
     parser.add_argument("--sram-model", type=Path, default=Path("tb/fakeram_256x128.sv"))
-    parser.add_argument("--work", type=Path, default=Path("/var/cache/mvb/backend/scan_sim"))
+    parser.add_argument("--work", type=Path, default=Path("build/mvb/scratch/backend/scan_sim"))
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
 
