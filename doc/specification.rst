@@ -432,62 +432,119 @@ Virus load
 ~~~~~~~~~~
 
 The virus load (``+test=workload +load=virus``) streams four pictures of 64x16 blocks through all three sources.
-Every beat is a kept unit, every record and slice field is random, and idle data inputs carry random words. Each
-lane keeps to one source for a whole picture, so lanes never meet on a bank, and the sources rotate over the lanes
-from picture to picture. The writers run as far ahead as the lead rule allows, so ``mw_valid`` is offered in every
-cycle, and the hub is always ready and answers reads after one cycle. The window is pictures 2 and 3
-(``virus_start_ns`` to ``virus_end_ns``), and the run fails below 2.9 fetches or 0.7 write beats per cycle.
+It is meant to keep every lane fetching in every cycle across all banks, the write port and the hub port (fill
+reads and spill writes) busy in every cycle, and half of the data bits toggling. Every beat is a kept unit, and
+each lane keeps to one source for a whole picture, so lanes never meet on a bank. The sources rotate over the
+lanes from picture to picture. The writers run as far ahead as the lead rule allows, and the hub is always ready
+and answers reads after one cycle. The window is pictures 2 and 3 (``virus_start_ns`` to ``virus_end_ns``).
 
-The load is meant to keep every lane fetching in every cycle across all banks, the write port and the hub port
-(fill reads and spill writes) busy in every cycle, and half of the data bits toggling. The testbench prints the
-figures in the first part of the table below (a Verilator run of the RTL, seed 1, window 4,984.5 to 12,698.5 ns or
-7,714 cycles). A port's duty is the fraction of cycles in which it transfers (valid and ready), and a bus's toggle
-rate is the fraction of its bits that change from one cycle to the next. The SRAM pin figures at the end come from
-the activity of the final netlist in sign-off run signoff-1, at the same load.
+A CTU brings 48 write beats (16 kept blocks for each destination), so each lane asks 48 fetches per CTU. Lanes and
+write port then run at one transfer per cycle together. With the earlier 60 fetches the lanes set the pace, and
+the write port could not move more than 48 beats in the 60 or so cycles of a CTU.
 
-=============================================== ============ ===================== =======
-Figure                                          Intended     Measured              Verdict
-=============================================== ============ ===================== =======
-Fetches per cycle, three lanes                  3.0          2.966                 1% short
-Fetch port duty, lanes 0, 1 and 2               1.0          0.980, 0.991, 0.996   2% short
-Banks touched                                   12           12                    met
-Accesses per bank and cycle                                  0.305 to 0.332
-SRAM accesses per cycle                         12           3.773                 miss
-Motion write port duty (``mw_``)                1.0          0.807                 miss
-``mw_valid`` high                                            1.000
-Hub request duty, fill and spill together       1.0          0.266                 miss
-Fill request duty (hub reads)                                0.133
-Spill request duty (hub writes)                              0.133
-Fill data duty (``hub_rsp_``)                                0.133
-``fetch_req_data`` toggle rate                  50%          37.1%                 miss
-``mw_data`` toggle rate                         50%          31.1%                 miss
-``hub_rsp_rdata`` toggle rate                   50%          49.9%                 met
-``fetch_rsp_data`` toggle rate                  50%          34.7%                 miss
-``hub_req_wdata`` toggle rate                   50%          13.2%                 miss
-SRAM ``ce_in`` duty, sum of twelve macros       12           3.752                 miss
-SRAM ``we_in`` duty, sum of twelve macros                    0.806
-SRAM ``wd_in`` toggle rate                      50%          10.6%                 miss
-SRAM ``rd_out`` toggle rate                     50%          24.9%                 miss
-=============================================== ============ ===================== =======
+The beats are offered in a fixed rotation over the three destinations, so each destination gets every third
+beat. A writer that waits two cycles for its bank therefore never fills its queue, and the testbench knows which
+bank each writer will hold. Inside a CTU a writer's banks follow z-order (0, 1, 2, 3 and again), and a request
+driven at one edge reaches the crossbar six edges later, when the writer holds the bank of the beat after the one
+now offered at ``mw_``. Each lane therefore sets bit 4 of ``x`` and ``y`` so that it reads the bank before the
+offered beat's, which the writer has already left. For example, with a beat for bank 2 of source 1 offered, the
+lane reading source 1 goes to bank 1.
 
-The virus load therefore falls short of its intent in SRAM accesses, in the write and hub ports and in the data
-toggle rates, and the lanes lose up to 2% of their cycles, which the limit of 2.9 fetches per cycle allows. None of
-the misses can be made up in the testbench without breaking a protocol rule or lowering the fetch rate, so the load
-is kept as it is, for these reasons:
+The data is built to toggle. Every record of the run is one base record or its complement, chosen by
+``bx[0] ^ bx[1]``, and each lane sets bit 5 of ``x`` so that every fetch reads the other parity than the one
+before. A lane's responses and a bank's read data then complement from one read to the next. ``pred0``, ``pred1``,
+``lt0`` and ``lt1`` are left out of the complement (both lists used, neither long-term), so every candidate is
+available and goes through the scaler. ``ref0`` and ``ref1`` carry the block's ``by[2:1]`` and ``bx[6:1]``, which
+with ``pos_hi`` tell every slot of a bank apart, so a read of the wrong slot still shows.
 
-- Three lanes read at most three banks in a cycle, the motion write port writes at most one and a fill beat writes
-  two, so at most about six of the twelve macros can be busy in a cycle. At the measured rates that comes to 3.8.
-- ``mw_valid`` is high in every cycle of the window, and the block takes 80.7% of the beats. ``mw_ready`` falls
-  while a write queue is full, and a write queue waits while a lane reads its bank, because lanes win the bank. A
-  faster write port would need fewer lane reads.
-- Fill and spill share the hub request port. A CTU needs 8 fill reads and 8 spill writes but at least 48 write
-  beats (16 kept blocks for each of the three destinations), so the hub port can be busy at most a third of the
-  time while all sources are written. With 60 fetches per lane in a CTU the measured share is 0.266.
-- Reserved bits must be written as zero, and a request's source, set and the high bits of its position stay fixed
-  within a CTU, so the request buses toggle at about 37%. ``mw_data`` changes only with a taken beat, and its unit
-  position, tag and set fields change little. ``fetch_rsp_data`` and ``hub_req_wdata`` are driven by the block,
-  and the spill data changes only with a spill beat (0.133 per cycle). The SRAM write data changes only with a
-  write, about 0.07 per macro and cycle.
+Each free request bit changes from the lane's previous request with a probability of 72%, with ``dv_x`` of a view
+complemented as a whole because its complement stays within the disparity range. The request's ``lt0`` and ``lt1``
+stay 0. Idle lanes change their data in the same way, and idle hub read data is random. The rotation keeps the phase
+between the three destinations for long stretches, and in some phases successive beats repeat most motion bits. While
+fewer than 55% of the motion bits of ``mw_data`` change per beat (a running average), the testbench breaks the
+rotation once, taking the next destination a beat early, at most once every 16 beats.
+
+The testbench prints the figures in the first part of the table below (a Verilator run of the RTL, seed 1, window
+3,831.5 to 10,000.5 ns or 6,169 cycles) and, with all three lanes fetching, fails the run below these floors:
+
+================================================ =========
+Figure                                           Floor
+================================================ =========
+Fetches per cycle, three lanes                   2.9
+Motion write port duty                           0.95
+Hub requests per cycle                           0.30
+SRAM accesses per cycle                          3.85
+``fetch_req_data`` toggle rate                   47%
+``mw_data`` toggle rate                          48%
+``hub_rsp_rdata`` toggle rate                    47%
+``fetch_rsp_data`` toggle rate                   55%
+``hub_req_wdata`` toggle rate                    14%
+================================================ =========
+
+A port's duty is the fraction of cycles in which it transfers (valid and ready), and a bus's toggle rate is the
+fraction of its bits that change from one cycle to the next. The SRAM pin figures at the end come from the
+activity of the final netlist in sign-off run virus-2, at this load.
+
+=============================================== ======== =============== ===================== ==============
+Figure                                          Intended Ceiling         Measured              Verdict
+=============================================== ======== =============== ===================== ==============
+Fetches per cycle, three lanes                  3.0      3.0             2.993                 miss (0.2%)
+Fetch port duty, lanes 0, 1 and 2               1.0      1.0             0.997, 0.998, 0.999   miss (0.3%)
+Banks touched                                   12       12              12                    met
+Accesses per bank and cycle                                              0.323 to 0.337
+SRAM accesses per cycle                         12       3 + D = 4.0     3.995                 miss (0.1%)
+Motion write port duty (``mw_``), D             1.0      1.0             1.000                 met
+``mw_valid`` high                                                        1.000
+Hub request duty, fill and spill together       1.0      D / 3 = 0.333   0.332                 at ceiling
+Fill request duty (hub reads)                            D / 6           0.166
+Spill request duty (hub writes)                          D / 6           0.166
+Fill data duty (``hub_rsp_``)                            D / 6           0.166
+``fetch_req_data`` toggle rate                  50%      75%             51.1%                 met
+``mw_data`` toggle rate                         50%      71%             54.5%                 met
+``hub_rsp_rdata`` toggle rate                   50%      100%            51.4%                 met
+``fetch_rsp_data`` toggle rate                  50%      100%            63.6%                 met
+``hub_req_wdata`` toggle rate                   50%      33%             15.4%                 miss
+SRAM ``ce_in`` duty, sum of twelve macros       12       3 + D = 4.0     from sign-off run virus-2
+SRAM ``we_in`` duty, sum of twelve macros                D = 1.0         from sign-off run virus-2
+SRAM ``wd_in`` toggle rate                      50%      33%             from sign-off run virus-2
+SRAM ``rd_out`` toggle rate                     50%      33%             from sign-off run virus-2
+=============================================== ======== =============== ===================== ==============
+
+The ceilings follow from the ports and the write path:
+
+- A lane takes at most one request per cycle and the write port one beat, so the fetch rate is at most 3.0 and
+  the write duty D at most 1.0. Three short runs of the same load with only some lanes fetching
+  (``+virus_lanes=0``, ``1`` and ``3``) all give a write duty of 1.000, so with the lanes steered the arbitration
+  costs the write port nothing. The random stimulus gave 0.807.
+- Each cycle brings at most three lane reads and D writes: two thirds of the beats go to sources 1 and 2 (one
+  write each), and the current view's third comes back a picture later as fill beats, one per two blocks, each
+  writing two banks. The SRAMs therefore see at most 3 + D accesses per cycle, never 12.
+- A CTU needs 8 fill reads and 8 spill writes for its 48 beats, so the hub port is busy at most D / 3 of the
+  cycles. The window spans 128 CTUs of the current view but 128.5 CTUs of beats, so 16 requests per CTU read
+  as 0.332.
+- In a fetch request the source, the set and the reserved bit stay fixed (reserved bits are written as zero),
+  and so do bits 12:6 of ``x`` and ``y`` within a CTU, which leaves 54 of 72 bits (75%) free. In a motion write
+  beat the 14 reserved bits stay zero and ``dest``, ``unit_x``, ``unit_y``, ``tag``, ``set`` and ``end_of_ctu``
+  follow the decoding order, which leaves the 113 motion bits (71%) free. The order fields add a few changes on
+  top. Every bit of ``hub_rsp_rdata`` and ``fetch_rsp_data`` can change in every cycle.
+- ``hub_req_wdata`` is driven from the block's spill path, whose head moves once per current-view beat, D / 3
+  of the cycles, so it toggles at most 33%. The testbench has no handle on it beyond the current view's records,
+  which already complement from block to block. The two tags (fixed within a picture) and the two ``pos_hi``
+  fields (fixed within two CTU rows) hold it lower, and we have not traced the rest of the gap.
+- Each macro sees at most (3 + D) / 12 = 0.33 commands per cycle. Its write data register loads only with a
+  command and its read data changes only after one, so neither can reach 50%. Changes to and from X, which the
+  model gives while ``ce_in`` is low, come on top of the read data figure.
+
+The fetch lanes lose 0.1% to 0.3% of their cycles (6 to 18 cycles per lane in the window), in short stretches
+at the start of the window and at the picture boundaries, where a fetch waits in stage 4 for the scoreboard.
+``fetch_rsp_data`` toggles above its intended half, because each response complements the one before,
+which is what makes the SRAM read data change on every read.
+
+``+virus_data=random`` brings back the earlier stimulus (every field random, beats in random order, 60 fetches
+per lane and CTU). It gives 2.966 fetches and 0.807 write beats per cycle, 0.265 hub requests and 3.773 SRAM
+accesses per cycle, and toggle rates of 37.1% (``fetch_req_data``), 31.1% (``mw_data``), 49.9%
+(``hub_rsp_rdata``), 34.7% (``fetch_rsp_data``) and 13.2% (``hub_req_wdata``), so it fails every floor but those
+of the fetch rate and ``hub_rsp_rdata``.
 
 Shift load
 ~~~~~~~~~~
