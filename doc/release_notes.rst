@@ -4,8 +4,8 @@ Adzebill-MVB release notes
 Release 1.2
 -----------
 
-Release 1.2 is the commit tagged ``release-1.2``. The RTL, constraints and every stage up to the route are those
-of release 1.0. Two stages are new, between the route and the ECO:
+Release 1.2 is commit fa0e7b7. The RTL, constraints and every stage up to the route are those of release 1.0.
+Two stages are new, between the route and the ECO:
 
 - A clock stage (``flow/clocks.tcl``) moves the clock cells that release 1.1's IR hot spots name
   (``flow/clock_moves.txt``, made by ``scripts/clock_moves.py``) to the nearby spot with the least drop, keeps
@@ -30,8 +30,8 @@ stages after it at 8bca898; make found every stage before the clock stage up to 
 SIGNOFF_RECORD=--record`` at a9ddfa3 ended in SIGNOFF PASS (29 checks) with our own checks 9 of 9, and ``make
 handoff`` built the hand-off (rc 0). At e2589ad, which adds the records of those runs, ``signoff run
 signoff/mvb.toml --release`` ended in SIGNOFF PASS (30 checks, the record included), and at 47d0857, which adds the
-register test above, it passed again with mutants 30 of 30. Release 1.2 is the commit tagged ``release-1.2``, whose
-design and testbench are those of 47d0857. ``bash .ci/run`` on a fresh clone of 47d0857 with an empty HOME gave
+register test above, it passed again with mutants 30 of 30. Release 1.2 is commit fa0e7b7, whose design and testbench
+are those of 47d0857. ``bash .ci/run`` on a fresh clone of 47d0857 with an empty HOME gave
 ``ci: 5 passed, 0 failed``. The runs are in ``runs/runs.rst`` and ``runs/clock_stage.rst``, with the tools' lines in
 ``runs/clocks-4`` and ``runs/reroute-1``. No clean build from a fresh clone was run for this release.
 
@@ -59,8 +59,8 @@ needs it renewed. No mutant survives.
 Release 1.1
 -----------
 
-Release 1.1 is the commit tagged ``release-1.1``. The RTL, constraints and every stage up to the ECO are those of
-release 1.0. Two changes follow the ECO stage:
+Release 1.1 is commit 1d550b2. The RTL, constraints and every stage up to the ECO are those of release 1.0. Two
+changes follow the ECO stage:
 
 - A straps stage (``flow/straps.tcl``) adds M7 straps to the grid north of the last bump row and east of the last
   bump column, where every IR hot spot lay, on the routed database and clear of every signal route. The worst
@@ -97,7 +97,7 @@ and the skew 3.6 ps of margin.
 Release 1.0
 -----------
 
-Release 1.0 is the commit tagged ``release-1.0``. Its design is built by run clean-3: a fresh clone of commit
+Release 1.0 is commit 38f105c. Its design is built by run clean-3: a fresh clone of commit
 0bb1658 with an empty ``build/``, whose stage inputs (RTL 0c758bf, constraints, flow files as at 9f30f80) are the
 same in the release. The commits from 0bb1658 to f03510d add that build's timing views, remove the last pending
 row and record its sign-off; the commits after f03510d change only documents, records and the IR summary views of
@@ -111,7 +111,7 @@ clone checked out at the commits that hold those views, ``make signoff`` (which 
 ``make handoff``. The stages to the tree equal those of the earlier builds byte for byte, as runs at a fixed
 thread count do here.
 
-clean-4, a fresh clone of ``release-1.0`` with an empty ``build/``, then ran ``make signoff`` and ``make handoff``
+clean-4, a fresh clone of release 1.0 (38f105c) with an empty ``build/``, then ran ``make signoff`` and ``make handoff``
 in one go: SIGNOFF PASS (30 checks, the record included), own checks 9 of 9, hand-off rc 0, with the same figures,
 netlist and views as clean-3, and ``signoff run --release`` on it passed as well (``runs/clean-4``).
 

@@ -483,7 +483,9 @@ SRAM accesses per cycle                          3.85
 
 A port's duty is the fraction of cycles in which it transfers (valid and ready), and a bus's toggle rate is the
 fraction of its bits that change from one cycle to the next. The SRAM pin figures at the end come from the
-activity of the final netlist in sign-off run virus-2, at this load.
+activity of the final netlist in sign-off run virus-2 (``make signoff`` at 55d245e on the release 1.2 layout), at
+this load, over its window of 4,035.5 to 10,199.5 ns. The netlist run's port figures are within 0.005 per cycle and
+0.3 points of the RTL's, except ``fetch_rsp_data`` at 69.9% against 63.6%.
 
 =============================================== ======== =============== ===================== ==============
 Figure                                          Intended Ceiling         Measured              Verdict
@@ -504,10 +506,10 @@ Fill data duty (``hub_rsp_``)                            D / 6           0.166
 ``hub_rsp_rdata`` toggle rate                   50%      100%            51.4%                 met
 ``fetch_rsp_data`` toggle rate                  50%      100%            63.6%                 met
 ``hub_req_wdata`` toggle rate                   50%      33%             15.4%                 miss
-SRAM ``ce_in`` duty, sum of twelve macros       12       3 + D = 4.0     from sign-off run virus-2
-SRAM ``we_in`` duty, sum of twelve macros                D = 1.0         from sign-off run virus-2
-SRAM ``wd_in`` toggle rate                      50%      33%             from sign-off run virus-2
-SRAM ``rd_out`` toggle rate                     50%      33%             from sign-off run virus-2
+SRAM ``ce_in`` duty, sum of twelve macros       12       3 + D = 4.0     3.990                 miss (0.3%)
+SRAM ``we_in`` duty, sum of twelve macros                D = 1.0         1.000                 met
+SRAM ``wd_in`` toggle rate                      50%      33%             13.7%                 miss
+SRAM ``rd_out`` toggle rate                     50%      33%             29.2%                 miss
 =============================================== ======== =============== ===================== ==============
 
 The ceilings follow from the ports and the write path:
@@ -533,7 +535,9 @@ The ceilings follow from the ports and the write path:
   fields (fixed within two CTU rows) hold it lower, and we have not traced the rest of the gap.
 - Each macro sees at most (3 + D) / 12 = 0.33 commands per cycle. Its write data register loads only with a
   command and its read data changes only after one, so neither can reach 50%. Changes to and from X, which the
-  model gives while ``ce_in`` is low, come on top of the read data figure.
+  model gives while ``ce_in`` is low, come on top of the read data figure. The read data reaches 29.2% of its
+  33%, while the write data reaches only 13.7%, and we have not traced how much of each write's data repeats the
+  last one at the same macro.
 
 The fetch lanes lose 0.1% to 0.3% of their cycles (6 to 18 cycles per lane in the window), in short stretches
 at the start of the window and at the picture boundaries, where a fetch waits in stage 4 for the scoreboard.

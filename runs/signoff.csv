@@ -30,7 +30,7 @@ mvb,exceptions,16
 mvb,hold_slack_ns,0.004
 mvb,max_delays_ns,1
 mvb,period_ns,1
-mvb,power_mw,115.337
+mvb,power_mw,128.501
 mvb,setup_slack_ns,0.002142
 mvb,synth_cells,88311
 mvb,timed_endpoints,80199

@@ -54,6 +54,9 @@ def main():
     if missing:
         fail(f"cannot run: module mvb has no port {' '.join(missing)}")
 
+    # vvp runs inside the work folder, so every path into it must be absolute.
+    arguments.work = arguments.work.resolve()
+
     # The kit ships behavioural models for RVT only. The flavours share their function, so every cell is
     # pointed at its RVT twin.
     arguments.work.mkdir(parents=True, exist_ok=True)

@@ -118,6 +118,9 @@ def main():
         if name not in ports:
             fail(f"cannot run: the netlist has no port {name}")
 
+    # vvp runs inside the work folder, so every path into it must be absolute.
+    arguments.work = arguments.work.resolve()
+
     # The kit ships behavioural models for RVT only. The flavours share their function, so every cell is
     # pointed at its RVT twin.
     arguments.work.mkdir(parents=True, exist_ok=True)
