@@ -215,8 +215,9 @@ specification.
 Layout and sign-off findings
 ----------------------------
 
-The first full pass (runs, First full pass) ended in SIGNOFF FAIL. Each finding below was read from signoff-1
-and final-1, and the closure pass (runs, Closure pass) carries its fix.
+The first full pass (runs, First full pass) ended in SIGNOFF FAIL. Findings L1 to L7 were read from signoff-1
+and final-1, and the closure pass (runs, Closure pass) carries their fixes. L8 comes from the clock stage's
+sign-off, and L9 to L11 from the review of release 1.2's virus load, timing models and a build on another machine.
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +286,25 @@ and final-1, and the closure pass (runs, Closure pass) carries its fix.
      - A reroute stage strips the listed nets' wires and routes them again with the guides kept. The list also
        names the net of a pin that the router could not reach (DRT-1231) when the two nets were rerouted alone.
      - reroute-1: 0 router violations, sign-off routing 6 of 6 and SIGNOFF PASS at a9ddfa3. Closed
+   * - L9
+     - The virus load was weaker than its description: 0.807 write duty, 0.266 hub duty, 3.77 SRAM accesses a
+       cycle, and data buses toggling 10.6 to 37.1%, with every free field drawn at random.
+     - 48 fetches a lane and CTU, beats in a fixed rotation, lanes steered off the bank the writer holds,
+       complementing records and request bits, and floors in the testbench that fail a weaker load. Each figure
+       is judged against the ceiling that the ports and the write rate allow (specification, Power loads).
+     - virus-2 (``make signoff`` at 55d245e): write duty 1.000, hub 0.332 of 0.333, SRAM accesses 3.990 of 4.0,
+       data buses 51 to 70%, SIGNOFF PASS with 12.15 mV (1.74%) of VDD drop. Open on ``hub_req_wdata`` (15.4% of
+       33%) and the SRAM write and read data (13.7% and 29.2% of 33%)
+   * - L10
+     - The timing models read up to 147.8 ps more output hold slack and 214.6 ps more input setup slack than the
+       flat block with its derates, and the check looked only at the worst port of each interface.
+     - A setup and a hold model for each corner, every arc moved onto flat timing with derates at its port, and a
+       check over every port that fails above 1 ps.
+     - models-1: release 1.2's models fail 7,806 of 8,040 port checks, the new ones pass all, and ``make
+       handoff-model-fault`` fails the raw models. Closed
+   * - L11
+     - A fresh build in another checkout path gave another route and failed ``rebuilt`` on the timing models.
+     - The scan stitch and the tree stage sort their clean-up's nets by Tcl handle, which is the object's
+       address. Sorting by name gives one database for every build folder in a trial of the stitch stage.
+     - fresh-1 to fresh-3 (runs, Virus load, timing models and fresh builds). Open: the fix changes the route and
+       lands with the next route

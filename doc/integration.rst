@@ -3,10 +3,11 @@ Adzebill-MVB integration notes
 
 These notes are for the decoder top that instantiates ``mvb``. The ports, fields and registers are in the interface
 document (Adzebill-MVB interface), and the rules behind them in the specification. Figures that come from the layout
-are measured on run reroute-1, the release 1.2 build, and power and IR figures on its sign-off runs at commit
-a9ddfa3, which ended in SIGNOFF PASS. Its stages up to the route are those of run clean-3, a build from a fresh clone
-with an empty ``build/``, with the clock stage and the reroute stage added after the route. The hand-off of record
-is release 1.2's (tag ``release-1.2``), and the small views under ``views/`` are that build's.
+are measured on run reroute-1, the release 1.2 build, and power and IR figures on its sign-off runs at the virus
+load of release 1.3 (run virus-2, ``make signoff`` at commit 55d245e), which ended in SIGNOFF PASS. Its stages up to
+the route are those of run clean-3, a build from a fresh clone with an empty ``build/``, with the clock stage and
+the reroute stage added after the route. The hand-off of record is release 1.3's (README, Releases), and the
+small views under ``views/`` are that build's.
 
 Placement and pins
 ------------------
@@ -53,22 +54,24 @@ The power figures are from sign-off at TT with the extracted parasitics, over th
 =============================== ============== ============== =============================================
 Load                            Window         Power          Of which
 =============================== ============== ============== =============================================
-virus (``+test=workload``       7,688 ns       115.3 mW       70.1 mW SRAMs, 8.8 mW clock, 1.7 mW leakage
+virus (``+test=workload``       6,164 ns       128.5 mW       not split at this load
 ``+load=virus``)
 scan shift (``+test=latency``   5,000 ns       54.4 mW        40.9 mW SRAMs, 1.3 mW clock, 1.7 mW leakage
 ``+load=shift``, 10 ns clocks)
 =============================== ============== ============== =============================================
 
-The totals are reroute-1's. The split into SRAMs, clock and leakage was read on run straps-3 (release 1.1), whose
-totals were the same.
+The totals are from reroute-1's database, the virus load at release 1.3 (virus-2) and the shift load at release
+1.2, which virus-2 repeated. The split of the shift load into SRAMs, clock and leakage was read on run straps-3
+(release 1.1), whose total was the same. At release 1.2's virus load (115.3 mW) it was 70.1 mW SRAMs, 8.8 mW clock
+and 1.7 mW leakage. We have not split the new virus load's total.
 
 The static drop is within the limit of 2.4% (16.8 mV) of 0.70 V on both rails at both loads.
 
 ====== ====== =================== ==================================================
 Load   Rail   Worst drop          Place
 ====== ====== =================== ==================================================
-virus  VDD    11.00 mV (1.57%)    clock gate clone ``u_fill.u_read_clock_gate.u_icg_clone_27`` at (141.9, 327.0) um
-virus  VSS    10.37 mV (1.48%)    SRAM ``g_bank[11]`` at (155.8, 46.2) um
+virus  VDD    12.15 mV (1.74%)    clock gate clone ``u_fill.u_read_clock_gate.u_icg_clone_27`` at (141.9, 327.0) um
+virus  VSS    11.01 mV (1.57%)    hold buffer ``hold26735`` at (147.1, 326.7) um
 shift  VDD    5.20 mV (0.74%)     SRAM ``g_bank[3]`` at (155.8, 268.7) um
 shift  VSS    5.67 mV (0.81%)     SRAM ``g_bank[11]`` at (155.8, 46.2) um
 ====== ====== =================== ==================================================
@@ -249,7 +252,7 @@ File                            Contents
 =============================== ================================================================================
 
 The activity file is the sign-off simulation's activity of the final netlist over the virus window of the
-workload run (5,151.5 to 12,839.5 ns on reroute-1, 7,688 ns). Sign-off gives each pin a toggle rate and a duty, and
+workload run (4,035.5 to 10,199.5 ns on virus-2, 6,164 ns). Sign-off gives each pin a toggle rate and a duty, and
 we convert them to SAIF counts with a 1 ns timescale, so ``TC`` is the rate times the window rounded to a whole
 toggle and ``T1`` is the duty times the window rounded to a whole ns. ``T0`` is the rest of the window and ``TX`` is
 0. The file holds one instance ``mvb`` with the ports as nets, and inside it one instance for each cell of the
@@ -269,14 +272,19 @@ The small views (``mvb.lef``, the six models, ``mvb_top.sdc`` and ``ir_summary.t
 Open items
 ----------
 
-The block is signed off (SIGNOFF PASS on run reroute-1). These limits remain:
+The block is signed off (SIGNOFF PASS on run reroute-1's layout, at release 1.3's virus load as run virus-2).
+These limits remain:
 
 - Hold at FF has 4.0 ps of margin, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. The top's flat timing
   may read a block's hold a few ps worse than the block alone, so check this path there first.
 - The skew over all ``clk`` sinks is 75.8 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.3 ps
   before the flop mean. The top adds its own skew to the block's.
-- The timing models carry no derates, and their output hold is optimistic, as described under Timing models.
-- The virus load falls short of its description in the specification (section Power loads), with 3.77 SRAM
-  accesses a cycle, a motion write duty of 0.81 and a hub duty of 0.27.
-- The worst virus VDD point is a clock gate clone on the north edge (11.00 mV), which the clock stage left in place
-  because moving it would shift its flops' clock by 5.7 ps. The worst VSS point is the SRAM ``g_bank[11]`` pin.
+- The timing models must be read in pairs, the setup model as the maximum and the hold model as the minimum
+  library of a corner. Away from the sign-off load of 5 fF and the clock pin's slew they follow the raw model's
+  tables, moved by a constant.
+- The virus load misses its ceiling on ``hub_req_wdata`` (15.4% of 33%) and on the SRAM write and read data
+  (13.7% and 29.2% of 33%), as the specification lists (Power loads).
+- The worst virus VDD point is a clock gate clone on the north edge (12.15 mV), which the clock stage left in place
+  because moving it would shift its flops' clock by 5.7 ps. The worst VSS point is a hold buffer beside it.
+- A build of this release from a fresh clone in another checkout path gives another route, and so other views
+  (README, Open).

@@ -1,6 +1,50 @@
 Adzebill-MVB release notes
 ==========================
 
+Release 1.3
+-----------
+
+Release 1.3 signs off release 1.2's layout (run reroute-1, ``final.odb`` sha256 9a52339efa862b91) at a new virus
+load and hands it off with new timing models. The RTL, constraints and every stage of the flow are release 1.2's.
+The README names its commits (Releases).
+
+- The virus load now keeps the motion write port busy in every cycle and the hub port and the SRAMs at the
+  ceilings that the write rate and the ports allow, and toggles the data buses at half their bits or more. It
+  asks 48 fetches a lane and CTU where it asked 60, offers the beats in a fixed rotation, steers each lane off the
+  bank that the writer holds, and writes records that complement from one fetch to the next. The testbench fails
+  a load below the new floors, which the old random stimulus does. The specification (Power loads) gives every
+  figure with its ceiling.
+- Each corner has a setup model and a hold model (``mvb_SS_setup.lib``, ``mvb_SS_hold.lib`` and so on), in
+  place of one model a corner. Every arc is moved onto flat timing with the derates at its port, the setup
+  model's outputs on the late path and the hold model's on the early one. The model check covers every port, on
+  which release 1.2's models failed 7,806 of 8,040 port checks (up to 147.8 ps of output hold at SS on
+  ``csr_ack``, and 214.6 ps of input setup on ``rst_n``).
+- The own checks keep their scratch files under ``build/``, and ``make stage-sums`` prints each stage's output sum.
+
+``make signoff SIGNOFF_RECORD=--record`` at 55d245e (run virus-2) ended in SIGNOFF PASS, 29 checks, with own checks
+7 of 9. The four-state check and its fault could not start their simulation from the new scratch folder, and
+passed once the scripts made the folder absolute (54293e8). ``make handoff`` at 54293e8 built the hand-off
+(rc 0). The runs are in ``runs/runs.rst`` and ``runs/virus_and_views.rst``, with the tools' lines in
+``runs/virus-2``, ``runs/virus-load``, ``runs/models-1`` and ``runs/fresh-1``.
+
+================================ ========================== ============================ ============================
+Target                           Specification              Release 1.2 (reroute-1)      Release 1.3 (virus-2)
+================================ ========================== ============================ ============================
+Static IR drop, virus load       at most 2.4% of 0.70 V     1.57% VDD, 1.48% VSS         1.74% VDD, 1.57% VSS
+Power, virus load                                           115.3 mW                     128.5 mW
+Motion write duty, virus load                               0.807                        1.000
+SRAM accesses a cycle, virus                                3.773                        3.990 (ceiling 4.0)
+================================ ========================== ============================ ============================
+
+Timing, clocks, the scan shift load, cells, wire, scan, BIST and the bench are release 1.2's. The abstract and
+``mvb_top.sdc`` are unchanged.
+
+Known limits of release 1.3 are those of release 1.2, with these changes. The virus load misses its ceiling on
+``hub_req_wdata`` and on the SRAM write and read data, and its records are one base record or its complement. The
+timing models must be read in pairs. A fresh build in another checkout path does not give release 1.2's route,
+because the scan stitch and the tree stage order their clean-up by object address (runs, Virus load, timing models
+and fresh builds). The fix changes the route, so it comes with the next route.
+
 Release 1.2
 -----------
 

@@ -42,6 +42,55 @@ the window, alone or beside one or three lanes. The old stimulus fails the new f
 ``hub_req_wdata`` stays a miss at 15.4% of its 33% ceiling. Its data is the block's spill path, which the
 testbench drives only through the records it writes, and we have not traced the whole gap.
 
+Sign-off at the new load (virus-2)
+----------------------------------
+
+``make signoff SIGNOFF_RECORD=--record`` ran at 55d245e on reroute-1's build. make found every stage up to date but
+the final one, whose inputs' sums were unchanged, and we have not found why it ran. A first start was stopped seconds
+into that stage, and make removed ``final.odb`` and ``final.gds`` as targets of an interrupted recipe. We put back
+copies with the same sums (``final.odb`` from the scratch build of fix-1, ``final.gds`` from the hand-off) and started
+again, and ``flow/final.tcl`` ran again on ``7_straps.odb``. It wrote ``final.odb``, ``final.v`` and ``final.def``
+byte for byte as before (``final.odb`` sha256 9a52339efa862b91, the same as the fix-1 copy), and ``final.spef`` with a
+new ``*DATE`` line, 2 bytes longer for the weekday (we kept no copy of the old file to compare the rest, but the
+timing models built from it equal the committed ones). The GDS differs from release 1.2's only in the dates of its 178
+library and structure headers (every other record compared equal), so its sum is now 42bd66e99a8f4042. The hand-off
+views built from it equal the committed ones, and ``rebuilt`` passed 8 of 8 (``runs/virus-2/signoff_55d245e.txt``)::
+
+  PASS  power        4 of 4 items passed, 959 s
+  PASS  ir           2 of 2 items passed, 2052 s
+  PASS  routing      6 of 6 items passed, 2587 s
+  SIGNOFF PASS mvb: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+============================== ======================= =======================
+Figure                         Release 1.2 load        New load (virus-2)
+============================== ======================= =======================
+Power at TT                    115.3 mW                128.5 mW
+Worst drop, VDD                11.00 mV (1.57%)        12.15 mV (1.74%)
+Worst drop, VSS                10.37 mV (1.48%)        11.01 mV (1.57%)
+Worst VDD point                ``u_icg_clone_27``      ``u_icg_clone_27``
+Worst VSS point                SRAM ``g_bank[11]``     hold buffer ``hold26735``, (147.1, 326.7) um
+Window                         7,688 ns                6,164 ns
+============================== ======================= =======================
+
+The drop stays well inside 2.4% (16.8 mV), so the grid needs no change for this load. The scan shift load gave
+54.4 mW, 5.20 and 5.67 mV as before. Setup (+2.1 ps at SS), hold (+4.0 ps at FF), clocks, electrical, DRC, LVS
+and routing repeat release 1.2's figures, as the database is the same. The SRAM pin figures of the new load
+(``ce_in`` duty 3.990 summed over the macros, ``we_in`` 1.000, ``wd_in`` 13.7% and ``rd_out`` 29.2% toggles) come
+from this run's activity and are in the specification's table.
+
+Of the own checks, seven passed and two failed (``runs/virus-2/own_checks.txt``). The four-state check and its
+fault stopped with ``vvp failed``: with the scratch folder under ``build/`` its path became relative, and the
+simulator runs inside that folder. With the path made absolute (54293e8), ``make four-state four-state-fault``
+passed, the fault caught on ``mw_ready``. ``make handoff`` then built the views again (rc 0,
+``runs/virus-2/handoff``).
+
+The IR maps of both rails and loads are in ``runs/virus-2/ir``, made by ``scripts/ir_map.py --scale-mv 13`` on
+the same 13 mV scale as release 1.2's maps in ``runs/reroute-1/ir``, with each rail's report from sign-off
+(``virus_VDD.log`` and so on). The hot-spot list is ``runs/virus-2/handoff/hotspots.txt``, and
+``views/ir_summary.txt`` and ``views/hotspots.txt`` are this run's. The worst VDD spot is release 1.2's, now
+12.15 mV, and the worst VSS spot moved from the SRAM ``g_bank[11]`` (10.95 mV now) to a hold buffer beside it on
+the north edge (11.01 mV).
+
 Timing models
 -------------
 

@@ -11,36 +11,48 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 The picture is the routed layout of run reroute-1, the release 1.2 build, made by `flow/final.tcl` and reduced
 with `make picture-routed`. It leaves the supply nets out.
 
-**Release 1.2: SIGNOFF PASS.** Run reroute-1 is release 1.1's build (straps-3) with the clock stage (run
-clocks-4, `make clocks` at 84ea95d) and the reroute stage run on it (`make reroute` and `make final` at 8bca898);
-make found every stage before the clock stage up to date. `make signoff SIGNOFF_RECORD=--record` at a9ddfa3 ended
-in **SIGNOFF PASS**, 29 checks passed, with our own checks 9 passed and 0 failed on the same final database
-(`runs/reroute-1/signoff_a9ddfa3.txt`, `runs/reroute-1/own_checks.txt`, record in `runs/clock_stage.rst`), and
-`make handoff` there built every hand-off view (rc 0). `runs/signoff.csv` holds that run's figures.
-`signoff run signoff/mvb.toml --release` on the same build at e2589ad, which adds those records, ended in
-**SIGNOFF PASS**, 30 checks passed with the record's 38 figures (`runs/reroute-1/release_e2589ad.txt`). The next
-commit, 47d0857, adds a register test to the testbench's resets run (mutant 10 is now caught), and the same
-release run at 47d0857 ended in **SIGNOFF PASS** again, 30 checks, with mutants 30 of 30
-(`runs/reroute-1/release_47d0857.txt`). Release 1.2 is the commit tagged `release-1.2`: its RTL, constraints, flow,
-testbench and compared views are those of 47d0857, and the commits after it change only documents and records.
-`bash .ci/run` on a fresh clone of 47d0857 with an empty HOME gave `ci: 5 passed, 0 failed` (26 minutes).
+**Release 1.3: SIGNOFF PASS.** Release 1.3 signs off release 1.2's layout (run reroute-1, `final.odb` sha256
+9a52339efa862b91) at a virus load that now does what its description asks, and hands it off with timing models
+that never read more slack than the block. Nothing in the floorplan, grid, tree, route or ECO changed.
 
-The clock stage moved the SRAM clock buffer `sram_clock_buffer_4` 13.3 um south, off the worst virus VDD hot spot
-of release 1.1, and routed the block again; the worst virus VDD drop fell from 12.19 to 11.00 mV. That route left
-one M3 corner-spacing marker that sign-off found and the router did not, and the reroute stage strips the two
-nets at the marker and one more (`flow/reroute_nets.txt`) and routes them again. Release 1.0 and 1.1 are
-described in doc/release_notes.rst; `release-1.1` (tag) stays available.
+- The virus load keeps the write port busy in every cycle (duty 1.000, was 0.807), the hub port at its ceiling of
+  a third of the cycles (0.332) and the SRAMs at 3.99 of the 4.0 accesses a cycle that three lanes and one write
+  allow, and toggles the data buses at 51 to 70%. `hub_req_wdata` (15.4% of its 33%) and the SRAM write data
+  (13.7% of 33%) stay short. The specification (Power loads) gives each figure with its ceiling and derivation,
+  and the testbench fails a weaker load (`runs/virus-load`).
+- `make signoff SIGNOFF_RECORD=--record` at 55d245e on that database (run virus-2) ended in **SIGNOFF PASS**, 29
+  checks passed, with 128.5 mW and a worst static drop of 12.15 mV (1.74%) on VDD and 11.01 mV (1.57%) on VSS,
+  against 16.8 mV. Two of our nine own checks failed there because the four-state simulation could not find its
+  image in the new scratch folder; with the path fixed (54293e8) both passed (`runs/virus-2`).
+- Each corner has a setup and a hold timing model, whose arcs are moved onto flat timing with the derates at every
+  port. The model check now covers all 8,040 port checks and fails release 1.2's models on 7,806 of them
+  (`runs/models-1`). See doc/integration.rst, Timing models.
+
+The record is `runs/virus_and_views.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
 goal. From here an RTL change needs a reason from a report, a review or a failing test.
 
+## Releases
+
+Releases are named by commit, since a clone carries no tags.
+
+| Release | Commit | Design, testbench and views of | Build | Sign-off |
+|---|---|---|---|---|
+| 1.0 | 38f105c | f03510d | clean-3 | `--release` at f03510d, PASS |
+| 1.1 | 1d550b2 | 6675261 | straps-3 | `--release` at 6675261, PASS |
+| 1.2 | fa0e7b7 | 47d0857 | reroute-1 | `--release` at 47d0857, PASS |
+| 1.3 | named in the commit after the release run | this commit | reroute-1, signed off as virus-2 | `--release` at this commit |
+
+The release notes (doc/release_notes.rst) describe each release.
+
 ## Targets and results
 
-Figures are from run reroute-1, release 1.2 (RTL 0c758bf; stages to the route of release 1.0's build clean-3, then
-the clock stage, the reroute stage and the stages after it): sign-off figures from `make signoff` at a9ddfa3, at
-the virus load and at the scan shift load, own checks from the make targets named in the same `make signoff`, all
-on that final database.
+Figures are from the layout of run reroute-1 (RTL 0c758bf; stages to the route of release 1.0's build clean-3, then
+the clock stage, the reroute stage and the stages after it), signed off as run virus-2: sign-off figures from `make
+signoff` at 55d245e, at the virus load and at the scan shift load, own checks from the make targets named in the
+same `make signoff`, all on that final database.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -48,13 +60,13 @@ on that final database.
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
 | Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught (release run at 47d0857) | pass |
-| Line and branch coverage | at least 90% | 100% lines, 99.5% branches (release run at 47d0857) | pass |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | pass |
+| Line and branch coverage | at least 90% | 100% lines, 99.5% branches | pass |
 | Size | at most 1.5 times the planned cells | 88,311 cells synthesized, 104,515 standard cells placed | pass |
 | Setup, every mode and corner | no negative slack | +2.1 ps at SS in func (`u_xbar.lane_record[335]` to `g_lane[2].u_lane.select_factor_q[51]`) | pass |
 | Hold, every mode and corner | no negative slack | +4.0 ps at FF in func and shift (input `hub_rsp_valid` to `u_fill.rsp_valid_q`) | pass |
 | Slew, capacitance, fanout | within Liberty and SDC | electrical passed 13 of 13; clock slew at TT 54.7 ps against 60 ps, no pin over (clocks 16 of 16), port skew 28.5 ps against 50 ps | pass |
-| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.57% VDD (11.00 mV), 1.48% VSS (10.37 mV), 115.3 mW | pass |
+| Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 1.74% VDD (12.15 mV), 1.57% VSS (11.01 mV), 128.5 mW | pass |
 | Static IR drop, scan shift load | at most 2.4% | 0.74% VDD (5.20 mV), 0.81% VSS (5.67 mV), 54.4 mW | pass |
 | RTL against the final netlist | proved or simulated equal | rtl 7 of 7, equiv 6 of 6 | pass |
 | Routing, DRC, LVS | clean | 0 router violations and 0 opens of 106,757 nets, 775,689 um of wire, drc 3 of 3, lvs 7 of 7 | pass |
@@ -68,27 +80,38 @@ on that final database.
 
 Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
 
+- The virus load reaches its description or the ceiling that the ports allow in every figure but three, which are
+  listed as misses in the specification (Power loads): `hub_req_wdata` toggles 15.4% of a 33% ceiling, the SRAM
+  write data 13.7% and the SRAM read data 29.2% of theirs (33%), and the lanes lose 0.1 to 0.3% of their cycles
+  at picture boundaries. In this load every record is one base record or its complement, so the virus run checks
+  record values less sharply than the random loads do (a wrong slot still shows through `ref0`, `pos_hi` and the
+  tag).
+- A fresh build in another checkout path does not give reroute-1's route, so `rebuilt` fails on the timing models
+  there. A fresh clone of 6f07d76 on another machine (`make signoff` in one go) ended in `signoff: 8 passed,
+  1 failed`, the virus run passing 29 checks but `rebuilt` 2 of 5 (558, 866 and 703 entries of the FF, SS and TT
+  models differ), with setup +2.4 ps at SS, hold +4.4 ps at FF, 10.99 mV virus drop, 115.34 mW, skew 76.2 ps at SS
+  and 55.9 ps at FF, and 775,773 um of wire. Its `synth.v` equals ours and its `6_cts.odb` does not. The cause is
+  in the flow: the scan stitch and the tree stage order the nets of their clean-up by Tcl handle, whose text is
+  the object's address, so object ids and with them the routers' order follow the tool's heap, which moves with
+  the checkout and build paths (runs/virus_and_views.rst, Fresh builds on two machines). Sorting by name removes
+  it; because that changes the route, the fix lands with the next route, and release 1.3 keeps release 1.2's
+  flow. `make stage-sums` lists each stage's output sum for such comparisons.
 - The clock stage moved one clock cell. Three more named by release 1.1's hot spots stayed: `sram_clock_buffer_3`
   would have moved its SRAM's clock 7.9 ps, the clock gate clone `u_icg_clone_27` its flops 5.7 ps, and
-  `clkbuf_leaf_79_clk` its flops out of the flops' range. The worst virus VDD point is now that clock gate clone
-  (11.00 mV), and the worst VSS point the SRAM `g_bank[11]` (10.37 mV), which no move reaches.
+  `clkbuf_leaf_79_clk` its flops out of the flops' range. At the new virus load the worst VDD point is still that
+  clock gate clone (12.15 mV), and the worst VSS point a hold buffer beside it on the north edge (11.01 mV).
 - Rehanging SRAM clocks on the routed database failed (clocks-3): the placement estimate missed routed SRAM
   arrivals by up to 24 ps, and the skew reached 87.2 ps. The SRAM clock targets belong in the tree stage.
 - The reroute stage's net list is fixed by hand from a sign-off marker. A new route upstream (another tree,
   another clock move) can leave markers on other nets, and then the list must be renewed from that sign-off run.
-- Neither release 1.1 nor 1.2 was built from a fresh clone. Their stages up to the ECO have the same inputs as
-  release 1.0's, which clean-3 (in two parts) and clean-4 (a fresh clone of `release-1.0` with an empty `build/`,
-  `make signoff` and `make handoff` in one go, `runs/clean-4`) built with the same figures. The clock and reroute
-  stages repeat exactly at 8 threads here (reroute-1 gave the scratch trial's databases byte for byte), but
-  routed databases from two machines may differ in a few router patch shapes, so the GDS and SPEF of another
-  build can have other checksums than those below.
 - Hold at FF has 4.0 ps of margin (input `hub_rsp_valid`), and the decoder top's flat timing may read a block's
   hold a few ps worse than the block alone. The ECO stage aims at 5 ps on the flow's extraction, which sign-off
   read 1.5 to 2.7 ps lower.
 - The skew over all `clk` sinks is 75.8 ps at SS against 80 ps, because the SRAM clocks reach up to 44.3 ps before
   the flop mean; the flops alone spread 64.5 ps.
-- The virus load falls short of its description in the specification (section Power loads).
-- The timing models carry no derates and their output hold is optimistic (doc/integration.rst, Timing models).
+- The timing models follow the raw model's tables around the sign-off conditions (5 fF on each output), moved by a
+  constant for each arc, so at other loads and slews they are as close as the raw model's tables are. A top must
+  read the setup and the hold model of a corner together, as maximum and minimum library.
 
 ## Using it
 
@@ -107,22 +130,25 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
 | `make bist-final`, `make bist-fault` | memory BIST through the register port on `build/mvb/final.v` in Icarus Verilog, then the same with one data bit of bank 6 stuck, which BIST must report (logs and reports in `build/mvb/bist_*`) |
-| `make handoff` | after `make signoff`, the views for the decoder top in `build/mvb/handoff`: GDS, abstract LEF checked against the GDS, timing models at SS, TT and FF, boundary SDC, netlist, SPEF, virus activity as SAIF read back into OpenSTA, IR results with the hot spots of each rail and load, and a MANIFEST of sums and sizes |
+| `make handoff` | after `make signoff`, the views for the decoder top in `build/mvb/handoff`: GDS, abstract LEF checked against the GDS, a setup and a hold timing model at each of SS, TT and FF, checked against flat timing at every port, boundary SDC, netlist, SPEF, virus activity as SAIF read back into OpenSTA, IR results with the hot spots of each rail and load, and a MANIFEST of sums and sizes |
 | `make handoff-views`, `make handoff-ir-view`, `make handoff-fault` | copy the abstract, timing models and boundary SDC to `views/`, which sign-off compares with the built ones, and after sign-off the IR summary; show the abstract check failing on a moved pin |
 | `make handoff-saif-fault`, `make handoff-hotspots-fault` | show the SAIF read-back failing on a file whose 2,000 busiest data pins lost their toggles, and the hot-spot report naming a planted spot first |
+| `make handoff-model-fault` | show the timing model check failing on the raw models of `write_timing_model` |
+| `make stage-sums` | print the sha256 of every stage's output in `build/`, to find the first stage where two builds differ |
 
-The large views come from the build and are not committed. From reroute-1's hand-off (`make handoff` at commit
-a9ddfa3 on the reroute-1 build, after its `make signoff`; the full list with the small views is in
-`runs/reroute-1/handoff/MANIFEST`):
+The large views come from the build and are not committed. From virus-2's hand-off (`make handoff` at commit
+54293e8 on the reroute-1 build, after its `make signoff`; the full list with the small views is in
+`runs/virus-2/handoff/MANIFEST`):
 
 | File | Bytes | sha256 |
 |---|---|---|
-| `mvb.gds` | 171,336,722 | `0376cb35485495139bd7af5f571253e7e6898ab3df65a170a40dc34a785f68d4` |
+| `mvb.gds` | 171,336,722 | `42bd66e99a8f4042a734e59618dd17a3a52683ad79af1263c58b5912a4fb2752` |
 | `mvb.v.gz` | 1,669,713 | `3a34c42e19ee34e4c91828b05feee2ec123a9234118f5204d6b2268c93ff08e1` |
-| `mvb.spef.gz` | 50,004,716 | `24bc1a79a9def0c26c21591f8684032e6343a5d33f45128f1b73482c77d6ac6c` |
-| `virus_activity.saif.gz` | 1,698,390 | `704d26bbbd9311cee76b465efbaad23c80e6ed79146292d94428889edf83ee42` |
+| `mvb.spef.gz` | 50,004,721 | `eff54581c3b4de013c55c53189f8381849945978a1faa88515aa3a63b42fc15b` |
+| `virus_activity.saif.gz` | 1,041,107 | `6a68e3604e1056c5cacd9d10c01fc410f35167cb74d3cfaed0679068cee3a41d` |
 
-The netlist differs from release 1.1's in the Vt swaps of the ECO stage, which ran again on the new route.
+The GDS and the SPEF are release 1.2's with new dates in their headers (the final stage ran again on the same
+database), the netlist is release 1.2's, and the activity is the new virus load's.
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 
