@@ -6,7 +6,9 @@ Release 1.3
 
 Release 1.3 signs off release 1.2's layout (run reroute-1, ``final.odb`` sha256 9a52339efa862b91) at a new virus
 load and hands it off with new timing models. The RTL, constraints and every stage of the flow are release 1.2's.
-The README names its commits (Releases).
+Release 1.3 is commit d5683c3, where ``signoff run signoff/mvb.toml --release`` ended in SIGNOFF PASS (30 checks,
+the record's 38 figures, mutants 30 of 30) and ``bash .ci/run`` on a fresh clone with an empty HOME gave ``ci: 5
+passed, 0 failed``. The commits after it change only records and documents.
 
 - The virus load now keeps the motion write port busy in every cycle and the hub port and the SRAMs at the
   ceilings that the write rate and the ports allow, and toggles the data buses at half their bits or more. It

@@ -532,7 +532,9 @@ The ceilings follow from the ports and the write path:
 - ``hub_req_wdata`` is driven from the block's spill path, whose head moves once per current-view beat, D / 3
   of the cycles, so it toggles at most 33%. The testbench has no handle on it beyond the current view's records,
   which already complement from block to block. The two tags (fixed within a picture) and the two ``pos_hi``
-  fields (fixed within two CTU rows) hold it lower, and we have not traced the rest of the gap.
+  fields (fixed within two CTU rows) hold it lower. So does the pairing: for an even block the beat carries the
+  head's record in its lower half and zeros above, and for an odd block the head's record above the held even
+  record, so half of the beat changes only with every second head. We have not traced the rest of the gap.
 - Each macro sees at most (3 + D) / 12 = 0.33 commands per cycle. Its write data register loads only with a
   command and its read data changes only after one, so neither can reach 50%. Changes to and from X, which the
   model gives while ``ce_in`` is low, come on top of the read data figure. The read data reaches 29.2% of its

@@ -591,7 +591,7 @@ or hold buffers with an incremental route; either changes the routed database an
 Release 1.0 built in one go (clean-4)
 -------------------------------------
 
-clean-4 is a fresh clone of ``release-1.0`` (38f105c) with an empty ``build/``, where ``make signoff`` and then
+clean-4 is a fresh clone of release 1.0 (commit 38f105c) with an empty ``build/``, where ``make signoff`` and then
 ``make handoff`` ran in one go (``runs/clean-4/signoff_release-1.0.txt``). Every stage printed clean-3's lines
 (global route, ECO, final), the netlist ``final.v`` is identical, and the committed views equal the built ones. The
 routed databases differ from clean-3's only in a few router patch shapes and in the files' dates, so the GDS,

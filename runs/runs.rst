@@ -71,6 +71,7 @@ fresh-1   0c758bf    clock tree        not read  not read   not read  not run   
 fresh-2   0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       virus_and_views.rst
 fresh-3   0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       virus_and_views.rst
 virus-2   0c758bf    sign-off, PASS    +2.1      0.0        +4.0      not read   0         32,085       virus_and_views.rst
+virus-2   0c758bf    release, PASS     +2.1      0.0        +4.0      not read   0         32,085       virus_and_views.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

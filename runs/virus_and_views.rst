@@ -165,3 +165,24 @@ the output sums of every stage, to compare two builds stage by stage.
 The own checks and the floorplan fault now keep their scratch files under ``build/mvb/scratch`` (``PNR_SCRATCH``,
 ``BACKEND_SCRATCH``, ``CHECKS_SCRATCH`` and the scripts' ``--work`` defaults), so two checkouts on one machine no
 longer share them.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit d5683c3, which holds the testbench, flow, views, records and documents above. On reroute-1's
+build, ``signoff run signoff/mvb.toml -j 8 --release`` at d5683c3 ended in SIGNOFF PASS
+(``runs/virus-2/release_d5683c3.txt``)::
+
+  PASS  rebuilt      8 of 8 items passed, 4 s
+  PASS  mutants      2 of 2 items passed, 1142 s
+  PASS  routing      6 of 6 items passed, 2460 s
+  PASS  record       38 of 38 items passed, 0 s
+  SIGNOFF PASS mvb: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with mutants 30 of 30 (control 20 of 20) and branch coverage 99.5%. Beside it, ``bash .ci/run`` on a fresh clone
+of d5683c3 with an empty HOME ended in ``ci: 5 passed, 0 failed`` after 1,709 s (``runs/virus-2/ci_d5683c3.txt``).
+
+After the release run, ``make handoff-fault handoff-saif-fault handoff-hotspots-fault handoff-model-fault`` on the
+same build caught each planted fault, the SAIF check on the new activity file among them
+(``runs/virus-2/handoff_faults.txt``). Not run for this release: a build of the whole flow from a fresh clone,
+which would route differently for the reason above.

@@ -28,7 +28,10 @@ that never read more slack than the block. Nothing in the floorplan, grid, tree,
   port. The model check now covers all 8,040 port checks and fails release 1.2's models on 7,806 of them
   (`runs/models-1`). See doc/integration.rst, Timing models.
 
-The record is `runs/virus_and_views.rst`.
+`signoff run signoff/mvb.toml --release` at d5683c3 ended in **SIGNOFF PASS**, 30 checks passed with the record's 38
+figures, mutants 30 of 30 (`runs/virus-2/release_d5683c3.txt`), and `bash .ci/run` on a fresh clone of d5683c3
+with an empty HOME gave `ci: 5 passed, 0 failed` (28 minutes). Release 1.3 is commit d5683c3, and the commits
+after it change only records and documents. The record is `runs/virus_and_views.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -43,7 +46,7 @@ Releases are named by commit, since a clone carries no tags.
 | 1.0 | 38f105c | f03510d | clean-3 | `--release` at f03510d, PASS |
 | 1.1 | 1d550b2 | 6675261 | straps-3 | `--release` at 6675261, PASS |
 | 1.2 | fa0e7b7 | 47d0857 | reroute-1 | `--release` at 47d0857, PASS |
-| 1.3 | named in the commit after the release run | this commit | reroute-1, signed off as virus-2 | `--release` at this commit |
+| 1.3 | d5683c3 | d5683c3 | reroute-1, signed off as virus-2 | `--release` at d5683c3, PASS |
 
 The release notes (doc/release_notes.rst) describe each release.
 
