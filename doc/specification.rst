@@ -538,8 +538,11 @@ The ceilings follow from the ports and the write path:
 - Each macro sees at most (3 + D) / 12 = 0.33 commands per cycle. Its write data register loads only with a
   command and its read data changes only after one, so neither can reach 50%. Changes to and from X, which the
   model gives while ``ce_in`` is low, come on top of the read data figure. The read data reaches 29.2% of its
-  33%, while the write data reaches only 13.7%, and we have not traced how much of each write's data repeats the
-  last one at the same macro.
+  33%, while the write data reaches only 13.7%. From the RTL: a bank's write data register in the crossbar loads
+  its source's write head on every command at that bank, lane reads included, and the head moves every third
+  cycle. Because the records alternate between the base and its complement, the register changes only when an
+  odd number of heads has passed since the bank's last command, and two heads later it holds nearly the same
+  record again. We have not measured how the commands fall against the heads.
 
 The fetch lanes lose 0.1% to 0.3% of their cycles (6 to 18 cycles per lane in the window), in short stretches
 at the start of the window and at the picture boundaries, where a fetch waits in stage 4 for the scoreboard.
