@@ -39,6 +39,14 @@ the window, alone or beside one or three lanes. The old stimulus fails the new f
   BENCH FAIL cycle 12698: virus load too light: 0.265 hub requests and 3.773 SRAM accesses per cycle
   BENCH FAIL cycle 12698: virus load too light: fetch_req_data toggles 37.1%, floor 47.0%
 
+After the sign-off below, one trial (virus-rows-1) tried to lift the SRAM write data, whose registers load their
+source's write head at every command and so see a base-or-complement record repeat every second head. It flipped
+every other motion bit again where ``by[0] ^ by[1]`` is set, and steered each lane to keep that bit, so that
+records two writes apart differ too. In the RTL at seed 1 it gave ``hub_req_wdata`` 15.7% (from 15.4%) but
+``mw_data`` 39.6%, under its floor of 48%, 2.948 fetches and a write duty of 0.986, because the beat rotation and the
+lanes' steering were tuned to the two-pattern records. The testbench change was not kept and nothing of it was
+signed off.
+
 ``hub_req_wdata`` stays a miss at 15.4% of its 33% ceiling. Its data is the block's spill path, which the
 testbench drives only through the records it writes, and we have not traced the whole gap.
 

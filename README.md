@@ -88,8 +88,8 @@ Nothing stands in `signoff/pending`. These are the known limits of the signed-of
   write data 13.7% and the SRAM read data 29.2% of theirs (33%), and the lanes lose 0.1 to 0.3% of their cycles
   at picture boundaries. The SRAM write data registers load their source's write head at every command, and
   with base-or-complement records a head two writes on is nearly the same record, which holds that figure down
-  (specification, Power loads); records drawn from more than two patterns would lift it, at the cost of a new
-  sign-off. In this load every record is one base record or its complement, so the virus run checks
+  (specification, Power loads). A trial with a second record pattern (run virus-rows-1, testbench not kept)
+  lowered `mw_data` to 39.6% and the lanes to 2.948 fetches a cycle in the RTL, so it was not signed off. In this load every record is one base record or its complement, so the virus run checks
   record values less sharply than the random loads do (a wrong slot still shows through `ref0`, `pos_hi` and the
   tag).
 - A fresh build in another checkout path does not give reroute-1's route, so `rebuilt` fails on the timing models
