@@ -54,15 +54,17 @@ Sign-off at the new load (virus-2)
 ----------------------------------
 
 ``make signoff SIGNOFF_RECORD=--record`` ran at 55d245e on reroute-1's build. make found every stage up to date but
-the final one, whose inputs' sums were unchanged, and we have not found why it ran. A first start was stopped seconds
-into that stage, and make removed ``final.odb`` and ``final.gds`` as targets of an interrupted recipe. We put back
-copies with the same sums (``final.odb`` from the scratch build of fix-1, ``final.gds`` from the hand-off) and started
-again, and ``flow/final.tcl`` ran again on ``7_straps.odb``. It wrote ``final.odb``, ``final.v`` and ``final.def``
-byte for byte as before (``final.odb`` sha256 9a52339efa862b91, the same as the fix-1 copy), and ``final.spef`` with a
-new ``*DATE`` line, 2 bytes longer for the weekday (we kept no copy of the old file to compare the rest, but the
-timing models built from it equal the committed ones). The GDS differs from release 1.2's only in the dates of its 178
-library and structure headers (every other record compared equal), so its sum is now 42bd66e99a8f4042. The hand-off
-views built from it equal the committed ones, and ``rebuilt`` passed 8 of 8 (``runs/virus-2/signoff_55d245e.txt``)::
+the final one, whose inputs' sums were unchanged, and we have not found why it ran. After the release run, ``make
+--debug=why build/mvb/final.odb`` in a new checkout with a copy of the build found every stage up to date. A first
+start was stopped seconds into that stage, and make removed ``final.odb`` and ``final.gds`` as targets of an
+interrupted recipe. We put back copies with the same sums (``final.odb`` from the scratch build of fix-1,
+``final.gds`` from the hand-off) and started again, and ``flow/final.tcl`` ran again on ``7_straps.odb``. It wrote
+``final.odb``, ``final.v`` and ``final.def`` byte for byte as before (``final.odb`` sha256 9a52339efa862b91, the same
+as the fix-1 copy), and ``final.spef`` with a new ``*DATE`` line, 2 bytes longer for the weekday (we kept no copy of
+the old file to compare the rest, but the timing models built from it equal the committed ones). The GDS differs from
+release 1.2's only in the dates of its 178 library and structure headers (every other record compared equal), so its
+sum is now 42bd66e99a8f4042. The hand-off views built from it equal the committed ones, and ``rebuilt`` passed 8 of 8
+(``runs/virus-2/signoff_55d245e.txt``)::
 
   PASS  power        4 of 4 items passed, 959 s
   PASS  ir           2 of 2 items passed, 2052 s
