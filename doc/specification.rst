@@ -529,12 +529,45 @@ The ceilings follow from the ports and the write path:
   beat the 14 reserved bits stay zero and ``dest``, ``unit_x``, ``unit_y``, ``tag``, ``set`` and ``end_of_ctu``
   follow the decoding order, which leaves the 113 motion bits (71%) free. The order fields add a few changes on
   top. Every bit of ``hub_rsp_rdata`` and ``fetch_rsp_data`` can change in every cycle.
-- ``hub_req_wdata`` is driven from the block's spill path, whose head moves once per current-view beat, D / 3
-  of the cycles, so it toggles at most 33%. The testbench has no handle on it beyond the current view's records,
-  which already complement from block to block. The two tags (fixed within a picture) and the two ``pos_hi``
-  fields (fixed within two CTU rows) hold it lower. So does the pairing: for an even block the beat carries the
-  head's record in its lower half and zeros above, and for an odd block the head's record above the held even
-  record, so half of the beat changes only with every second head. We have not traced the rest of the gap.
+- ``hub_req_wdata`` is the data of the head entry of the fill engine's hub request queue. That entry loads the spill
+  path's beat in every cycle in which it is free, whether a beat is pushed or not, so the port does not hold the last
+  spill beat. Between beats the spill queue is empty and its head shows the unused entry behind it, which stays zero
+  through the window because the queue never holds two records. The spill path then offers an all-zero beat, and fill
+  reads carry it as well. Each spill beat therefore shows the even record in the lower half with zeros above, then
+  both records, then zero again. A record bit changes twice in a beat if it is set and never if it is clear, whatever
+  the record before it. A beat takes six cycles at D = 1, so the port toggles at most D / 3 = 33%, and only if every
+  record bit is set. With 1,024 beats in the 6,164 cycles of the window, a bit set in every record toggles 2,048
+  times (33.2%), and the bus reaches that ceiling times its share of set bits (46.3%).
+
+  The base-or-complement records set each free bit in exactly half of the beats, so 226 of the 256 bits toggle 1,024
+  times and give 14.67 points. Five bits are set in every record and toggle at the ceiling, for 0.65 points:
+  ``pred0`` and ``pred1`` of both records, and bit 0 of ``ref0`` in the odd record. The 25 bits that are never set
+  give nothing: ``lt0`` and ``lt1``, seven of the eight ``pos_hi`` bits (only ``by[3]`` is ever nonzero in a picture
+  of 64x16 blocks), tag bits 1, 5 and 6 (tags 13 and 16), and bit 0 of ``ref0`` in the even record. The other 0.08
+  points come mostly from beats whose odd block reached the spill head a cycle late, so that the lower half went to
+  zero and back in between (10 of the 1,024 beats in the Verilator run of the RTL). That makes 231,424 + 10,240 +
+  1,270 = 242,934 toggles, or 15.4% of 256 bits over 6,164 cycles. The figures per field below come from the
+  activity of the final netlist in sign-off run virus-2.
+
+  ============================== ===== ========= ======== ====== ======================================================
+  Field, both records            Bits  Toggles   Per bit  Points Set in
+  ============================== ===== ========= ======== ====== ======================================================
+  ``mv0_x`` to ``mv1_y``         128   131,764   0.167    8.35   half of the beats
+  ``ref0``, ``ref1``             16    16,456    0.167    1.04   half, except bit 0 (never when even, always when odd)
+  ``pred0``, ``pred1``           4     8,236     0.334    0.52   every beat
+  ``lt0``, ``lt1``               4     0         0        0      no beat
+  ``td0``, ``td1``               32    32,936    0.167    2.09   half
+  ``dv_x``, ``dv_y``             42    43,242    0.167    2.74   half
+  ``pos_hi``                     16    2,052     0.021    0.13   half for ``by[3]``, no beat for the others
+  ``tag``                        14    8,248     0.096    0.52   half for bits 0, 2, 3 and 4, no beat for 1, 5 and 6
+  All                            256   242,934   0.154    15.40
+  ============================== ===== ========= ======== ====== ======================================================
+
+  Per bit is toggles per bit and cycle, and points are shares of the bus figure. Holding the last spill beat would
+  lower the figure rather than raise it. In the Verilator run the same beats, one after the other, differ in 6.9% of
+  the bus bits per cycle, because successive beats often cover the same two columns in two rows (blocks (0, 0) and
+  (1, 0), then (0, 1) and (1, 1)) and so make the same choice of base or complement. The testbench can raise the
+  figure only by setting more bits in the current view's records.
 - Each macro sees at most (3 + D) / 12 = 0.33 commands per cycle. Its write data register loads only with a
   command and its read data changes only after one, so neither can reach 50%. Changes to and from X, which the
   model gives while ``ce_in`` is low, come on top of the read data figure. The read data reaches 29.2% of its
