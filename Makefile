@@ -26,10 +26,13 @@ $(BUILD)/%.sums: FORCE
 
 FORCE:
 
+# Each stage recipe first says which of its outputs was missing or older than its sums, since make alone does not.
+
 # synthesis
 $(BUILD)/synth.sums: design.json $(RTL_FILES) flow/synth.tcl flow/config.tcl flow/cells/mvb_clock_gate_asap7.v
 
 $(BUILD)/synth.v: $(BUILD)/synth.sums
+	@echo "$(@F): remade, $(if $(wildcard $@),older than $(?F),missing)"
 	$(YOSYS) -q -l $(BUILD)/synth.log -c flow/synth.tcl
 	@cat $(BUILD)/synth_units.rpt
 
@@ -92,7 +95,7 @@ picture-routed: $(BUILD)/final.png
 
 # Output sums of every stage, to find the first stage where two builds part
 STAGE_OUTPUTS := synth.v 2_floorplan.odb 3_pdn.odb 3_scan.odb 4_gpl.odb 4_dpl.odb 5_stitch.odb scan_chains.txt \
-  6_cts.odb 7_groute.odb 7_route.odb 7_clocks.odb 7_reroute.odb 7_eco.odb 7_straps.odb final.odb final.v
+  6_cts.odb 7_groute.odb 7_route.odb 7_eco.odb final.odb final.v
 
 .PHONY: stage-sums
 stage-sums:

@@ -18,6 +18,39 @@ proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# Bump reach
+# The bumps lie on a 50 um array from (25, 25) um, and the grid is weakest north of its last row and east of its
+# last column, where every IR hot spot of release 1.3 lay. Clock gates, their clones, leaf buffers and SRAM clock
+# buffers switch at every edge and draw the most current of any cell, so each one that would stand beyond the
+# array moves toward it, as far as the box of its sinks allows. An SRAM clock buffer may slide up to 10 um along
+# its channel.
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set last_column 25.0
+while {$last_column + 50.0 + 8.0 <= [$die xMax] / double($dbu)} { set last_column [expr {$last_column + 50.0}] }
+set last_row 25.0
+while {$last_row + 50.0 + 8.0 <= [$die yMax] / double($dbu)} { set last_row [expr {$last_row + 50.0}] }
+set reach_x [expr {round(($last_column + 8.0) * $dbu)}]
+set reach_y [expr {round(($last_row + 8.0) * $dbu)}]
+set sram_slide [expr {round(10.0 * $dbu)}]
+set moved_in 0
+
+proc inside_reach {x y box} {
+  global reach_x reach_y moved_in
+  lassign $box x0 y0 x1 y1
+  set new_x [expr {$x > $reach_x ? max($x0, $reach_x) : $x}]
+  set new_y [expr {$y > $reach_y ? max($y0, $reach_y) : $y}]
+  if {$new_x != $x || $new_y != $y} { incr moved_in }
+  return [list $new_x $new_y]
+}
+
+proc sink_box {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] \
+    [tcl::mathfunc::max {*}$ys]]
+}
+
 
 # SRAM clock pins
 # The tree builder would give the macros a tree of their own, clocked well away from the flops, so
@@ -85,8 +118,8 @@ foreach gate $gates {
   foreach group $groups {
     set xs [lmap sink $group {lindex $sink 1}]
     set ys [lmap sink $group {lindex $sink 2}]
-    set place [list [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-                    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]]
+    set place [inside_reach [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] [sink_box $group]]
     if {$number == 0} {
       $gate setLocation {*}$place
     } else {
@@ -137,12 +170,13 @@ foreach group [split_sinks $free $gate_limit [expr {$gate_span * [$block getDbUn
     $iterm disconnect
     $iterm connect $net
   }
-  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
-    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setLocation {*}[inside_reach [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+    [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}] [sink_box $group]]
   $buffer setPlacementStatus PLACED
   incr leaves
 }
 puts "cts: [llength $free] ungated flops on $leaves leaf buffers"
+puts "cts: $moved_in gates, clones and leaf buffers moved toward the bump array"
 
 # Enables that now fan out to several clones are buffered, and the clones and leaves are legalized.
 global_connect
@@ -155,8 +189,8 @@ detailed_placement
 # stay as placed.
 clock_tree_synthesis -clk_nets [list [$clock_net getName] [[[$block findBTerm csr_clk] getNet] getName]] \
   -root_buf BUFx12_ASAP7_75t_SL \
-  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 30 -no_insertion_delay -repair_clock_nets -dont_use_dummy_load
+  -buf_list {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} -sink_clustering_enable -sink_clustering_size 6 \
+  -sink_clustering_max_diameter 25 -distance_between_buffers 60 -no_insertion_delay -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
@@ -178,6 +212,104 @@ proc clk_arrival {pin corner} {
   if {[llength $times] == 0} { return "" }
   return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
+
+# Trunk padding
+# The H-tree is balanced down to its last branch points, but the wires from there to the cluster buffers that
+# drive the leaf drivers run from about 10 to 130 um, and a few leaf drivers hang straight on an H-tree net.
+# The trunk then reaches the leaf drivers over about 65 ps at SS, more than their sizes can take up. So every
+# cluster buffer whose leaf drivers the trunk reaches more than one pad delay before the latest gets a pad
+# buffer ahead of its input, and so does every leaf driver on an H-tree net, one pad a round. The pad delay is
+# measured after the first round.
+set pad_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set pad_delay 15.0
+set pad_rounds 8
+
+# Arrival at SS of each padding unit: a cluster net, whose driver takes the pad, or a leaf driver on a net that
+# also feeds trunk buffers, which takes the pad itself
+proc pad_units {} {
+  set block [ord::get_db_block]
+  set feeds [dict create]
+  foreach inst [$block getInsts] {
+    set input ""
+    if {[regexp {^ICGx} [[$inst getMaster] getName]]} {
+      set input CLK
+    } elseif {[string match clock_leaf_* [$inst getName]]} {
+      set input A
+    }
+    if {$input eq ""} { continue }
+    set arrival [clk_arrival [get_pins "[$inst getName]/$input"] SS]
+    if {$arrival ne ""} { dict lappend feeds [[[$inst findITerm $input] getNet] getName] [list $inst $input $arrival] }
+  }
+  set units [dict create]
+  dict for {name loads} $feeds {
+    set net [$block findNet $name]
+    set trunk 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} { set driver $inst }
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] &&
+          ![string match clock_leaf_* [$inst getName]]} { set trunk 1 }
+    }
+    if {!$trunk && $driver ne "" && [$driver findITerm A] ne "NULL"} {
+      set arrivals [lmap load $loads {lindex $load 2}]
+      dict set units "net $name" [list [$driver findITerm A] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
+    } else {
+      foreach load $loads {
+        lassign $load inst input arrival
+        dict set units "driver [$inst getName]" [list [$inst findITerm $input] $arrival]
+      }
+    }
+  }
+  return $units
+}
+
+proc pad_input {iterm number} {
+  global pad_master
+  set block [ord::get_db_block]
+  set upstream [$iterm getNet]
+  set pad [odb::dbInst_create $block $pad_master "clock_pad_$number"]
+  set padded [odb::dbNet_create $block "clock_pad_$number"]
+  $padded setSigType CLOCK
+  $iterm disconnect
+  [$pad findITerm A] connect $upstream
+  [$pad findITerm Y] connect $padded
+  $iterm connect $padded
+  $pad setLocation {*}[[$iterm getInst] getLocation]
+  $pad setPlacementStatus PLACED
+}
+
+set units [pad_units]
+set arrivals [lmap {name unit} $units {lindex $unit 1}]
+set pad_target [tcl::mathfunc::max {*}$arrivals]
+puts [format "cts: %d padding units reach their leaf drivers at %.1f to %.1f ps at SS" [dict size $units] \
+  [tcl::mathfunc::min {*}$arrivals] $pad_target]
+set pads 0
+for {set round 0} {$round < $pad_rounds} {incr round} {
+  set padded {}
+  foreach name [lsort [dict keys $units]] {
+    lassign [dict get $units $name] iterm arrival
+    if {$pad_target - $arrival <= $pad_delay} { continue }
+    pad_input $iterm $pads
+    lappend padded $name
+    incr pads
+  }
+  if {[llength $padded] == 0} { break }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set before $units
+  set units [pad_units]
+  if {$round == 0} {
+    set steps [lsort -real [lmap name $padded {
+      expr {[dict exists $units $name] ? [lindex [dict get $units $name] 1] - [lindex [dict get $before $name] 1] : [continue]}
+    }]]
+    set pad_delay [lindex $steps [expr {[llength $steps] / 2}]]
+  }
+  set arrivals [lmap {name unit} $units {lindex $unit 1}]
+  puts [format "cts: trunk padding round %d, %d pads of %.1f ps, units now at %.1f to %.1f ps at SS" $round \
+    [llength $padded] $pad_delay [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+puts "cts: $pads trunk padding buffers"
 
 # Leaf driver sizes
 # The trunk's arrivals at the clones and leaf buffers still spread by about 50 ps, so each of them takes the
@@ -318,29 +450,35 @@ dict for {name arrivals} $trials {
 puts [format "cts: leaf drivers first sized for %.1f ps at SS, worst miss %.1f ps" $target $miss]
 
 # One size either side
-set local {}
-foreach step {-1 0 1} {
-  foreach driver $drivers result [size_drivers [list apply {{step inst count} {
-      expr {[dict get $::chosen [$inst getName]] + $step}}} $step]] {
-    dict lappend local [[lindex $driver 0] getName] [lindex $result 0]
+# The pass runs again once the macro clock buffers hang on the tree, since their inputs slow the nets they load.
+proc size_locally {} {
+  global drivers leaf_sizes floor chosen leaf_slew_limit
+  set local {}
+  foreach step {-1 0 1} {
+    foreach driver $drivers result [size_drivers [list apply {{step inst count} {
+        expr {[dict get $::chosen [$inst getName]] + $step}}} $step]] {
+      dict lappend local [[lindex $driver 0] getName] [lindex $result 0]
+    }
   }
+  lassign [best_target $local] target miss
+  set histogram {}
+  foreach driver $drivers {
+    lassign $driver inst kind
+    set sizes [dict get $leaf_sizes $kind]
+    set index [expr {max([dict get $floor [$inst getName]], min([llength $sizes] - 1,
+      [dict get $chosen [$inst getName]] - 1 + [nearest [dict get $local [$inst getName]] $target]))}]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+    dict set chosen [$inst getName] $index
+    dict incr histogram [lindex $sizes $index]
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  puts [format "cts: leaf drivers sized for %.1f ps at SS, worst miss %.1f ps" $target $miss]
+  dict for {master number} $histogram { puts "cts:   $number $master" }
+  set worst_slew [tcl::mathfunc::max {*}[lmap driver $drivers {load_slew [lindex $driver 3]}]]
+  puts [format "cts: worst leaf clock slew %.1f ps at SS (limit %.1f)" $worst_slew $leaf_slew_limit]
 }
-lassign [best_target $local] target miss
-set histogram {}
-foreach driver $drivers {
-  lassign $driver inst kind
-  set sizes [dict get $leaf_sizes $kind]
-  set index [expr {max([dict get $floor [$inst getName]], min([llength $sizes] - 1,
-    [dict get $chosen [$inst getName]] - 1 + [nearest [dict get $local [$inst getName]] $target]))}]
-  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
-  dict incr histogram [lindex $sizes $index]
-}
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-puts [format "cts: leaf drivers sized for %.1f ps at SS, worst miss %.1f ps" $target $miss]
-dict for {master number} $histogram { puts "cts:   $number $master" }
-set worst_slew [tcl::mathfunc::max {*}[lmap driver $drivers {load_slew [lindex $driver 3]}]]
-puts [format "cts: worst leaf clock slew %.1f ps at SS (limit %.1f)" $worst_slew $leaf_slew_limit]
+size_locally
 
 # Flop clock pins of clk, with the macros left out
 set flop_pins {}
@@ -381,55 +519,95 @@ while {[llength $front] > 0} {
 }
 
 # Hanging the SRAMs
-# Each macro clock pin gets its own buffer on a register tree net within 200 um, so that trunk nets one level
-# above the leaves are in reach. The macro pin (25 fF)
-# would otherwise slow every flop on that net. The offset from the mean flop arrival scales with the
-# corner, so the target is 35 ps early on the average of SS and FF (about 45 and 25 ps).
-# The buffer stands beside the macro's clock pin, just outside the halo, so that the long wire from the tree
-# carries only the buffer's input. Placed at the tree net's end instead (final-3), it drove up to 200 um to
-# the 25 fF pin: 53 ps of wire and 121 ps of slew at the pin at FF in sign-off, and the SRAM clock came late.
+# Each macro clock pin gets its own buffer beside the pin, just outside the halo, hung on a register tree net
+# within 200 um. The buffer keeps the macro pin (25 fF) off the tree net, and standing at the pin it drives no long
+# wire (placed at the net's end in final-3, it drove up to 200 um and gave 121 ps of slew at FF).
+#
+# The target comes from the flops that launch into the macro. A macro input needs 50 ps of hold, so at FF the
+# macro's clock should come early enough that all but sram_hold_share of its inputs meet hold with the tree
+# stage's margin and need no buffer. At SS it may come no earlier than the setup of its inputs allows (the
+# arbiter's address path is the known risk), nor later than the setup of the paths from its read data allows.
+# An input's slack moves one for one with the macro's clock arrival, so one timing update with the buffer on any
+# net gives the target, and the six candidates nearest to it are then tried.
+set sram_hold_margin $cts_hold_margin
+set sram_hold_share 0.05
+set sram_setup_floor 10.0
 set means [dict create SS [flop_mean SS] FF [flop_mean FF]]
+
+# The skew over all clk sinks, SRAMs included, is held to 60 ps at SS, so no macro clock comes more than 55 ps
+# before the latest flop, which leaves 5 ps for the route.
+set sram_skew_limit 55.0
+set latest_flop [tcl::mathfunc::max {*}[flop_arrivals SS]]
 puts [format "cts: mean flop clock arrival %.1f ps at SS, %.1f ps at FF" [dict get $means SS] [dict get $means FF]]
 
-proc sram_offset {pin} {
-  global means
-  set total 0.0
-  dict for {corner mean} $means {
-    set total [expr {$total + [clk_arrival $pin $corner] - $mean}]
+proc sram_inputs {inst} {
+  set pins {}
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
   }
-  return [expr {$total / [dict size $means]}]
+  return $pins
 }
 
-set dbu [$block getDbUnitsPerMicron]
+proc sram_outputs {inst} {
+  set pins {}
+  foreach pin [get_pins [$inst getName]/*] {
+    if {[get_property $pin direction] eq "output"} { lappend pins $pin }
+  }
+  return $pins
+}
+
+proc pin_slacks {pins property} {
+  set slacks {}
+  foreach pin $pins {
+    set slack [get_property $pin $property]
+    if {$slack ne "" && $slack ne "INF"} { lappend slacks $slack }
+  }
+  return $slacks
+}
+
+proc quantile {values fraction} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {int(floor($fraction * ([llength $sorted] - 1)))}]]
+}
+
+# Mean clock arrival of the flops that launch into a macro's inputs, at one corner
+proc launch_mean {inputs corner} {
+  set arrivals {}
+  foreach pin $inputs {
+    set path [lindex [find_timing_paths -to $pin -path_delay min -scenes $corner] 0]
+    if {$path eq ""} { continue }
+    set start [get_property $path startpoint]
+    if {[$start is_top_level_port]} { continue }
+    set clock_pin [get_pins -quiet "[get_full_name [$start instance]]/CLK"]
+    if {$clock_pin eq ""} { continue }
+    set arrival [clk_arrival $clock_pin $corner]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {[llength $arrivals] == 0} { return "" }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc update_timing {} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
 set reach [expr {200 * $dbu}]
 set sram_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set reports $build/reports
+file mkdir $reports
+set sram_report [open $reports/6_cts_sram_clocks.rpt w]
+puts $sram_report [format "%-36s %-24s %8s %8s %8s %8s %8s %8s %6s %8s" macro net launch_FF target_FF \
+  clock_FF clock_SS offset_FF offset_SS inputs setup_SS]
+
+# Buffers beside the macro pins, and the candidate nets of each with their guessed arrival at FF: the driver's
+# arrival, about 10 ps for the new buffer, and the wire from the net's nearest sink to the buffer (0.5 r c L
+# squared, with 19 ohm and 0.2 fF a micron on M5, scaled to FF)
+set srams {}
 set number 0
 foreach iterm $sram_pins {
   set inst [$iterm getInst]
   set pin_place [center [$iterm getBBox]]
-
-  # Candidates ranked by their driver's arrival plus about 14 ps for the new buffer, and the wire from the net's
-  # nearest sink to the SRAM pin (0.5 r c L squared, with 19 ohm and 0.2 fF a micron on M5)
-  set candidates {}
-  foreach net $tree_nets {
-    set nearest ""
-    set driver ""
-    foreach other [$net getITerms] {
-      if {[$other isOutputSignal]} {
-        set driver $other
-        continue
-      }
-      set place [center [$other getBBox]]
-      if {$nearest eq "" || [distance $pin_place $place] < [distance $pin_place $nearest]} { set nearest $place }
-    }
-    if {$driver eq "" || $nearest eq "" || [distance $pin_place $nearest] > $reach} { continue }
-    set length [expr {[distance $pin_place $nearest] / double($dbu)}]
-    set guess [expr {[sram_offset [get_pins [[$driver getInst] getName]/Y]] + 14.0 + 0.0019 * $length * $length}]
-    lappend candidates [list $net $nearest [expr {abs($guess + 35.0)}]]
-  }
-  if {[llength $candidates] == 0} {
-    error "cts: no net of the register tree lies within reach of [$inst getName]"
-  }
 
   set buffer [odb::dbInst_create $block $sram_buffer "sram_clock_buffer_$number"]
   set output [odb::dbNet_create $block "sram_clock_$number"]
@@ -442,28 +620,133 @@ foreach iterm $sram_pins {
   } else {
     set buffer_x [expr {[$macro_box xMax] + $gap}]
   }
-  $buffer setLocation $buffer_x [expr {[lindex $pin_place 1] - [$sram_buffer getHeight] / 2}]
+  set buffer_y [expr {[lindex $pin_place 1] - [$sram_buffer getHeight] / 2}]
+  lassign [inside_reach $buffer_x $buffer_y [list $buffer_x [expr {$buffer_y - $sram_slide}] \
+    $buffer_x $buffer_y]] buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
   incr number
 
-  set best ""
-  set sram_pin [get_pins [$inst getName]/clk]
-  foreach candidate [lrange [lsort -real -index 2 $candidates] 0 2] {
-    lassign $candidate net place
-    [$buffer findITerm A] connect $net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set offset [sram_offset $sram_pin]
-    if {$best eq "" || abs($offset + 35.0) < abs([lindex $best 2] + 35.0)} { set best [list $net $place $offset] }
-    [$buffer findITerm A] disconnect
+  # Pad and leaf buffer outputs are left out, since their small drivers slow under the BUFx12 input and take
+  # their flops along. With them in, every macro hung on a pad net and the flop spread at SS came to 60.1 ps,
+  # against 52.1 ps without them (cts-1 and a trial on the same placement).
+  set candidates {}
+  foreach net $tree_nets {
+    if {[regexp {^clock_(pad|leaf)_} [$net getName]]} { continue }
+    set nearest ""
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+        continue
+      }
+      set place [center [$other getBBox]]
+      if {$nearest eq "" || [distance $pin_place $place] < [distance $pin_place $nearest]} { set nearest $place }
+    }
+    if {$driver eq "" || $nearest eq "" || [distance $pin_place $nearest] > $reach} { continue }
+    set length [expr {[distance $pin_place $nearest] / double($dbu)}]
+    set guess [expr {[clk_arrival [get_pins [[$driver getInst] getName]/Y] FF] + 10.0 + 0.0012 * $length * $length}]
+    lappend candidates [list $net $guess]
   }
-  lassign $best net place offset
-  [$buffer findITerm A] connect $net
-  puts [format "cts: %s hung on %s, %.1f ps on average" [$inst getName] [$net getName] $offset]
+  if {[llength $candidates] == 0} {
+    error "cts: no net of the register tree lies within reach of [$inst getName]"
+  }
+  lappend srams [dict create inst $inst buffer $buffer candidates $candidates pin [get_pins [$inst getName]/clk] \
+    inputs [sram_inputs $inst] outputs [sram_outputs $inst]]
 }
+
+# All macros are hung at once for each trial, since one macro's buffer hardly moves another's clock. The first
+# trial hangs each near the flop mean and gives its target.
+proc hang_all {choices} {
+  global srams
+  foreach sram $srams choice $choices {
+    set input [[dict get $sram buffer] findITerm A]
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $choice
+  }
+  update_timing
+}
+
+set firsts [lmap sram $srams {lindex [lsort -real -index 1 [lmap candidate [dict get $sram candidates] {
+  list [lindex $candidate 0] [expr {abs([lindex $candidate 1] - [dict get $means FF] + 20.0)}]}]] 0 0}]
+hang_all $firsts
+foreach index [lsearch -all $srams *] {
+  set sram [lindex $srams $index]
+  dict set sram first [lindex $firsts $index]
+  set base_ff [clk_arrival [dict get $sram pin] FF]
+  set base_ss [clk_arrival [dict get $sram pin] SS]
+  set holds [pin_slacks [dict get $sram inputs] slack_min]
+  set input_setup [tcl::mathfunc::min {*}[pin_slacks [dict get $sram inputs] slack_max]]
+  set output_setup [tcl::mathfunc::min {*}[pin_slacks [dict get $sram outputs] slack_max]]
+  dict set sram base_ff $base_ff
+  dict set sram base_ss $base_ss
+  dict set sram holds $holds
+  dict set sram input_setup $input_setup
+  dict set sram target_ff [expr {$base_ff + [quantile $holds $sram_hold_share] - $sram_hold_margin}]
+  dict set sram earliest_ss [expr {max($base_ss - ($input_setup - $sram_setup_floor), $latest_flop - $sram_skew_limit)}]
+  dict set sram latest_ss [expr {$base_ss + ($output_setup - $sram_setup_floor)}]
+  dict set sram launch_ff [launch_mean [dict get $sram inputs] FF]
+  # The candidates are ranked against the target, or against the earliest arrival that the skew allows when
+  # that is later, taken to FF at this macro's ratio of SS to FF arrival. Their guesses are first corrected by
+  # the first hang's miss, which is mostly the buffer's own delay and the same for every candidate.
+  set desired_ff [expr {max([dict get $sram target_ff], [dict get $sram earliest_ss] * $base_ff / $base_ss)}]
+  set first_guess [lindex [lsearch -exact -inline -index 0 [dict get $sram candidates] [dict get $sram first]] 1]
+  set correction [expr {$base_ff - $first_guess}]
+  dict set sram ranked [lmap candidate [lsort -real -index 1 [lmap candidate [dict get $sram candidates] {
+    list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $correction - $desired_ff)}]}]] {lindex $candidate 0}]
+  dict set sram best ""
+  lset srams $index $sram
+}
+
+# Trials of the candidates nearest to each target. A clock later than the target costs hold buffers at twice
+# the rate at which an earlier one costs skew.
+for {set trial 0} {$trial < 6} {incr trial} {
+  hang_all [lmap sram $srams {
+    set ranked [dict get $sram ranked]
+    lindex $ranked [expr {min($trial, [llength $ranked] - 1)}]
+  }]
+  foreach index [lsearch -all $srams *] {
+    set sram [lindex $srams $index]
+    set net [lindex [dict get $sram ranked] [expr {min($trial, [llength [dict get $sram ranked]] - 1)}]]
+    set clock_ff [clk_arrival [dict get $sram pin] FF]
+    set clock_ss [clk_arrival [dict get $sram pin] SS]
+    set late [expr {$clock_ff - [dict get $sram target_ff]}]
+    set cost [expr {$late > 0 ? 2.0 * $late : -$late}]
+    if {$clock_ss < [dict get $sram earliest_ss]} {
+      set cost [expr {$cost + 1000.0 + [dict get $sram earliest_ss] - $clock_ss}]
+    }
+    if {$clock_ss > [dict get $sram latest_ss]} {
+      set cost [expr {$cost + 1000.0 + $clock_ss - [dict get $sram latest_ss]}]
+    }
+    if {[dict get $sram best] eq "" || $cost < [lindex [dict get $sram best] 1]} {
+      dict set sram best [list $net $cost $clock_ff $clock_ss]
+      lset srams $index $sram
+    }
+  }
+}
+hang_all [lmap sram $srams {lindex [dict get $sram best] 0}]
+
+foreach sram $srams {
+  set inst [dict get $sram inst]
+  set net [lindex [dict get $sram best] 0]
+  set clock_ff [clk_arrival [dict get $sram pin] FF]
+  set clock_ss [clk_arrival [dict get $sram pin] SS]
+  set failing 0
+  foreach slack [dict get $sram holds] {
+    if {$slack - ($clock_ff - [dict get $sram base_ff]) < $sram_hold_margin} { incr failing }
+  }
+  set launch_ff [dict get $sram launch_ff]
+  set line [format "%-36s %-24s %8.1f %8.1f %8.1f %8.1f %8.1f %8.1f %6d %8.1f" [$inst getName] [$net getName] \
+    [expr {$launch_ff eq "" ? 0.0 : $launch_ff}] [dict get $sram target_ff] $clock_ff $clock_ss \
+    [expr {$clock_ff - [dict get $means FF]}] [expr {$clock_ss - [dict get $means SS]}] $failing \
+    [expr {[dict get $sram input_setup] - ([dict get $sram base_ss] - $clock_ss)}]]
+  puts "cts: $line"
+  puts $sram_report $line
+}
+close $sram_report
 global_connect
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+update_timing
+size_locally
 
 foreach corner {SS FF} {
   set arrivals [flop_arrivals $corner]
@@ -508,9 +791,22 @@ proc has_loads {net} {
   return 0
 }
 
+# A hop that captures on a leaf later than its launching leaf by more than scan_bin at SS
+set scan_bin 8.0
+set leaf_arrivals [dict create]
+proc later_leaf {from to} {
+  global leaf_arrivals scan_bin
+  if {$from eq "" || ![dict exists $leaf_arrivals $from]} { return 0 }
+  set launch [dict get $leaf_arrivals $from]
+  set capture [dict get $leaf_arrivals $to]
+  expr {$launch ne "" && $capture ne "" && $capture - $launch > $scan_bin}
+}
+
 set loose {}
 set hops_before 0
 set hops_after 0
+set rising_before 0
+set rising_after 0
 set listing [open $build/scan_chains_cts.txt w]
 puts $listing "# chain clock flops inverting, then the flops from scan_in to scan_out"
 foreach index [lsort -integer [dict keys $chains]] {
@@ -522,15 +818,23 @@ foreach index [lsort -integer [dict keys $chains]] {
   set last_leaf ""
   foreach flop $flops {
     set leaf [[[$flop findITerm CLK] getNet] getName]
-    if {$leaf ne $last_leaf} { incr hops_before }
+    if {![dict exists $leaf_arrivals $leaf]} {
+      dict set leaf_arrivals $leaf [clk_arrival [get_pins "[$flop getName]/CLK"] SS]
+    }
+    if {$leaf ne $last_leaf} {
+      incr hops_before
+      if {[later_leaf $last_leaf $leaf]} { incr rising_before }
+    }
     set last_leaf $leaf
     set falling [regexp {^SDFL} [[$flop getMaster] getName]]
     lappend entries [list $flop [expr {!$falling}] $leaf $position [center [$flop getBBox]]]
     incr position
   }
 
-  # Leaves follow each other by distance: from the end of one leaf's run, the chain goes on to the
-  # leaf whose first flop is nearest, so a change of leaf never jumps across the region.
+  # Leaves follow each other from late to early clock arrival at SS, so that a hop between leaves seldom
+  # captures on a later leaf than the one it launches from. Leaves within scan_bin of each other form one step
+  # and follow each other by distance, from the end of one leaf's run to the nearest first flop of the next,
+  # so the chain does not zigzag across its region.
   set ranks {}
   foreach edge {0 1} {
     set runs {}
@@ -538,19 +842,27 @@ foreach index [lsort -integer [dict keys $chains]] {
       if {[lindex $entry 1] == $edge} { dict lappend runs [lindex $entry 2] [lindex $entry 4] }
     }
     if {[dict size $runs] == 0} { continue }
-    set leaf [lindex [dict keys $runs] 0]
-    while {1} {
-      dict set ranks $leaf [dict size $ranks]
-      set here [lindex [dict get $runs $leaf] end]
-      set runs [dict remove $runs $leaf]
-      if {[dict size $runs] == 0} { break }
-      set best ""
-      dict for {other places} $runs {
-        set gap [distance $here [lindex $places 0]]
-        if {$best eq "" || $gap < $best} {
-          set best $gap
-          set leaf $other
+    set steps {}
+    dict for {leaf places} $runs {
+      set arrival [dict get $leaf_arrivals $leaf]
+      dict lappend steps [expr {$arrival eq "" ? -1 : int(floor($arrival / $scan_bin))}] $leaf
+    }
+    set here [lindex [dict get $runs [lindex [dict keys $runs] 0]] 0]
+    foreach step [lsort -integer -decreasing [dict keys $steps]] {
+      set pending [dict create]
+      foreach leaf [dict get $steps $step] { dict set pending $leaf [dict get $runs $leaf] }
+      while {[dict size $pending] > 0} {
+        set best ""
+        dict for {other places} $pending {
+          set gap [distance $here [lindex $places 0]]
+          if {$best eq "" || $gap < $best} {
+            set best $gap
+            set leaf $other
+          }
         }
+        dict set ranks $leaf [dict size $ranks]
+        set here [lindex [dict get $pending $leaf] end]
+        set pending [dict remove $pending $leaf]
       }
     }
   }
@@ -565,7 +877,10 @@ foreach index [lsort -integer [dict keys $chains]] {
   foreach entry $entries {
     set flop [lindex $entry 0]
     set leaf [[[$flop findITerm CLK] getNet] getName]
-    if {$leaf ne $last_leaf} { incr hops_after }
+    if {$leaf ne $last_leaf} {
+      incr hops_after
+      if {[later_leaf $last_leaf $leaf]} { incr rising_after }
+    }
     set last_leaf $leaf
     set si [$flop findITerm SI]
     set old [$si getNet]
@@ -587,6 +902,7 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 close $listing
 puts "cts: scan chains restitched, leaf changes along the chains $hops_before before and $hops_after after"
+puts "cts: hops onto a leaf more than $scan_bin ps later at SS, $rising_before before and $rising_after after"
 
 # Buffers left on the old scan wires
 # They go through the resizer, which keeps the timing graph in step and wants fresh parasitics after the
@@ -690,7 +1006,11 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# The kit's hold buffers (HB1xp67 to HB4xp67) are kept out of synthesis with the other fractional sizes, but at FF
+# HB4xp67 gives about 38 ps where BUFx2 gives 15, so hold repair may use them.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 detailed_placement
 tee -quiet -variable placement_log {check_placement -verbose}

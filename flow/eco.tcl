@@ -5,7 +5,7 @@ suppress_message STA 1111
 suppress_message STA 1140
 suppress_message EST 27
 set build $::env(BACKEND_BUILD)
-read_db $build/7_reroute.odb
+read_db $build/7_route.odb
 source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
@@ -38,7 +38,7 @@ puts $summary [timing_line before]
 # their implant layers. The swap goes through odb alone, because the resizer's swap started the global router's
 # bookkeeping and left the swapped cells' nets without wires (eco-4). Each failing hold path gets at most one swap
 # a round, the first cell from its start whose pins keep setup_floor of setup slack.
-set hold_target 5.0
+set hold_target $eco_hold_target
 set setup_floor 20.0
 set slower {SL L L R}
 set swaps {}

@@ -1,7 +1,7 @@
 # Parasitics of the routed database for the ECO stage
 
 set build $::env(BACKEND_BUILD)
-read_db $build/7_reroute.odb
+read_db $build/7_route.odb
 source flow/common.tcl
 
 # Extraction drops the router's patches from the database in memory, so this session writes only the SPEF and

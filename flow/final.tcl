@@ -1,10 +1,10 @@
-# Fill, final views, reports, GDS and picture of mvb
+# Fill, final views, reports and GDS of mvb
 
 suppress_message STA 1212
 suppress_message STA 1111
 suppress_message STA 1140
 set build $::env(BACKEND_BUILD)
-read_db $build/7_straps.odb
+read_db $build/7_eco.odb
 source flow/common.tcl
 set ::clock_tree_built 1
 read_sdc $::env(BACKEND_SDC)
@@ -150,11 +150,3 @@ exec klayout -zz -r $stream_script \
   -rd design=$design_name \
   -rd empty_allowed=[join $macro_names |] \
   -rd gds_file=$build/final.gds >@ stdout 2>@ stderr
-
-# Picture without the supply nets
-gui::show [join [list \
-  {gui::set_display_controls "Nets/Power" visible false} \
-  {gui::set_display_controls "Nets/Ground" visible false} \
-  {gui::set_display_controls "Instances/Physical/*" visible false} \
-  "save_image -width 1600 $build/final.png" \
-  exit] "; "] false

@@ -4,7 +4,7 @@
 # M1/M2  rails under every row      0.018     0.54      (follow pins)
 # M5     straps, SRAM M4 pins       0.120     5.40      0.312
 # M6     straps                     0.288     5.40      0.672
-# M7     straps                     0.544     10.80     1.600
+# M7     straps                     0.544     10.80     1.600   (5.40 beyond the bump array)
 # M8     mesh                       2.000     6.00      1.000
 # M9     mesh under the bumps       2.000     10.00     3.000
 #
@@ -21,6 +21,12 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 source flow/pdn_grid.tcl
+source flow/pdn_straps.tcl
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -dont_require_terminals} message]} {
+    error "pdn: $net grid check with the extra straps failed: $message"
+  }
+}
 
 # Bump feed points for signoff, three on each M9 strap of the bump's own net under its 16 um pad
 set die [$block getDieArea]

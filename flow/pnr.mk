@@ -11,33 +11,38 @@ export PNR_CORE_UTIL PNR_DENSITY PNR_SDC RTL_FILES
 # The picture at placement comes from an offscreen view.
 OPENROAD_PNR ?= QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
 
-.PHONY: floorplan pdn scan place_global place groute check-floorplan check-floorplan-fault
+.PHONY: floorplan pdn scan place_global place congestion check-floorplan check-floorplan-fault
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 scan: $(BUILD)/3_scan.odb
 place_global: $(BUILD)/4_gpl.odb
 place: $(BUILD)/4_dpl.odb
-groute: $(BUILD)/reports/5_groute_congestion.rpt
+congestion: $(BUILD)/reports/5_groute_congestion.rpt
 
 $(BUILD)/2_floorplan.sums: $(BUILD)/synth.v $(PNR_SDC) flow/floorplan.tcl flow/common.tcl flow/config.tcl
 $(BUILD)/2_floorplan.odb: $(BUILD)/2_floorplan.sums
+	@echo "$(@F): remade, $(if $(wildcard $@),older than $(?F),missing)"
 	$(OPENROAD_PNR) -log $(BUILD)/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/3_pdn.sums: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl
+$(BUILD)/3_pdn.sums: $(BUILD)/2_floorplan.odb flow/pdn.tcl flow/pdn_grid.tcl flow/pdn_straps.tcl
 $(BUILD)/3_pdn.odb: $(BUILD)/3_pdn.sums
+	@echo "$(@F): remade, $(if $(wildcard $@),older than $(?F),missing)"
 	$(OPENROAD_PNR) -log $(BUILD)/3_pdn.log flow/pdn.tcl
 
 $(BUILD)/3_scan.sums: $(BUILD)/3_pdn.odb flow/scan.tcl $(RTL_FILES)
 $(BUILD)/3_scan.odb: $(BUILD)/3_scan.sums
+	@echo "$(@F): remade, $(if $(wildcard $@),older than $(?F),missing)"
 	$(OPENROAD_PNR) -log $(BUILD)/3_scan.log flow/scan.tcl
 
 $(BUILD)/4_gpl.sums: $(BUILD)/3_scan.odb flow/place_global.tcl
 $(BUILD)/4_gpl.odb: $(BUILD)/4_gpl.sums
+	@echo "$(@F): remade, $(if $(wildcard $@),older than $(?F),missing)"
 	$(OPENROAD_PNR) -log $(BUILD)/4_gpl.log flow/place_global.tcl
 
 $(BUILD)/4_dpl.sums: $(BUILD)/4_gpl.odb flow/place_detail.tcl
 $(BUILD)/4_dpl.odb: $(BUILD)/4_dpl.sums
+	@echo "$(@F): remade, $(if $(wildcard $@),older than $(?F),missing)"
 	$(OPENROAD_PNR) -log $(BUILD)/4_dpl.log flow/place_detail.tcl
 
 # Global route of the placed design, kept only for its congestion figures between the macro rows

@@ -302,7 +302,8 @@ while {[llength $nets] > 0} {
     }
     odb::dbNet_destroy $net
   }
-  set nets [lsort -unique $next]
+  # By name, because the text of a handle is an address and would make the order follow the heap
+  set nets [lmap name [lsort -unique [lmap net $next {$net getName}]] {$block findNet $name}]
 }
 puts "stitch: removed $removed buffers and ties left without loads"
 

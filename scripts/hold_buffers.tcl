@@ -2,7 +2,8 @@
 #
 # The resizer names its hold buffers hold<N>. Each one is followed downstream through buffers to the pins it
 # finally drives. A buffer that reaches an SRAM input counts as macro input, one that reaches only scan inputs
-# (SI) as scan hop, and any other as functional.
+# (SI) as scan hop, and any other as functional. HOLD_STAGES may list earlier databases of the same build in flow
+# order, as stage name and file; a buffer counts against the first of them that holds it, or the last stage.
 
 read_db $::env(HOLD_ODB)
 set block [ord::get_db_block]
@@ -32,7 +33,28 @@ proc loads_of {net} {
   return $pins
 }
 
+# Stage of each buffer
+set stages {}
+set first_seen [dict create]
+if {[info exists ::env(HOLD_STAGES)]} {
+  foreach {stage file} $::env(HOLD_STAGES) {
+    lappend stages $stage
+    set earlier [odb::dbDatabase_create]
+    odb::read_db $earlier $file
+    foreach inst [[[$earlier getChip] getBlock] getInsts] {
+      if {[regexp {^hold\d+$} [$inst getName]] && ![dict exists $first_seen [$inst getName]]} {
+        dict set first_seen [$inst getName] $stage
+      }
+    }
+    odb::dbDatabase_destroy $earlier
+  }
+}
+set last_stage [expr {[info exists ::env(HOLD_LAST_STAGE)] ? $::env(HOLD_LAST_STAGE) : "last"}]
+lappend stages $last_stage
+
+set classes {macro scan functional unread}
 set counts [dict create macro 0 scan 0 functional 0 unread 0]
+set table [dict create]
 set total 0
 foreach inst [$block getInsts] {
   if {![regexp {^hold\d+$} [$inst getName]]} { continue }
@@ -56,11 +78,18 @@ foreach inst [$block getInsts] {
     }
   }
   dict incr counts $class
+  set stage [expr {[dict exists $first_seen [$inst getName]] ? [dict get $first_seen [$inst getName]] : $last_stage}]
+  dict incr table "$stage $class"
 }
 
 puts [format "hold_buffers: %s, %d hold buffers: %d at SRAM inputs, %d on scan hops, %d functional, %d unread" \
   $::env(HOLD_ODB) $total [dict get $counts macro] [dict get $counts scan] [dict get $counts functional] \
   [dict get $counts unread]]
+puts [format "hold_buffers: %-10s %8s %8s %11s %8s %8s" stage "SRAM in" "scan hop" functional unread total]
+foreach stage $stages {
+  set row [lmap class $classes {expr {[dict exists $table "$stage $class"] ? [dict get $table "$stage $class"] : 0}}]
+  puts [format "hold_buffers: %-10s %8d %8d %11d %8d %8d" $stage {*}$row [tcl::mathop::+ {*}$row]]
+}
 if {$total == 0} {
   puts "FAIL hold_buffers: no cell named hold<N> in $::env(HOLD_ODB)"
   exit 1

@@ -1,20 +1,14 @@
-# Grid straps of mvb beyond the bump array, added on the routed database
+# Extra M7 straps of mvb's grid beyond the bump array, sourced by pdn.tcl after pdngen
 
-set build $::env(BACKEND_BUILD)
-read_db $build/7_eco.odb
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set dbu [$block getDbUnitsPerMicron]
-set reports $build/reports
-file mkdir $reports
+set die [$block getDieArea]
 
 # Reach of the bump array
 # The bumps start 25 um from the lower-left corner, but the last row lies 57.6 um below the north edge and the
 # last column 41.3 um inside the east edge. Every hot spot of the release 1.0 database lies in these two strips,
 # and at the worst pin of each rail the M5 to M7 share of the drop was over its 5 mV budget. So the strips get a
 # second set of M7 straps, midway between the grid's own, which halves the M6 run to an M7 strap and doubles the
-# vias up to M8.
-set die [$block getDieArea]
+# vias up to M8. They are laid with the grid, so the router sees them as it sees the rest.
 set last_column 25.0
 while {$last_column + 50.0 + 8.0 <= [$die xMax] / double($dbu)} { set last_column [expr {$last_column + 50.0}] }
 set last_row 25.0
@@ -23,35 +17,11 @@ set strip_x [expr {round($last_column * $dbu)}]
 set strip_y [expr {round($last_row * $dbu)}]
 puts [format "straps: strips east of x = %.1f um and north of y = %.1f um" $last_column $last_row]
 
-# Signal shapes on M7
-# The new straps keep 0.3 um from any signal wire or via on M7, four times the wide-wire spacing, so that
-# no signal route changes and the coupling to the routed nets stays small.
+# Port pins on M7
+# No signal is routed yet. A port pin on M7 would still need 0.3 um of clearance, as a routed wire did when the
+# straps went in after the route.
 set keepout [expr {round(0.3 * $dbu)}]
 set signal_boxes {}
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} { continue }
-  set wire [$net getWire]
-  if {$wire eq "NULL"} { continue }
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} { set via [$shape getVia] }
-        set layers [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]
-      } else {
-        set layers [list [[$shape getTechLayer] getName]]
-      }
-      if {"M7" in $layers} {
-        lappend signal_boxes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-      }
-    }
-  }
-}
 foreach port [$block getBTerms] {
   foreach pin [$port getBPins] {
     foreach box [$pin getBoxes] {
@@ -61,7 +31,6 @@ foreach port [$block getBTerms] {
     }
   }
 }
-puts "straps: [llength $signal_boxes] signal shapes on M7"
 
 # Grid shapes of each net, and the via of each crossing to copy
 proc grid_shapes {net} {
@@ -143,14 +112,15 @@ proc column_straps {name x0 x1 y0 y1} {
 }
 
 # Straps and vias
-# Each new column starts midway between the grid's own and may move up to 1.5 um either way on the M7 track
-# pitch, to where its straps are longest, because the channels carry north-south signals on M7. It keeps 1 um
-# from every other M7 strap.
+# Each new column lies midway between the grid's own, or up to 1.5 um either way on the M7 track pitch where a
+# port pin is in the way. It keeps 1 um from every other M7 strap.
 set track [expr {round(0.064 * $dbu)}]
 set steps {0}
 for {set step 1} {$step <= 23} {incr step} { lappend steps $step [expr {-$step}] }
 set strap_spacing [expr {round(1.0 * $dbu)}]
-set report [open $reports/7_straps.rpt w]
+set reports $build_dir/reports
+file mkdir $reports
+set report [open $reports/3_pdn_straps.rpt w]
 set layer_m7 [$tech findLayer M7]
 foreach name {VDD VSS} {
   set net [$block findNet $name]
@@ -206,10 +176,3 @@ foreach name {VDD VSS} {
 }
 close $report
 
-foreach name {VDD VSS} {
-  if {[catch {check_power_grid -net $name -dont_require_terminals} message]} {
-    error "straps: $name grid check failed: $message"
-  }
-}
-
-write_db $build/7_straps.odb

@@ -1,0 +1,85 @@
+# Global route of mvb and timing repair against it
+
+suppress_message STA 1212
+suppress_message STA 1111
+suppress_message STA 1140
+set build $::env(BACKEND_BUILD)
+read_db $build/6_cts.odb
+source flow/common.tcl
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+
+set reports $build/reports
+file mkdir $reports
+
+# Layers
+# Signals stay on M2 to M7, because M8 and M9 carry only the supply mesh and M1 holds the cell pins.
+# The clock uses M4 to M7, as estimated.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Global route
+pin_access
+global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute_congestion.rpt -verbose
+estimate_parasitics -global_routing
+
+# Repair against the global route
+# scan_mode is held by case analysis, so its net to the reset synchronizers is released for the electrical
+# repair only.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin 20 -cap_margin 10
+set_case_analysis 0 [get_ports scan_mode]
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repair.rpt
+
+tee -quiet -variable placement_log {check_placement -verbose}
+if {[regexp {DPL-\d+} $placement_log]} {
+  puts $placement_log
+  error "route: check_placement found violations"
+}
+
+# Antennas
+# The ASAP7 technology LEF has no antenna rules and the kit no diode cell, so a violation here stops the run.
+set antennas [check_antennas -report_file $reports/7_groute_antennas.rpt]
+if {$antennas > 0} {
+  error "route: $antennas antenna violations after global route"
+}
+
+estimate_parasitics -global_routing
+set summary [open $reports/7_groute_timing.rpt w]
+foreach corner {SS FF} {
+  set scene [sta::find_scene $corner]
+  set line [format "%s  setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" $corner \
+    [expr {1e12 * [sta::worst_slack_scene $scene max]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene max]}] \
+    [expr {1e12 * [sta::worst_slack_scene $scene min]}] \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd $scene min]}]]
+  puts "route: global route $line"
+  puts $summary $line
+}
+close $summary
+
+# Overflow
+# The global router stops with an error while overflow remains, so the congestion report exists only when
+# it holds markers.
+set overflow 0
+if {[file exists $reports/7_groute_congestion_repair.rpt]} {
+  set channel [open $reports/7_groute_congestion_repair.rpt]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {violation} $line]} { incr overflow }
+  }
+  close $channel
+}
+set channel [open $reports/7_groute_timing.rpt a]
+puts $channel "overflow $overflow"
+close $channel
+
+write_guides $build/7_route.guide
+write_db $build/7_groute.odb
+

@@ -130,9 +130,8 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `bash .ci/run` | the test command: `make ci`, which runs the bench and lock checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its fault test |
 | `make bench` | `signoff run signoff/mvb.toml --only lock,design,bench` |
 | `make synth`, `make place` | synthesis, then floorplan, power grid, scan swap, global and detailed placement |
-| `make clocks` | the clock stage on the routed database: moves the clock cells of `flow/clock_moves.txt` (made by `scripts/clock_moves.py` from the IR maps and hot-spot list of release 1.1), each kept while its sinks move 5 ps or less, and routes the block again (`build/mvb/7_clocks.odb`, about 55 minutes and 41 GB); `make final` runs it |
-| `make reroute` | strips the wires of the nets in `flow/reroute_nets.txt` (the two nets of clocks-4's sign-off routing marker and the net of the pin that the router could not reach without them) from the clock stage's database, keeps the guides and runs detailed routing again (`build/mvb/7_reroute.odb`, about 45 minutes and 38 GB); `make final` runs it |
-| `make straps` | the extra M7 straps north of the last bump row and east of the last bump column, on the routed database after the ECO stage (`build/mvb/7_straps.odb`); `make final` runs it |
+| `make cts` | the tree stage: clock gate clones and leaf buffers, the trunk with padding, leaf driver sizes, SRAM clocks hung for their targets, clock cells kept within the bump array's reach, scan chains reordered by clock arrival, and repair (`build/mvb/6_cts.odb`, about 35 minutes) |
+| `make groute`, `make route` | global route with timing repair (`build/mvb/7_groute.odb`), then the single detailed route, which starts only when the global route has no overflow and meets the margins in `flow/config.tcl` (`build/mvb/7_route.odb`, about 50 minutes and 40 GB) |
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
 | `make bist-final`, `make bist-fault` | memory BIST through the register port on `build/mvb/final.v` in Icarus Verilog, then the same with one data bit of bank 6 stuck, which BIST must report (logs and reports in `build/mvb/bist_*`) |
