@@ -629,7 +629,7 @@ foreach iterm $sram_pins {
 
   # Pad and leaf buffer outputs are left out, since their small drivers slow under the BUFx12 input and take
   # their flops along. With them in, every macro hung on a pad net and the flop spread at SS came to 60.1 ps,
-  # against 52.1 ps without them (cts-1 and a trial on the same placement).
+  # against 52.1 ps without them (tree-1 and a trial on the same placement).
   set candidates {}
   foreach net $tree_nets {
     if {[regexp {^clock_(pad|leaf)_} [$net getName]]} { continue }
@@ -645,14 +645,29 @@ foreach iterm $sram_pins {
     }
     if {$driver eq "" || $nearest eq "" || [distance $pin_place $nearest] > $reach} { continue }
     set length [expr {[distance $pin_place $nearest] / double($dbu)}]
-    set guess [expr {[clk_arrival [get_pins [[$driver getInst] getName]/Y] FF] + 10.0 + 0.0012 * $length * $length}]
-    lappend candidates [list $net $guess]
+    set output [get_pins [[$driver getInst] getName]/Y]
+    lappend candidates [list $net [expr {[clk_arrival $output FF] + 10.0 + 0.0012 * $length * $length}] \
+      [expr {[clk_arrival $output SS] + 17.0 + 0.0019 * $length * $length}]]
   }
   if {[llength $candidates] == 0} {
     error "cts: no net of the register tree lies within reach of [$inst getName]"
   }
   lappend srams [dict create inst $inst buffer $buffer candidates $candidates pin [get_pins [$inst getName]/clk] \
     inputs [sram_inputs $inst] outputs [sram_outputs $inst]]
+}
+
+# Cost of a macro clock arrival. A clock later than the target costs hold buffers at twice the rate at which an
+# earlier one costs skew, and one outside the setup and skew bounds costs far more.
+proc sram_cost {sram clock_ff clock_ss} {
+  set late [expr {$clock_ff - [dict get $sram target_ff]}]
+  set cost [expr {$late > 0 ? 2.0 * $late : -$late}]
+  if {$clock_ss < [dict get $sram earliest_ss]} {
+    set cost [expr {$cost + 1000.0 + [dict get $sram earliest_ss] - $clock_ss}]
+  }
+  if {$clock_ss > [dict get $sram latest_ss]} {
+    set cost [expr {$cost + 1000.0 + $clock_ss - [dict get $sram latest_ss]}]
+  }
+  return $cost
 }
 
 # All macros are hung at once for each trial, since one macro's buffer hardly moves another's clock. The first
@@ -686,20 +701,22 @@ foreach index [lsearch -all $srams *] {
   dict set sram earliest_ss [expr {max($base_ss - ($input_setup - $sram_setup_floor), $latest_flop - $sram_skew_limit)}]
   dict set sram latest_ss [expr {$base_ss + ($output_setup - $sram_setup_floor)}]
   dict set sram launch_ff [launch_mean [dict get $sram inputs] FF]
-  # The candidates are ranked against the target, or against the earliest arrival that the skew allows when
-  # that is later, taken to FF at this macro's ratio of SS to FF arrival. Their guesses are first corrected by
-  # the first hang's miss, which is mostly the buffer's own delay and the same for every candidate.
-  set desired_ff [expr {max([dict get $sram target_ff], [dict get $sram earliest_ss] * $base_ff / $base_ss)}]
-  set first_guess [lindex [lsearch -exact -inline -index 0 [dict get $sram candidates] [dict get $sram first]] 1]
-  set correction [expr {$base_ff - $first_guess}]
-  dict set sram ranked [lmap candidate [lsort -real -index 1 [lmap candidate [dict get $sram candidates] {
-    list [lindex $candidate 0] [expr {abs([lindex $candidate 1] + $correction - $desired_ff)}]}]] {lindex $candidate 0}]
+  # The candidates are ranked by the cost of their guessed arrivals, each first corrected by the first
+  # hang's miss at its corner, which is mostly the buffer's own delay and the same for every candidate.
+  lassign [lsearch -exact -inline -index 0 [dict get $sram candidates] [dict get $sram first]] - first_ff first_ss
+  set scored {}
+  foreach candidate [dict get $sram candidates] {
+    lassign $candidate net guess_ff guess_ss
+    lappend scored [list $net [sram_cost $sram [expr {$guess_ff + $base_ff - $first_ff}] \
+      [expr {$guess_ss + $base_ss - $first_ss}]]]
+  }
+  dict set sram ranked [lmap candidate [lsort -real -index 1 $scored] {lindex $candidate 0}]
   dict set sram best ""
   lset srams $index $sram
 }
 
-# Trials of the candidates nearest to each target. A clock later than the target costs hold buffers at twice
-# the rate at which an earlier one costs skew.
+# Trials of the six best candidates of each macro
+
 for {set trial 0} {$trial < 6} {incr trial} {
   hang_all [lmap sram $srams {
     set ranked [dict get $sram ranked]
@@ -710,14 +727,7 @@ for {set trial 0} {$trial < 6} {incr trial} {
     set net [lindex [dict get $sram ranked] [expr {min($trial, [llength [dict get $sram ranked]] - 1)}]]
     set clock_ff [clk_arrival [dict get $sram pin] FF]
     set clock_ss [clk_arrival [dict get $sram pin] SS]
-    set late [expr {$clock_ff - [dict get $sram target_ff]}]
-    set cost [expr {$late > 0 ? 2.0 * $late : -$late}]
-    if {$clock_ss < [dict get $sram earliest_ss]} {
-      set cost [expr {$cost + 1000.0 + [dict get $sram earliest_ss] - $clock_ss}]
-    }
-    if {$clock_ss > [dict get $sram latest_ss]} {
-      set cost [expr {$cost + 1000.0 + $clock_ss - [dict get $sram latest_ss]}]
-    }
+    set cost [sram_cost $sram $clock_ff $clock_ss]
     if {[dict get $sram best] eq "" || $cost < [lindex [dict get $sram best] 1]} {
       dict set sram best [list $net $cost $clock_ff $clock_ss]
       lset srams $index $sram
