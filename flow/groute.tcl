@@ -30,9 +30,9 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+# The hold cells stay out here: with them, this repair against the global route ran 35 minutes without ending
+# its first iteration (groute-1), while the tree stage's repair with them took minutes.
 repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 global_route -start_incremental
 detailed_placement
@@ -79,6 +79,9 @@ if {[file exists $reports/7_groute_congestion_repair.rpt]} {
 set channel [open $reports/7_groute_timing.rpt a]
 puts $channel "overflow $overflow"
 close $channel
+
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/7_groute_setup.rpt
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} -digits 1 > $reports/7_groute_hold.rpt
 
 write_guides $build/7_route.guide
 write_db $build/7_groute.odb
