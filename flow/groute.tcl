@@ -30,9 +30,14 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-# The hold cells stay out here: with them, this repair against the global route ran 35 minutes without ending
-# its first iteration (groute-1), while the tree stage's repair with them took minutes.
+# Hold is repaired against the placement estimate. Against the global route each hold buffer reroutes its nets
+# before the next is placed, and the repair spent over 40 minutes in its first iteration with or without the hold
+# cells (groute-1, groute-2). On release 1.3's routed database the two estimates read hold within 1 ps of each
+# other at the median (hold_gap), and the timing below is read on the global route again.
+estimate_parasitics -placement
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $route_hold_margin
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
 global_route -start_incremental
 detailed_placement

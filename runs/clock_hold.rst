@@ -83,3 +83,83 @@ read 2.7 ps below the flow's extraction (6.7 against 4.0 ps). The margins in ``f
 stage aims at 13 ps on the extraction for 10 ps in sign-off, the route stage repairs to 17 ps on its estimate, 4 ps
 above that for the 95th percentile, and the tree stage to 13 ps. The detailed route starts only when the global
 route has no overflow, setup is met and hold is at 13 ps at both corners.
+
+Tree stage
+----------
+
+The tree stage (``flow/cts.tcl``) now runs in this order:
+
+1. Clock gates are split into clones and the ungated flops get leaf buffers, as before. A clone, gate or leaf
+   buffer whose place would lie north of the last bump row or east of the last bump column (8 um past the bump
+   centre) moves toward the bump array to the edge of its flops' box. Every IR hot spot of release 1.3 lay in
+   those two strips, and clock drivers draw the most current of any cell. On this placement the rule moved 351 of
+   the 1,096 leaf drivers. SRAM clock buffers may slide up to 10 um along their channel for the same reason.
+2. The trunk is built with clusters of 6 within 25 um and buffers every 60 um along the H-tree, without the
+   long-wire repair (trial f above), then padded (trial i).
+3. Leaf drivers are sized for one common arrival at SS, as before.
+4. The SRAM clocks are hung, then the leaf drivers get one more pass of one size either side, since the macro
+   clock buffers' inputs slow the nets they load.
+5. Scan chains are reordered, the ``scan_en`` tree is planned, and setup and hold are repaired.
+
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro's clock target now comes from the flops that launch into its inputs. With its buffer on some tree net,
+one timing update gives every input's hold slack at FF, and since that slack moves one for one with the macro's
+clock, the target is the arrival at which all but 5% of the inputs meet the tree stage's 13 ps margin. The macro may
+come no earlier than its input setup allows, nor more than 55 ps before the latest flop at SS, which keeps the skew
+over all sinks within 60 ps with 5 ps left for the route. The candidates are the trunk nets within 200 um (pad and
+leaf buffer nets are left out), ranked by the cost of their guessed arrivals, and the six best are tried with all
+twelve macros hung at once. ``reports/6_cts_sram_clocks.rpt`` gives each macro's launching flops' mean arrival at
+FF, its target and its arrival. In run tree-4 the launching flops' mean was 200.7 to 215.6 ps at FF and the targets
+157.2 to 172.6 ps, but the skew bound held the macros at 188.7 to 213.6 ps, -39.9 to +7.9 ps from the flop mean at
+SS and -18.0 to +7.0 ps at FF after the second sizing pass. The hold that the macro inputs still need is taken by
+the hold cells described below.
+
+Scan order
+~~~~~~~~~~
+
+Within a chain, the leaves now follow each other from late to early clock arrival at SS, in steps of 8 ps, and by
+distance within a step, so that a hop seldom captures on a later leaf than the one it launches from. In run tree-4
+the hops onto a leaf more than 8 ps later fell from 458 (order by distance alone) to none, with the same 1,912
+changes of leaf along the chains.
+
+Hold cells
+~~~~~~~~~~
+
+The kit's hold buffers ``HB1xp67`` to ``HB4xp67`` sit under the flow's dont-use rule with the other fractional
+sizes. At FF ``HB4xp67`` gives about 38 ps where ``BUFx2`` gives 15, so the tree stage's hold repair may now use
+them. With them, run tree-4's tree stage put in 3,556 hold buffers where release 1.3's put in 7,782: 132 at SRAM
+inputs (1,473), 805 on scan hops (676) and 2,619 functional (5,633). The scan hops took more buffers than before
+although none now captures on a later leaf. The margin is 3 ps higher, and a hop within one leaf can need a
+buffer too, but we have not split them by cause. 
+Route stage
+-----------
+
+The route stage's hold repair against the global route had not ended its first iteration after 35 minutes with the
+hold cells (groute-1), nor after 40 minutes with the default buffers alone (groute-2). A stack trace of groute-2
+showed why: each buffer that the repair places calls the global router to reroute the dirty nets before the next
+(``RepairHold::makeHoldDelay``, ``EstimateParasitics::updateParasitics``, ``GlobalRouter::updateDirtyRoutes``), and
+the margin of 17 ps put 5,245 endpoints under repair. The route stage now repairs hold against the placement
+estimate, which read hold within 1 ps of the global-route estimate at the median on release 1.3's database, with
+the hold cells allowed, and reads the timing on the global route again before the gate.
+
+Repeatable builds
+-----------------
+
+The scan stitch's clean-up sorted nets by their Tcl handles, whose text is the object's address (runs, Virus load,
+timing models and fresh builds). It now sorts by name. The tree stage's clean-up already sorted names, not handles.
+A search of ``flow/`` for other orders found none that follows handles or hashes: the dictionaries keyed by handles
+keep their insertion order, which follows the database, and the only ``glob`` is in the floorplan check, whose
+result does not depend on the order. Two fresh clones with different path lengths have not been built yet.
+
+In virus-2, ``make signoff`` ran ``flow/final.tcl`` again although ``final.sums`` had not changed since 25 December
+22:07 and ``7_straps.odb`` was the same file. make reruns a stage whose outputs are grouped when any one of them is
+missing or older than the stage's sums, so one of ``final.odb``, ``final.def``, ``final.v``, ``final.gds`` and
+``final.png`` was missing or older at that start. The log of that start was not kept, so which one cannot be
+recovered. We suspect the picture, which a GUI session wrote last in the stage, but that is not shown. Two changes
+close it. The picture now has a rule of its own on ``final.odb`` (``flow/picture.tcl``), so a missing
+or stale picture reruns nothing else, and ``final.spef`` is now a declared output of the final stage. Every stage
+also prints which output was missing or older than its sums before it runs, so any later rerun names its cause in
+the log. In this job's build every rerun was named that way (for example ``synth.v: remade, older than
+synth.sums`` after a change to ``flow/config.tcl``).

@@ -30,8 +30,19 @@ that never read more slack than the block. Nothing in the floorplan, grid, tree,
 
 `signoff run signoff/mvb.toml --release` at d5683c3 ended in **SIGNOFF PASS**, 30 checks passed with the record's 38
 figures, mutants 30 of 30 (`runs/virus-2/release_d5683c3.txt`), and `bash .ci/run` on a fresh clone of d5683c3
-with an empty HOME gave `ci: 5 passed, 0 failed` (28 minutes). Release 1.3 is commit d5683c3, and the commits
-after it change only records and documents. The record is `runs/virus_and_views.rst`.
+with an empty HOME gave `ci: 5 passed, 0 failed` (28 minutes). Release 1.3 is commit d5683c3. The record is
+`runs/virus_and_views.rst`.
+
+**Toward release 1.4: flow reworked, not yet signed off.** The flow after d5683c3 builds a different layout from
+the same RTL, and the committed views are still release 1.3's, so `rebuilt` will fail until a new build makes new
+views. To build release 1.3 itself, check out d5683c3. The new flow lays the extra M7 straps with the grid, pads
+the clock trunk and places the clock cells in the tree stage, hangs each SRAM clock for a target taken from its
+launching flops, orders the scan chains from late to early leaf, lets the tree stage's hold repair use the kit's
+hold cells, and routes the block once, with no stage after the route that moves a wire. On this placement the tree
+stage brings the spread of leaf arrivals from 70.9 to 35.0 ps at SS and its hold buffers from 7,782 to 3,556 (run tree-4,
+placement estimate after the tree stage, against release 1.3's). The route stage's hold repair against the global
+route spent over 40 minutes in its first iteration (groute-1 and groute-2), because every hold buffer reroutes its
+nets before the next, so it now repairs against the placement estimate. The record is `runs/clock_hold.rst`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
