@@ -217,7 +217,8 @@ Layout and sign-off findings
 
 The first full pass (runs, First full pass) ended in SIGNOFF FAIL. Findings L1 to L7 were read from signoff-1
 and final-1, and the closure pass (runs, Closure pass) carries their fixes. L8 comes from the clock stage's
-sign-off, and L9 to L11 from the review of release 1.2's virus load, timing models and a build on another machine.
+sign-off, L9 to L11 from the review of release 1.2's virus load, timing models and a build on another machine, and
+L12 to L16 from the review of release 1.3's clock, hold and flow (runs, Clock tree and hold recovery).
 
 .. list-table::
    :header-rows: 1
@@ -306,5 +307,38 @@ sign-off, and L9 to L11 from the review of release 1.2's virus load, timing mode
      - A fresh build in another checkout path gave another route and failed ``rebuilt`` on the timing models.
      - The scan stitch and the tree stage sort their clean-up's nets by Tcl handle, which is the object's
        address. Sorting by name gives one database for every build folder in a trial of the stitch stage.
-     - fresh-1 to fresh-3 (runs, Virus load, timing models and fresh builds). Open: the fix changes the route and
-       lands with the next route
+     - fresh-1 to fresh-3 (runs, Virus load, timing models and fresh builds). The by-name sort is in the flow from
+       1570e9f. Open: two fresh clones with different path lengths have not yet been built through the route
+   * - L12
+     - Hold at FF had 4.0 ps of margin in sign-off, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. That
+       flop sat on one of the latest leaves (22.7 ps after the port budget's reference at FF), its hold was
+       repaired before the clock stage routed the block again, and the ECO stage aimed at only 5 ps.
+     - A balanced trunk (L14), one detailed route, and margins from ``scripts/hold_gap.tcl``: 13 ps in the tree
+       stage, 17 ps in the route stage, 13 ps in the ECO stage for 10 ps in sign-off.
+     - tree-4 (runs, Clock tree and hold recovery). Open: the new flow has not been routed and signed off
+   * - L13
+     - 9,683 of the 104,515 placed cells were hold buffers (1,475 at SRAM inputs, 1,516 on scan hops, 6,692
+       functional), all ``BUFx2``, about 15 ps each at FF.
+     - The kit's hold cells in the hold repairs, SRAM clocks scheduled against their launching flops, scan chains
+       ordered from late to early leaf.
+     - tree-4: 3,556 hold buffers at the tree stage (132, 805 and 2,619), against release 1.3's 7,782 there. Open
+       until the route stage's count is read
+   * - L14
+     - The skew over all ``clk`` sinks was 75.8 ps at SS. The trunk reached the leaf drivers over 63.8 ps, because
+       the tree builder's last wires ran from 26 to 132 um and a long-wire repair added a buffer to two branches.
+     - Trunk padding with small SL buffers, one a round, up to the latest unit, and the leaf drivers sized again
+       once the SRAM clock buffers hang on the tree.
+     - trunk trials a to i and tree-4: leaf spread 35.0 ps at SS and 31.4 ps at FF on the placement estimate, from
+       70.9 and 61.6 ps in release 1.3's tree stage. Open until routed
+   * - L15
+     - The flow routed the block twice and ran a clock stage, a reroute stage and a straps stage after the route,
+       fed by lists taken from old maps and markers.
+     - The straps are laid with the grid, clock cells are kept within the bump array's reach by a rule in the tree
+       stage, and the detailed route runs once, only from a global route that meets the margins. The lists and
+       their stages are gone.
+     - Open: the new route has not been run
+   * - L16
+     - In virus-2 make ran the final stage again on an unchanged database.
+     - The picture has a rule of its own, and every stage prints which output was missing or older than its sums
+       before it runs. The output behind virus-2's rerun could not be recovered.
+     - This job's builds: every rerun named its cause. Closed

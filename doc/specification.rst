@@ -277,7 +277,8 @@ the chain order gives.
 
 A ``clk`` chain stays within one region of the floorplan, which is either the west logic strip or one macro row
 of the macro strip together with its channels and the band north of it. A hop between regions can join flops on
-distant leaves of the clock tree, which may then fail hold at the fast corner. The chains are shared out among the regions
+distant leaves of the clock tree, which may then fail hold at the fast corner. Within a chain the leaves follow each
+other from late to early clock arrival, so that a hop seldom captures on a later leaf. The chains are shared out among the regions
 so that the longest chain is as short as the regions allow. The west strip holds just over half of the ``clk``
 flops, so its chains come out a few percent longer than an even split of all flops would give.
 
@@ -313,9 +314,10 @@ from the pin. External delays count from the mean clock arrival at the registers
 ``csr_clk`` and the asynchronous resets are bounded by ``set_max_delay -ignore_clock_latency`` of 1.0 ns with hold
 cut, because their synchronizers tolerate any phase but the held data must settle within one ``clk`` cycle.
 
-``clk`` has one tree. The SRAM clock pins are taken off the macro tree and hung on the register tree, and scheduled
-about 35 ps early to ease hold at their inputs (50 ps of hold at every corner plus 10% derate and 8 ps uncertainty,
-against a flop's 28 ps clock-to-output at FF). That leaves about 45 ps of the 80 ps skew limit for the flops. SLVT is
+``clk`` has one tree. The SRAM clock pins are taken off the macro tree and hung on the register tree. A macro input
+needs 50 ps of hold at every corner plus 10% derate and 8 ps uncertainty, against a flop's 28 ps clock-to-output at
+FF, so each macro's clock is scheduled early against the flops that launch into it, as far as the skew allows: no
+more than 55 ps before the latest flop at SS. The hold its inputs still need is met with the kit's hold cells. SLVT is
 kept to at most 32% of cells, and flops and clock buffers are LVT.
 
 Floorplan
@@ -392,10 +394,10 @@ current all that way.
 
 The bump array leaves two strips farther from the bumps than the rest of the core: north of the last bump row
 (y = 275 um, 57.6 um below the north edge) and east of the last bump column (x = 125 um, 41.3 um inside the east
-edge). Every hot spot lies in them. There the grid gets a second M7 strap of each net between its own, wherever
-the signal routes on M7 leave room. The straps are added on the routed database (``flow/straps.tcl``), 0.3 um
-clear of every signal shape, so no route changes, and each runs only between crossings with an M6 and an M8 strap
-of its net, with vias at both.
+edge). Every hot spot lies in them. There the grid gets a second M7 strap of each net midway between its own, laid
+with the rest of the grid (``flow/pdn_straps.tcl``) so that the router sees it, and each strap runs between its
+outermost crossings with an M6 and an M8 strap of its net, with vias at every crossing. The clock gates, their
+clones, the leaf buffers and the SRAM clock buffers are kept out of the two strips as far as their sinks allow.
 
 Each rail may drop 3% of 0.70 V at 1.25 times the virus power. Static drop is linear in current, so that is 2.4%
 (16.8 mV) at the virus power itself, the limit that sign-off applies.

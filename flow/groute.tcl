@@ -39,9 +39,10 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $route_hold_margin
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-global_route -start_incremental
+# Legalized, then routed again in full, because the global router's incremental mode does not know the nets of
+# the hold buffers placed on the placement estimate, and detailed placement crashed in its callback (groute-3).
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_repair.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute_congestion_repair.rpt -verbose
 
 tee -quiet -variable placement_log {check_placement -verbose}
 if {[regexp {DPL-\d+} $placement_log]} {

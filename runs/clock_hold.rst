@@ -163,3 +163,82 @@ or stale picture reruns nothing else, and ``final.spef`` is now a declared outpu
 also prints which output was missing or older than its sums before it runs, so any later rerun names its cause in
 the log. In this job's build every rerun was named that way (for example ``synth.v: remade, older than
 synth.sums`` after a change to ``flow/config.tcl``).
+
+Runs of this job
+----------------
+
+All runs below are on one placement: synthesis, floorplan, grid, scan and placement of the new flow (the grid now
+with the extra straps), which are the same as release 1.3's up to the straps. tree-1 and tree-2 ended in Tcl
+errors (``invalid command name "reports"``, ``incomplete command at end of file``) after their repairs, because
+``flow/cts.tcl`` was edited while they ran and the tool reads a script as it goes. Since then every run starts
+from a checkout of its own. tree-3 was stopped by hand: its macro clocks came up to 57.5 ps before the flop mean at
+SS, because its candidates were ranked against the hold target alone. tree-4 ranks them by the full cost and is
+the tree of record. groute-1 and groute-2 were stopped in the hold repair (Route stage above).
+
+======== ======== =========================================================================================
+Run      Commit   Result
+======== ======== =========================================================================================
+tree-1   1570e9f  every macro on a pad net, flop spread 60.1 ps at SS, 6,870 hold buffers, stopped by an edit
+tree-4   297c207  leaf spread 35.0 ps at SS and 31.4 ps at FF, SRAMs -40.5 to +7.9 ps from the flop mean at
+                  SS, 3,556 hold buffers, setup -19.9 ps at SS, hold +6.1 ps at FF (placement estimate)
+======== ======== =========================================================================================
+
+The setup miss of tree-4 is on the ``scan_en`` paths to the ``csr_clk`` flops' scan enables, which the SDC bounds
+at 1.0 ns from the port's budget. That budget counts from the mean ``clk`` arrival, which the padding moved 34 ps
+later at SS (303.5 ps in release 1.3's tree stage, 337.3 ps in tree-4). It is left to the route stage's setup
+repair.
+
+Global route of tree-4
+~~~~~~~~~~~~~~~~~~~~~~
+
+groute-3 repaired hold against the placement estimate and then crashed (signal 11) in detailed placement inside
+the global router's incremental mode, in its callback for the new hold buffers' nets. The stage now legalizes and
+routes again in full. groute-4, with that change, ran to its end in about 20 minutes but does not meet the gate,
+so no detailed route was started (``runs/tree-1/groute-4_timing.rpt``):
+
+====== ============ ============ ========= ==========
+Corner Setup WNS    Setup TNS    Hold WNS  Overflow
+====== ============ ============ ========= ==========
+SS     -10.8 ps     -117.2 ps    +17.7 ps  0
+FF     +154.4 ps    0            +9.8 ps
+====== ============ ============ ========= ==========
+
+The setup miss is inside lane 0, from ``product_q[35]`` to ``round_data_q[6]`` (``runs/tree-1/groute-4_setup_path.txt``):
+the launching flop's clock arrives at 364.7 ps and the capturing flop's at 337.3 ps, so 27 ps of skew work against
+a path of 947 ps that is already all SLVT. In release 1.3 the lane 0 product clones were the earliest leaves of
+the block (trunk at 204 ps against 267 ps at the latest), which gave these paths skew in their favour. Balancing
+the trunk took that away, and the leaf sizes aim every leaf at one arrival without regard to the paths between
+them.
+
+The hold buffers grew instead of shrinking (``runs/tree-1/groute-4_hold_buffers.txt``):
+
+========== ============ ========= ============ ========
+Stage      SRAM inputs  Scan hops Functional   Total
+========== ============ ========= ============ ========
+tree       132          805       2,619        3,556
+route      0            5,737     717          6,454
+All        132          6,542     3,336        10,010
+========== ============ ========= ============ ========
+
+Every one is ``HB4xp67_ASAP7_75t_R``. The route stage found 6,714 endpoints under its 17 ps, most of them scan hops
+that the tree stage had left at its own 13 ps. The setup repair before it had also swapped 1,237 cells to faster Vt
+flavours, which we have not traced to the hops. Two margins stacked this way make the second repair touch every path that the first left between them.
+The hold at FF then read 9.8 ps on the global route after the full second route, against the 17 ps the repair
+reached on the placement estimate.
+
+Open
+----
+
+- The gate stopped the route: setup -10.8 ps at SS and hold +9.8 ps at FF after the global route (groute-4). No
+  layout of the new flow has been routed, extracted or signed off, so none of the sign-off targets (hold, setup,
+  skew with the SRAMs, hold buffers, IR drop, power and its split, cell count) has a figure from it yet.
+- The leaf sizes need to see the setup-critical paths. The next step is to give the leaf drivers that launch the
+  lanes' critical paths an earlier target (or those that capture them a later one) within the skew limit, and to
+  read the lane paths again at the global route.
+- The tree stage and the route stage should repair hold to one margin, the route stage's, so that the second
+  repair touches only what the route and the setup repair moved.
+- Release 1.3's figures for the comparison are recorded: power 128.5 mW at the virus load, split by sign-off into
+  8.94 mW clock network, 70.18 mW SRAMs, 23.52 mW registers and 25.87 mW other logic, of which 1.73 mW is leakage
+  (run virus-2), and 104,515 placed standard cells with 61.6% utilization after routing.
+- Two fresh clones with different path lengths, ``make stage-sums`` through the detailed route, and release 1.4
+  itself remain.

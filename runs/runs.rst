@@ -72,6 +72,13 @@ fresh-2   0c758bf    stopped in tree   not read  not read   not read  not run   
 fresh-3   0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       virus_and_views.rst
 virus-2   0c758bf    sign-off, PASS    +2.1      0.0        +4.0      not read   0         32,085       virus_and_views.rst
 virus-2   0c758bf    release, PASS     +2.1      0.0        +4.0      not read   0         32,085       virus_and_views.rst
+trunk-a-i 0c758bf    tree trials       not read  not read   not read  not run    not run   (tree)       clock_hold.rst
+tree-1    0c758bf    stopped in tree   -20.8     -0.43      +9.3      not run    not run   (tree)       clock_hold.rst
+tree-2    0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       clock_hold.rst
+tree-3    0c758bf    stopped in tree   not read  not read   not read  not run    not run   (tree)       clock_hold.rst
+tree-4    0c758bf    clock tree        -19.9     -1.39      +6.1      not run    not run   (tree)       clock_hold.rst
+groute-1  0c758bf    stopped, repair   not read  not read   not read  0          not run   (repair)     clock_hold.rst
+groute-2  0c758bf    stopped, repair   not read  not read   not read  0          not run   (repair)     clock_hold.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

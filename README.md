@@ -42,7 +42,10 @@ hold cells, and routes the block once, with no stage after the route that moves 
 stage brings the spread of leaf arrivals from 70.9 to 35.0 ps at SS and its hold buffers from 7,782 to 3,556 (run tree-4,
 placement estimate after the tree stage, against release 1.3's). The route stage's hold repair against the global
 route spent over 40 minutes in its first iteration (groute-1 and groute-2), because every hold buffer reroutes its
-nets before the next, so it now repairs against the placement estimate. The record is `runs/clock_hold.rst`.
+nets before the next, so it now repairs against the placement estimate. The global route of that tree (groute-4)
+has no overflow but misses the gate, with setup -10.8 ps at SS inside lane 0 (27 ps of skew against a path of
+947 ps) and hold +9.8 ps at FF, and its hold buffers came to 10,010, so no detailed route has run on the new flow
+yet. The record is `runs/clock_hold.rst`, with what remains open at its end.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
