@@ -71,9 +71,9 @@ set clock_wire_layer M5
 # hold and setup margins, in ps on top of the SDC's uncertainty
 # hold_gap on release 1.3's routed database read the hold of every endpoint within 40 ps of failing: the placement
 # estimate 3.3 ps and the global-route estimate 3.7 ps above the extraction at FF for 95% of them, and sign-off
-# 2.7 ps below the extraction. So the ECO stage aims at 13 ps on the extraction for 10 ps in sign-off, the route
-# stage repairs to 17 ps on its estimate, and the tree stage to the ECO's 13 ps on the placement estimate.
-set cts_hold_margin 13.0
+# 2.7 ps below the extraction. So the ECO stage aims at 13 ps on the extraction for 10 ps in sign-off, and the tree
+# and route stages repair to 17 ps on their estimates. One margin for both keeps the route stage's repair to the
+# paths that moved (groute-4, with 13 ps in the tree stage, put 5,737 hold buffers on scan hops).
 set route_hold_margin 17.0
 set eco_hold_target 13.0
 set route_setup_margin 10.0

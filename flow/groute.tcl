@@ -11,6 +11,7 @@ read_sdc $::env(BACKEND_SDC)
 
 set reports $build/reports
 file mkdir $reports
+file delete -force $reports/7_groute_congestion_repair.rpt $reports/7_groute_congestion_final.rpt
 
 # Layers
 # Signals stay on M2 to M7, because M8 and M9 carry only the supply mesh and M1 holds the cell pins.
@@ -44,6 +45,17 @@ set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute_congestion_repair.rpt -verbose
 
+# Hold touch-up against the global route, down to the ECO stage's target, for the few endpoints that the second
+# route moved (groute-4 read 9.8 ps at FF after repairing to 17 ps on the placement estimate). Few buffers go in,
+# so rerouting their nets one by one stays short.
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $eco_hold_target
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion_final.rpt
+
 tee -quiet -variable placement_log {check_placement -verbose}
 if {[regexp {DPL-\d+} $placement_log]} {
   puts $placement_log
@@ -75,8 +87,9 @@ close $summary
 # The global router stops with an error while overflow remains, so the congestion report exists only when
 # it holds markers.
 set overflow 0
-if {[file exists $reports/7_groute_congestion_repair.rpt]} {
-  set channel [open $reports/7_groute_congestion_repair.rpt]
+foreach report {7_groute_congestion_repair.rpt 7_groute_congestion_final.rpt} {
+  if {![file exists $reports/$report]} { continue }
+  set channel [open $reports/$report]
   foreach line [split [read $channel] "\n"] {
     if {[regexp {violation} $line]} { incr overflow }
   }
