@@ -315,14 +315,15 @@ L12 to L16 from the review of release 1.3's clock, hold and flow (runs, Clock tr
        repaired before the clock stage routed the block again, and the ECO stage aimed at only 5 ps.
      - A balanced trunk (L14), one detailed route, and margins from ``scripts/hold_gap.tcl``: 13 ps in the tree
        stage, 17 ps in the route stage, 13 ps in the ECO stage for 10 ps in sign-off.
-     - tree-4 (runs, Clock tree and hold recovery). Open: the new flow has not been routed and signed off
+     - groute-5 (runs, Clock tree and hold recovery): hold +13.0 ps at FF on the global route. Open: the new flow
+       has not been routed and signed off
    * - L13
      - 9,683 of the 104,515 placed cells were hold buffers (1,475 at SRAM inputs, 1,516 on scan hops, 6,692
        functional), all ``BUFx2``, about 15 ps each at FF.
      - The kit's hold cells in the hold repairs, SRAM clocks scheduled against their launching flops, scan chains
        ordered from late to early leaf.
-     - tree-4: 3,556 hold buffers at the tree stage (132, 805 and 2,619), against release 1.3's 7,782 there. Open
-       until the route stage's count is read
+     - groute-5: 8,711 hold buffers (190, 5,427 and 3,094) at a 17 ps margin in both stages; tree-4 had 3,556 at
+       13 ps in the tree stage. Open: above the 6,000 asked, mostly scan hops
    * - L14
      - The skew over all ``clk`` sinks was 75.8 ps at SS. The trunk reached the leaf drivers over 63.8 ps, because
        the tree builder's last wires ran from 26 to 132 um and a long-wire repair added a buffer to two branches.

@@ -229,16 +229,38 @@ reached on the placement estimate.
 Open
 ----
 
-- The gate stopped the route: setup -10.8 ps at SS and hold +9.8 ps at FF after the global route (groute-4). No
-  layout of the new flow has been routed, extracted or signed off, so none of the sign-off targets (hold, setup,
-  skew with the SRAMs, hold buffers, IR drop, power and its split, cell count) has a figure from it yet.
-- The leaf sizes need to see the setup-critical paths. The next step is to give the leaf drivers that launch the
-  lanes' critical paths an earlier target (or those that capture them a later one) within the skew limit, and to
-  read the lane paths again at the global route.
-- The tree stage and the route stage should repair hold to one margin, the route stage's, so that the second
-  repair touches only what the route and the setup repair moved.
+- The gate stopped the route in groute-4 and groute-5. In groute-5 hold is at +13.0 ps at FF, but setup misses by
+  11.8 ps at SS inside lane 0. No layout of the new flow has been routed, extracted or signed off, so none of the
+  sign-off targets (hold, setup, skew with the SRAMs, hold buffers, IR drop, power and its split, cell count) has
+  a figure from it yet.
+- The leaf sizes need to see the setup-critical paths. tree-5's steps for them, all at once, widened the flop
+  spread by 7.6 ps and were undone. A narrower attempt would step only the leaves of the lane paths under 0 ps at
+  the global route, or give the lane 0 product clones an earlier target of their own, and read those paths again.
+- Hold buffers: 8,711 at groute-5 against a target of 6,000, 5,427 of them on scan hops at the 17 ps margin.
 - Release 1.3's figures for the comparison are recorded: power 128.5 mW at the virus load, split by sign-off into
   8.94 mW clock network, 70.18 mW SRAMs, 23.52 mW registers and 25.87 mW other logic, of which 1.73 mW is leakage
   (run virus-2), and 104,515 placed standard cells with 61.6% utilization after routing.
 - Two fresh clones with different path lengths, ``make stage-sums`` through the detailed route, and release 1.4
   itself remain.
+
+tree-5 and groute-5
+~~~~~~~~~~~~~~~~~~~
+
+tree-5 (fadba91) repairs hold to the route stage's 17 ps in the tree stage too, and tries useful skew: a leaf driver
+whose flops launch paths worse at SS by more than 15 ps than the paths they capture takes one size up, and the
+reverse one size down. The 216 steps widened the flop spread at SS from 36.2 to 43.8 ps, more than the 5 ps the
+stage allows, so they were undone, and tree-5's tree is tree-4's. Its hold repair reached only +9.7 ps at FF
+after legalization (the repair warned that it could not meet the margin everywhere) and put in 8,581 hold buffers
+(``runs/tree-1/tree-5_hold_buffers.txt``): 190 at SRAM inputs, 5,389 on scan hops and 3,002 functional. At a
+17 ps margin the scan hops alone take more than five thousand, because a hop from a flop's output to the next
+flop's scan input has almost no delay of its own. Meeting the hold target in sign-off on every hop and keeping the
+hold buffers to 6,000 pull against each other here. A slower Vt flavour for the flops would lengthen every hop's
+clock-to-output, but the specification keeps flops on LVT, and that has not been tried.
+
+groute-5 (``make groute`` at fadba91, ``runs/tree-1/groute-5_timing.rpt``) has no overflow and meets the hold part
+of the gate: +13.0 ps at FF and +16.8 ps at SS on the global route. With one margin for both stages the route
+stage's repair found 119 endpoints on the placement estimate and put in 121 buffers, and the touch-up against the
+global route 9 more, against 6,454 in groute-4. The hold buffers came to 8,711 (190 at SRAM inputs, 5,427 on scan
+hops, 3,094 functional), against 10,010 in groute-4 and release 1.3's 9,683. Setup still misses, by 11.8 ps at SS
+(TNS -130.3 ps), on the same lane 0 paths from ``product_q[35]`` to ``round_data_q``, so the gate held the
+detailed route again.

@@ -42,10 +42,11 @@ hold cells, and routes the block once, with no stage after the route that moves 
 stage brings the spread of leaf arrivals from 70.9 to 35.0 ps at SS and its hold buffers from 7,782 to 3,556 (run tree-4,
 placement estimate after the tree stage, against release 1.3's). The route stage's hold repair against the global
 route spent over 40 minutes in its first iteration (groute-1 and groute-2), because every hold buffer reroutes its
-nets before the next, so it now repairs against the placement estimate. The global route of that tree (groute-4)
-has no overflow but misses the gate, with setup -10.8 ps at SS inside lane 0 (27 ps of skew against a path of
-947 ps) and hold +9.8 ps at FF, and its hold buffers came to 10,010, so no detailed route has run on the new flow
-yet. The record is `runs/clock_hold.rst`, with what remains open at its end.
+nets before the next, so it now repairs against the placement estimate. With one hold margin for the tree and
+route stages, the global route (groute-5, `make groute` at fadba91) has no overflow and hold +13.0 ps at FF, but
+setup misses by 11.8 ps at SS inside lane 0 (27 ps of skew against a path of 947 ps), so the gate before the
+detailed route held and no layout of the new flow has been routed yet. Its hold buffers are 8,711. The record is
+`runs/clock_hold.rst`, with what remains open at its end.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -95,7 +96,18 @@ same `make signoff`, all on that final database.
 
 ## Open
 
-Nothing stands in `signoff/pending`. These are the known limits of the signed-off block:
+Nothing stands in `signoff/pending`. The reworked flow after d5683c3 has these open items (runs/clock_hold.rst):
+
+- No layout of the new flow has been routed or signed off. Its global route (groute-5) misses the gate that stands
+  before the detailed route, with setup -11.8 ps at SS inside lane 0, where the balanced tree took away the skew
+  that release 1.3's lane 0 product clones had in their favour. Hold meets the gate (+13.0 ps at FF).
+- Its hold buffers are 8,711 at the global route, against a target of 6,000. At the 17 ps margin that the sign-off
+  target of +10 ps asks for, the scan hops alone take 5,427.
+- None of this job's sign-off targets has a figure from the new flow yet (hold and setup at both corners, skew
+  with the SRAMs, hold buffers by class, IR drop at both loads, power and its split, placed cells and utilization),
+  and two fresh clones have not been built through the route.
+
+These are the known limits of the signed-off release 1.3:
 
 - The virus load reaches its description or the ceiling that the ports allow in every figure but three, which are
   listed as misses in the specification (Power loads): `hub_req_wdata` toggles 15.4% of a 33% ceiling, the SRAM
