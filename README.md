@@ -37,10 +37,10 @@ with an empty HOME gave `ci: 5 passed, 0 failed` (28 minutes). Release 1.3 is co
 the same RTL, and the committed views are still release 1.3's, so `rebuilt` will fail until a new build makes new
 views. To build release 1.3 itself, check out d5683c3. The new flow lays the extra M7 straps with the grid, pads
 the clock trunk and places the clock cells in the tree stage, hangs each SRAM clock for a target taken from its
-launching flops, orders the scan chains from late to early leaf, lets the tree stage's hold repair use the kit's
-hold cells, and routes the block once, with no stage after the route that moves a wire. On this placement the tree
-stage brings the spread of leaf arrivals from 70.9 to 35.0 ps at SS and its hold buffers from 7,782 to 3,556 (run tree-4,
-placement estimate after the tree stage, against release 1.3's). The route stage's hold repair against the global
+launching flops, orders the scan chains from late to early leaf, lets the hold repairs use the kit's hold cells,
+and routes the block once, with no stage after the route that moves a wire. On this placement the tree stage
+brings the spread of leaf arrivals from 70.9 to 35.0 ps at SS (run tree-4, placement estimate after the tree stage,
+against release 1.3's), and at release 1.3's 13 ps margin its hold buffers from 7,782 to 3,556. The route stage's hold repair against the global
 route spent over 40 minutes in its first iteration (groute-1 and groute-2), because every hold buffer reroutes its
 nets before the next, so it now repairs against the placement estimate. With one hold margin for the tree and
 route stages, the global route (groute-5, `make groute` at fadba91) has no overflow and hold +13.0 ps at FF, but
