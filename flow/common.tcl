@@ -48,3 +48,19 @@ set_wire_rc -clock -layer $clock_wire_layer
 # drop analysis, so they get the small value sign-off uses.
 set_layer_rc -layer M8 -resistance 0.01
 set_layer_rc -layer M9 -resistance 0.01
+
+# Hold repair with the scan hops at their own margin
+# Functional paths and SRAM inputs are repaired first to margin with the hops set aside, then every endpoint to
+# scan_margin, which only the hops still miss. The kit's hold buffers (HB1xp67 to HB4xp67) are kept out of
+# synthesis with the other fractional sizes, but at FF HB4xp67 gives about 38 ps where BUFx2 gives 15, so the
+# repair may use them.
+proc repair_hold {margin scan_margin} {
+  set hops [get_pins -quiet */SI]
+  if {[llength $hops] == 0} { error "repair_hold: no scan input pins found" }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  set_false_path -hold -to $hops
+  repair_timing -hold -hold_margin $margin
+  unset_path_exceptions -hold -to $hops
+  repair_timing -hold -hold_margin $scan_margin
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+}

@@ -74,6 +74,11 @@ set clock_wire_layer M5
 # 2.7 ps below the extraction. So the ECO stage aims at 13 ps on the extraction for 10 ps in sign-off, and the tree
 # and route stages repair to 17 ps on their estimates. One margin for both keeps the route stage's repair to the
 # paths that moved (groute-4, with 13 ps in the tree stage, put 5,737 hold buffers on scan hops).
+# By class, the same reading gave scan hops 1.9 ps (placement) and 2.1 ps (global route) at the 95th percentile,
+# against 4.2 and 5.7 ps for functional endpoints and 5.5 and 11.5 ps for SRAM inputs, so the hops are repaired to
+# 15 ps, 13 ps plus their gap. A hop between flops of one leaf reads 14 to 17 ps of hold at FF with no buffer
+# (tree-4: 526 hops at 14 ps, 2,793 at 15 and 2,651 at 16), so each ps of margin there costs thousands of buffers.
 set route_hold_margin 17.0
+set scan_hold_margin 15.0
 set eco_hold_target 13.0
 set route_setup_margin 10.0

@@ -759,65 +759,10 @@ update_timing
 size_locally
 
 # Leaves of critical paths
-# One arrival for every leaf takes away skew that long paths had in their favour: in groute-4 lane 0's product to
-# round paths lost 27 ps of setup that way. A leaf driver whose flops launch paths worse at SS by more than
-# skew_step than the paths they capture takes one size up, so its clock comes earlier, and one whose captured
-# paths are the worse takes one size down. The steps are undone if they widen the flop spread at SS by more than
-# skew_growth.
-set skew_step 15.0
-set skew_growth 5.0
-
-proc pin_slack {name} {
-  set pin [get_pins -quiet $name]
-  if {$pin eq ""} { return "" }
-  set slack [get_property $pin slack_max]
-  expr {$slack eq "INF" ? "" : $slack}
-}
-
-proc spread_ss {} {
-  set arrivals [flop_arrivals SS]
-  expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}
-}
-
-set spread_before [spread_ss]
-set moves {}
-foreach driver $drivers {
-  lassign $driver inst kind sample loads
-  set launch ""
-  set capture ""
-  foreach load $loads {
-    set flop [get_full_name [$load instance]]
-    foreach {side pin} [list launch $flop/QN capture $flop/D] {
-      set slack [pin_slack $pin]
-      if {$slack ne "" && ([set $side] eq "" || $slack < [set $side])} { set $side $slack }
-    }
-  }
-  if {$launch eq "" || $capture eq ""} { continue }
-  set step 0
-  if {$launch < 0.0 && $capture - $launch > $skew_step} { set step 1 }
-  if {$capture < 0.0 && $launch - $capture > $skew_step} { set step -1 }
-  if {$step == 0} { continue }
-  set sizes [dict get $leaf_sizes $kind]
-  set index [expr {max([dict get $floor [$inst getName]], min([llength $sizes] - 1,
-    [dict get $chosen [$inst getName]] + $step))}]
-  if {$index == [dict get $chosen [$inst getName]]} { continue }
-  lappend moves [list $inst [[$inst getMaster] getName]]
-  $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
-}
-update_timing
-set spread_after [spread_ss]
-if {$spread_after > $spread_before + $skew_growth} {
-  foreach move $moves {
-    lassign $move inst master
-    $inst swapMaster [[ord::get_db] findMaster $master]
-  }
-  update_timing
-  puts [format "cts: %d leaf drivers stepped for critical paths, undone: flop spread %.1f to %.1f ps at SS" \
-    [llength $moves] $spread_before $spread_after]
-} else {
-  puts [format "cts: %d leaf drivers stepped for critical paths, flop spread %.1f to %.1f ps at SS" \
-    [llength $moves] $spread_before $spread_after]
-}
+# One arrival for every leaf takes away skew that long paths had in their favour (groute-4 and groute-5 read lane
+# 0's product to round paths 12 ps short at SS). Leaves are stepped for them in the route stage, once setup repair
+# against the global route has shown which paths it cannot mend; a step here on the tree stage's estimate moved
+# 216 leaf drivers and widened the flop spread from 36.2 to 43.8 ps (tree-5).
 
 foreach corner {SS FF} {
   set arrivals [flop_arrivals $corner]
@@ -1077,11 +1022,7 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -repair_tns 100
-# The kit's hold buffers (HB1xp67 to HB4xp67) are kept out of synthesis with the other fractional sizes, but at FF
-# HB4xp67 gives about 38 ps where BUFx2 gives 15, so hold repair may use them.
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_hold $route_hold_margin $scan_hold_margin
 
 detailed_placement
 tee -quiet -variable placement_log {check_placement -verbose}

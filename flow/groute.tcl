@@ -31,14 +31,146 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+
+# Leaves of the paths that setup repair left failing
+# The tree gives every leaf one arrival, which takes away skew that long paths had in their favour: in groute-5,
+# lane 0's product to round paths (947 ps of all-SLVT logic) were 12 ps short at SS with the capturing clone 28 ps
+# before the launching one, and repair could not mend them. For each path still short of skew_floor, the leaf
+# driver of its capturing flop takes pad buffers ahead of its input, so its clock comes later, and the leaf driver
+# of its launching flop one size up, so its clock comes earlier. A capture leaf takes as many pads as the path
+# needs, no more than halve the gap to the worst path its own flops launch, and none that would bring it past the
+# latest flop, so the flop spread at SS does not grow. Hold is repaired after this, on the new arrivals.
+set skew_floor 5.0
+set skew_pad [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL]
+set skew_pad_delay 11.9
+proc clk_arrival_ss {pin} {
+  set vertex [lindex [$pin vertices] 0]
+  set times {}
+  foreach side {min max} {
+    set paths [$vertex path_iterator rise $side]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ SS \S+ clk \^ \(clock prop\)} [$path tag]]} { lappend times [$path arrival] }
+    }
+    $paths finish
+  }
+  if {[llength $times] == 0} { return "" }
+  return [expr {1e12 * ([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+proc leaf_driver {pin} {
+  set clock [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+  if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { return "" }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+proc worst_slack {driver pin} {
+  set worst ""
+  foreach iterm [[[$driver findITerm [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]] getNet] getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set load [get_pins -quiet "[[$iterm getInst] getName]/$pin"]
+    if {$load eq ""} { continue }
+    set slack [get_property $load slack_max]
+    if {$slack eq "" || $slack eq "INF"} { continue }
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set flop_clocks {}
+foreach pin [all_registers -clock_pins -clock clk] {
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend flop_clocks $pin }
+}
+proc flop_spread {pins} {
+  set arrivals {}
+  foreach pin $pins {
+    set arrival [clk_arrival_ss $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return $arrivals
+}
+set spread [flop_spread $flop_clocks]
+set latest [tcl::mathfunc::max {*}$spread]
+puts [format "route: flop clocks at %.1f to %.1f ps at SS on the global route" [tcl::mathfunc::min {*}$spread] $latest]
+set captures [dict create]
+set launches [dict create]
+foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $skew_floor] {
+  set start [get_property $path startpoint]
+  set end [get_property $path endpoint]
+  if {[$start is_top_level_port] || [$end is_top_level_port]} { continue }
+  set need [expr {$skew_floor - [get_property $path slack]}]
+  foreach {side pin} [list captures $end launches $start] {
+    set driver [leaf_driver $pin]
+    if {$driver eq ""} { continue }
+    set name [$driver getName]
+    if {![dict exists [set $side] $name] || [dict get [set $side] $name] < $need} { dict set $side $name $need }
+  }
+}
+proc leaf_arrival {driver} {
+  set output [expr {[$driver findITerm GCLK] ne "NULL" ? "GCLK" : "Y"}]
+  foreach iterm [[[$driver findITerm $output] getNet] getITerms] {
+    if {[$iterm isInputSignal]} { return [clk_arrival_ss [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]] }
+  }
+  return ""
+}
+set pads 0
+foreach name [lsort [dict keys $captures]] {
+  set need [dict get $captures $name]
+  set driver [[ord::get_db_block] findInst $name]
+  set input [expr {[$driver findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+  set launch [worst_slack $driver QN]
+  set capture [worst_slack $driver D]
+  set arrival [leaf_arrival $driver]
+  set count [expr {int(ceil($need / $skew_pad_delay))}]
+  if {$launch ne ""} { set count [expr {min($count, int(($launch - $capture) / 2.0 / $skew_pad_delay))}] }
+  set count [expr {max(0, min($count, int(($latest - $arrival) / $skew_pad_delay)))}]
+  puts [format "route: capture leaf %s needs %.1f ps, its flops launch with %s ps, clock %.1f ps (latest %.1f): %d pads" \
+    $name $need $launch $arrival $latest $count]
+  for {set i 0} {$i < $count} {incr i} {
+    set iterm [$driver findITerm $input]
+    set upstream [$iterm getNet]
+    set pad [odb::dbInst_create [ord::get_db_block] $skew_pad "clock_skew_pad_$pads"]
+    set net [odb::dbNet_create [ord::get_db_block] "clock_skew_pad_$pads"]
+    $net setSigType CLOCK
+    $iterm disconnect
+    [$pad findITerm A] connect $upstream
+    [$pad findITerm Y] connect $net
+    $iterm connect $net
+    $pad setLocation {*}[$driver getLocation]
+    $pad setPlacementStatus PLACED
+    incr pads
+  }
+}
+set sized 0
+set leaf_sizes {
+  ICG {ICGx1_ASAP7_75t_R ICGx1_ASAP7_75t_SL ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL
+       ICGx5_ASAP7_75t_SL}
+  BUF {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+       BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+}
+foreach name [lsort [dict keys $launches]] {
+  set need [dict get $launches $name]
+  if {[dict exists $captures $name]} { continue }
+  set driver [[ord::get_db_block] findInst $name]
+  set capture [worst_slack $driver D]
+  if {$capture ne "" && $capture < $need + 10.0} { continue }
+  set master [[$driver getMaster] getName]
+  set sizes [dict get $leaf_sizes [expr {[$driver findITerm GCLK] ne "NULL" ? "ICG" : "BUF"}]]
+  set index [lsearch -exact $sizes $master]
+  if {$index < 0 || $index == [llength $sizes] - 1} { continue }
+  $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+  puts [format "route: launch leaf %s needs %.1f ps: %s -> %s" $name $need $master [lindex $sizes [expr {$index + 1}]]]
+  incr sized
+}
+global_connect
+puts "route: $pads clock pads on [dict size $captures] capture leaves, $sized launch leaves one size up"
 # Hold is repaired against the placement estimate. Against the global route each hold buffer reroutes its nets
 # before the next is placed, and the repair spent over 40 minutes in its first iteration with or without the hold
 # cells (groute-1, groute-2). On release 1.3's routed database the two estimates read hold within 1 ps of each
 # other at the median (hold_gap), and the timing below is read on the global route again.
 estimate_parasitics -placement
-unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin $route_hold_margin
-set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_hold $route_hold_margin $scan_hold_margin
 
 # Legalized, then routed again in full, because the global router's incremental mode does not know the nets of
 # the hold buffers placed on the placement estimate, and detailed placement crashed in its callback (groute-3).
@@ -81,6 +213,11 @@ foreach corner {SS FF} {
   puts "route: global route $line"
   puts $summary $line
 }
+set spread [flop_spread $flop_clocks]
+set line [format "SS  flop clocks %.1f to %.1f ps, spread %.1f ps" [tcl::mathfunc::min {*}$spread] \
+  [tcl::mathfunc::max {*}$spread] [expr {[tcl::mathfunc::max {*}$spread] - [tcl::mathfunc::min {*}$spread]}]]
+puts "route: global route $line"
+puts $summary $line
 close $summary
 
 # Overflow

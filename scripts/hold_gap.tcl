@@ -3,7 +3,8 @@
 # GAP_ODB is a routed database and GAP_SPEF its extraction. The placement estimate stands for the tree stage,
 # the global-route estimate for the route stage's repair and the SPEF for the ECO stage and sign-off. For every
 # endpoint within GAP_WINDOW ps of failing hold in any of them, at FF and SS, the script prints how much more
-# slack each estimate reads than the extraction.
+# slack each estimate reads than the extraction, over all endpoints and by class (scan hops, SRAM inputs,
+# functional, output ports).
 
 suppress_message STA 1212
 suppress_message STA 1111
@@ -49,22 +50,42 @@ foreach corner $corners { read_spef -corner $corner $::env(GAP_SPEF) }
 set routed [endpoint_slacks [expr {$window + 30.0}]]
 
 puts "hold_gap: $::env(GAP_ODB) with $::env(GAP_SPEF), endpoints within $window ps"
-puts [format "%-9s %-6s %9s %9s %9s %9s %9s %9s" estimate corner endpoints "mean" "5%" "50%" "95%" "worst"]
+puts [format "%-9s %-6s %-5s %9s %9s %9s %9s %9s %9s" estimate corner class endpoints "mean" "5%" "50%" "95%" "worst"]
+# Endpoint class: a scan hop ends on a flop's SI pin, an SRAM input on a macro pin, an output on a port, and the
+# rest are functional.
+proc endpoint_class {endpoint} {
+  if {[regexp {/SI$} $endpoint]} { return scan }
+  set pin [get_pins -quiet $endpoint]
+  if {$pin eq ""} { return port }
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[[$inst getMaster] isBlock]} { return sram }
+  return func
+}
+
 foreach stage {placement groute} {
   foreach corner {SS FF} {
-    set gaps {}
+    set gaps [dict create all {} scan {} sram {} func {} port {}]
     dict for {endpoint slack} [dict get $estimates $stage $corner] {
       if {[dict exists $routed $corner $endpoint]} {
-        lappend gaps [expr {$slack - [dict get $routed $corner $endpoint]}]
+        set gap [expr {$slack - [dict get $routed $corner $endpoint]}]
+        dict lappend gaps all $gap
+        dict lappend gaps [endpoint_class $endpoint] $gap
       }
     }
-    if {[llength $gaps] == 0} {
+    if {[llength [dict get $gaps all]] == 0} {
       puts "FAIL hold_gap: no endpoint of the $stage estimate at $corner is timed on the extraction"
       exit 1
     }
-    puts [format "%-9s %-6s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $stage $corner [llength $gaps] \
-      [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}] [quantile $gaps 0.05] [quantile $gaps 0.5] \
-      [quantile $gaps 0.95] [tcl::mathfunc::max {*}$gaps]]
+    foreach class {all scan sram func port} {
+      set values [dict get $gaps $class]
+      if {[llength $values] == 0} {
+        puts [format "%-9s %-6s %-5s %9d" $stage $corner $class 0]
+        continue
+      }
+      puts [format "%-9s %-6s %-5s %9d %9.1f %9.1f %9.1f %9.1f %9.1f" $stage $corner $class [llength $values] \
+        [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [quantile $values 0.05] [quantile $values 0.5] \
+        [quantile $values 0.95] [tcl::mathfunc::max {*}$values]]
+    }
   }
 }
 foreach corner {SS FF} {
