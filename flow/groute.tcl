@@ -78,8 +78,12 @@ proc worst_slack {driver pin} {
   return $worst
 }
 set flop_clocks {}
+set clk_flops [dict create]
 foreach pin [all_registers -clock_pins -clock clk] {
-  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend flop_clocks $pin }
+  if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
+    lappend flop_clocks $pin
+    dict set clk_flops [get_full_name [$pin instance]] 1
+  }
 }
 proc flop_spread {pins} {
   set arrivals {}
@@ -101,6 +105,7 @@ foreach path [find_timing_paths -path_delay max -scenes SS -group_path_count 100
   if {[$start is_top_level_port] || [$end is_top_level_port]} { continue }
   set need [expr {$skew_floor - [get_property $path slack]}]
   foreach {side pin} [list captures $end launches $start] {
+    if {![dict exists $clk_flops [get_full_name [$pin instance]]]} { continue }
     set driver [leaf_driver $pin]
     if {$driver eq ""} { continue }
     set name [$driver getName]
@@ -177,10 +182,13 @@ repair_hold $route_hold_margin $scan_hold_margin
 detailed_placement
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute_congestion_repair.rpt -verbose
 
-# Hold touch-up against the global route, down to the ECO stage's target, for the few endpoints that the second
-# route moved (groute-4 read 9.8 ps at FF after repairing to 17 ps on the placement estimate). Few buffers go in,
-# so rerouting their nets one by one stays short.
+# Setup and hold touch-up against the global route, for the few endpoints that the hold buffers and the second
+# route moved: setup to its margin (the dev run of this stage on tree-5 read lane 0's port_data_q to locate_x_q
+# paths 5.8 ps short after the second route, with no repair after it), hold down to the ECO stage's target
+# (groute-4 read 9.8 ps at FF after repairing to 17 ps on the placement estimate). Few buffers go in, so rerouting
+# their nets one by one stays short.
 estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_target
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
