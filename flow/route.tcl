@@ -22,7 +22,7 @@ foreach line $figures {
     set ready 0
   }
 }
-if {[llength [lsearch -all -regexp $figures {^(SS|FF) }]] != 2 || ![regexp {overflow} $figures]} {
+if {[llength [lsearch -all -regexp $figures {^(SS|FF)\s+setup WNS}]] != 2 || ![regexp {overflow} $figures]} {
   error "route: reports/7_groute_timing.rpt lacks figures"
 }
 if {!$ready} {
