@@ -37,7 +37,8 @@ puts $summary [timing_line before]
 # swapped for a slower Vt flavour of the same footprint keeps every wire, since the kit's flavours differ only in
 # their implant layers. The swap goes through odb alone, because the resizer's swap started the global router's
 # bookkeeping and left the swapped cells' nets without wires (eco-4). Each failing hold path gets at most one swap
-# a round, the first cell from its start whose pins keep setup_floor of setup slack.
+# a round, the first cell from its start whose pins keep setup_floor of setup slack. Flops, latches and clock gates
+# are left out, since the specification keeps them on LVT, so a scan hop with no buffer on it gets no swap.
 set hold_target $eco_hold_target
 set setup_floor 20.0
 set slower {SL L L R}
@@ -78,6 +79,7 @@ for {set round 1} {$round <= 10} {incr round} {
       set cell [get_cells $name]
       set inst [sta::sta_to_db_inst $cell]
       set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} { continue }
       if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $master -> base flavour]} { continue }
       set target [[ord::get_db] findMaster $base[dict get $slower $flavour]]
       if {$target eq "NULL"} { continue }

@@ -264,3 +264,47 @@ global route 9 more, against 6,454 in groute-4. The hold buffers came to 8,711 (
 hops, 3,094 functional), against 10,010 in groute-4 and release 1.3's 9,683. Setup still misses, by 11.8 ps at SS
 (TNS -130.3 ps), on the same lane 0 paths from ``product_q[35]`` to ``round_data_q``, so the gate held the
 detailed route again.
+
+tree-6 and groute-6
+~~~~~~~~~~~~~~~~~~~
+
+Two changes came from reading tree-5 and groute-5 again.
+
+Hold margin by class. ``scripts/hold_gap.tcl`` now splits its figures by endpoint class. On release 1.3's routed
+database (``runs/tree-1/release_1.3_hold_gap.txt``) the scan hops read 1.9 ps (placement) and 2.1 ps (global route)
+above the extraction at FF for 95% of them, the functional endpoints 4.2 and 5.7 ps, the SRAM inputs 5.5 and
+11.5 ps, and the output ports 2.8 and 1.4 ps below it. The single 17 ps margin was set by the functional and SRAM
+endpoints but paid for on the hops, which are most of the endpoints near the margin: on tree-4's tree database
+(``runs/tree-1/tree-4_hold_histogram.txt``, ``scripts/hold_histogram.tcl``) 526 hops read 14 ps of hold at FF,
+2,793 read 15 ps and 2,651 read 16 ps, because a hop between two flops of one leaf has only the flop's
+clock-to-output and a short wire. The hold repairs of both stages (``repair_hold`` in ``flow/common.tcl``) now
+repair the functional and SRAM endpoints to 17 ps with the hops set aside by a false path for hold, and then every
+endpoint to 15 ps (``scan_hold_margin``, the ECO target of 13 ps plus the hops' 2.1 ps, rounded down by 0.1 ps).
+The ECO target of 13 ps on the extraction is unchanged for every class.
+
+Leaves of the paths that setup repair cannot mend. The tree stage's useful-skew step is gone. At the tree stage
+the lane 0 product to round paths read +2.3 ps on the placement estimate (``product_q[35]`` launched at 356.2 ps,
+``round_data_q[6]`` captured at 325.9 ps, late and early with the 5% derates, 16.2 ps of reconvergence credit),
+and the global route took about 15 ps more of them, mostly in the data path's wires. So the route stage now steps
+leaves after its setup repair against the global route: each ``clk`` path still under 5 ps gets pads
+(``BUFx2_ASAP7_75t_SL``, 11.9 ps each) ahead of its capturing leaf driver, as many as it needs but no more than half
+the slack of the paths that leaf's own flops launch and none past the latest flop's clock, and its launching leaf
+driver one size up unless that leaf captures paths within 10 ps of the need. Hold is repaired after the step. A dev
+run of the stage on tree-5's database read the lane 0 ``port_data_q`` to ``locate_x_q`` paths 5.8 ps short after the
+second global route, which has no setup repair behind it, so setup is now repaired again against the second route
+before the hold touch-up.
+
+tree-6 (``make cts`` at b99b88a) and groute-6 (``make groute`` at 33d7e72, ``runs/tree-1/groute-6_timing.rpt``):
+
+- The tree is tree-5's (flop spread 36.2 ps at SS and 31.0 ps at FF, SRAMs -39.9 to +7.9 ps from the flop mean at
+  SS). The tree stage's hold repair logged 3,326 inserted buffers in its first pass (functional and SRAM
+  endpoints) and 1,085 in its second (hops), but the database holds 4,954 cells named ``hold<N>`` after the
+  stage and none before it. We have not traced the difference; the counts below are of cells.
+- The route stage's step put one pad on each of five round clones (lane 0's ``u_round_gate`` clones 1 to 3, lane
+  1's clone 1, lane 2's gate) and sized five launching leaves up. Lane 0's clone 3 needed 16.0 ps but had room for
+  one pad only before the latest flop (359.9 against 376.4 ps).
+- The global route has no overflow, setup +9.7 ps at SS (TNS 0) and hold +13.1 ps at FF and +18.6 ps at SS, so
+  it passes the gate. The flop clocks span 330.1 to 380.8 ps at SS on the global route (50.7 ps), against 36.2 ps on
+  the tree stage's placement estimate.
+- Hold buffers (``runs/tree-1/groute-6_hold_buffers.txt``): 5,126, of which 366 at SRAM inputs, 1,682 on scan
+  hops and 3,078 functional; the tree stage put in 4,954 and the route stage 172.
