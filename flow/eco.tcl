@@ -7,8 +7,6 @@ suppress_message EST 27
 set build $::env(BACKEND_BUILD)
 read_db $build/7_route.odb
 source flow/common.tcl
-set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
@@ -29,6 +27,12 @@ proc timing_line {label} {
 foreach corner {SS FF} {
   read_spef -corner $corner $build/7_eco_routed.spef
 }
+# The SDC is read once the parasitics are in: its port budgets count from the register whose clock is nearest the
+# mean arrival, and that register is chosen as the SDC is read. Read before the SPEF, it was chosen on clocks with
+# no wires: on groute-6's routed database this stage then read the worst input port's hold (scan_in[10]) at
+# -4.4 ps at SS, where the same SPEF with the SDC read after it gives +8.2 ps.
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
 set summary [open $reports/7_eco.rpt w]
 puts $summary [timing_line before]
 

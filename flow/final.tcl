@@ -6,8 +6,6 @@ suppress_message STA 1140
 set build $::env(BACKEND_BUILD)
 read_db $build/7_eco.odb
 source flow/common.tcl
-set ::clock_tree_built 1
-read_sdc $::env(BACKEND_SDC)
 
 set block [ord::get_db_block]
 set reports $build/reports
@@ -65,6 +63,10 @@ write_spef $build/final.spef
 foreach corner {SS FF} {
   read_spef -corner $corner $build/final.spef
 }
+# The SDC comes after the parasitics, so that its port budgets count from the register nearest the routed mean
+# clock arrival (see flow/eco.tcl).
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
 
 # Reports
 set summary [open $reports/8_final_timing.rpt w]

@@ -6,7 +6,9 @@ suppress_message STA 1140
 set build $::env(BACKEND_BUILD)
 read_db $build/6_cts.odb
 source flow/common.tcl
-set ::clock_tree_built 1
+# The clocks are read first for the router, without port budgets; the budgets come once the global route's
+# parasitics are in (see below).
+set ::clock_tree_built 0
 read_sdc $::env(BACKEND_SDC)
 
 set reports $build/reports
@@ -24,6 +26,12 @@ pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
+# Port budgets count from the register nearest the mean clock arrival, chosen as the SDC is read, so the SDC is read
+# again now that the wires are estimated. Read straight after the database, as until groute-6, it took a register
+# chosen on clocks with no wires, and the stage repaired and judged the ports against that.
+set ::clock_tree_built 1
+read_sdc $::env(BACKEND_SDC)
+
 # Repair against the global route
 # scan_mode is held by case analysis, so its net to the reset synchronizers is released for the electrical
 # repair only.
@@ -31,6 +39,29 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin 20 -cap_margin 10
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+
+# SRAM inputs
+# On groute-6's routed database the SRAM inputs read hold 4.2 to 5.2 ps at FF in the extraction after both repairs
+# of this stage had brought them to 17 and then 13 ps (g_bank[11]'s write data), and hold_gap on release 1.3 gave
+# the SRAM inputs 5.5 ps (placement) and 11.5 ps (global route) above the extraction at the 95th percentile. So this
+# stage repairs them to 25 ps, the ECO target plus the global-route gap, with every other endpoint set aside by a
+# false path for hold, before the repairs of every class.
+set sram_hold_margin 25.0
+proc repair_sram_hold {margin} {
+  set others {}
+  foreach pin [all_registers -data_pins] {
+    if {![[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} { lappend others $pin }
+  }
+  set outputs [all_outputs]
+  if {[llength $others] == 0 || [llength $outputs] == 0} { error "route: no register or output endpoints found" }
+  set_false_path -hold -to $others
+  set_false_path -hold -to $outputs
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  repair_timing -hold -hold_margin $margin
+  set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_path_exceptions -hold -to $others
+  unset_path_exceptions -hold -to $outputs
+}
 
 # Leaves of the paths that setup repair left failing
 # The tree gives every leaf one arrival, which takes away skew that long paths had in their favour: in groute-5,
@@ -175,6 +206,7 @@ puts "route: $pads clock pads on [dict size $captures] capture leaves, $sized la
 # cells (groute-1, groute-2). On release 1.3's routed database the two estimates read hold within 1 ps of each
 # other at the median (hold_gap), and the timing below is read on the global route again.
 estimate_parasitics -placement
+repair_sram_hold $sram_hold_margin
 repair_hold $route_hold_margin $scan_hold_margin
 
 # Legalized, then routed again in full, because the global router's incremental mode does not know the nets of
@@ -189,6 +221,7 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/7_groute
 # their nets one by one stays short.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+repair_sram_hold $sram_hold_margin
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_target
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
