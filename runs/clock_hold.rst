@@ -308,3 +308,40 @@ tree-6 (``make cts`` at b99b88a) and groute-6 (``make groute`` at 33d7e72, ``run
   the tree stage's placement estimate.
 - Hold buffers (``runs/tree-1/groute-6_hold_buffers.txt``): 5,126, of which 366 at SRAM inputs, 1,682 on scan
   hops and 3,078 functional; the tree stage put in 4,954 and the route stage 172.
+
+route-6
+~~~~~~~
+
+``make route``, ``eco`` and ``final`` at 09af799 on groute-6: the detailed route ended with 0 violations in 42
+minutes (peak 38.9 GB), 787,273 um of wire. Its timing (``runs/tree-1/route-6_timing.txt``) showed two faults of the
+flow, not of the layout:
+
+- The port budgets count from the register whose clock is nearest the mean arrival, and the SDC's helper picks that
+  register when the SDC is read. The ECO and final stages read the SDC before the SPEF, and the route stage straight
+  after the database, so the register was picked on clocks without wires. The ECO stage then read the worst input
+  port's hold at -17.1 ps at SS before its swaps and -4.4 ps after, and swapped 43 input buffers to RVT for it. With
+  the SDC read after the SPEF (``scripts/routed_timing.tcl``, a session of its own) the same final database reads
+  setup +6.5 ps and hold +8.2 ps at SS, setup +165.7 ps and hold +2.9 ps at FF, the reference now being
+  ``g_lane[0].u_lane.locate_y_q[19]``. The route, ECO and final stages now read the SDC once the parasitics are in
+  (the route stage reads it first for the clocks alone, without port budgets, and again after the global route).
+  The tree stage already read it after its placement estimates.
+- The worst hold at FF after the port is at ``g_bank[11]``'s write data, 4.2 to 5.2 ps, repaired to 17 ps on the
+  placement estimate and to 13 ps on the global route. That is the SRAM inputs' gap of hold_gap (11.5 ps at the 95th
+  percentile on the global route). The route stage now repairs the SRAM inputs to 25 ps first, with every other
+  endpoint set aside, in its repair and in its touch-up.
+
+The skew over all ``clk`` sinks (``runs/tree-1/route-6_skew.txt``, ``scripts/clock_skew.tcl``) is 77.1 ps at SS and
+47.9 ps at FF, the flops alone 49.0 and 37.7 ps, the SRAM clocks -53.6 to +15.3 ps from the flop mean at SS. The
+flops spread 36.2 ps on the tree stage's estimate and 49.0 ps routed, and the SRAM clocks, held to 55 ps before the
+latest flop on the estimate, came up to 14 ps earlier against the flops once routed.
+
+groute-7 and route-7
+~~~~~~~~~~~~~~~~~~~~
+
+``make final`` at 71ecb36 on tree-6, with the port budgets read after the global route and the SRAM inputs
+repaired to 25 ps (``runs/tree-1/groute-7_timing.rpt``): no overflow, setup +9.5 ps at SS, hold +13.0 ps at FF and
++19.1 ps at SS on the global route, so the gate passed again. The SRAM pass put in 87 buffers. The route stage as a
+whole put in 1,015 hold buffers where groute-6's put in 172, 967 of them counted functional
+(``runs/tree-1/groute-7_hold_buffers.txt``): the paths to the output ports, whose hold the earlier reference
+register had read too high, are among them, but we have not split the 967 by endpoint. Hold buffers at the global
+route: 5,969, of which 366 at SRAM inputs, 1,676 on scan hops and 3,927 functional.

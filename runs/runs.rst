@@ -85,6 +85,8 @@ tree-5    0c758bf    clock tree        -20.3     -1.44      +9.7      not run   
 groute-5  0c758bf    global route      -11.8     -0.13      +13.0     0          not run   (repair)     clock_hold.rst
 tree-6    0c758bf    clock tree        -19.9     -1.39      +9.2      not run    not run   (tree)       clock_hold.rst
 groute-6  0c758bf    global route      +9.7      0.0        +13.1     0          not run   (repair)     clock_hold.rst
+route-6   0c758bf    GDS               +6.5      0.0        +2.9      0          0         (final)      clock_hold.rst
+groute-7  0c758bf    global route      +9.5      0.0        +13.0     0          not run   (repair)     clock_hold.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
