@@ -71,8 +71,12 @@ utilization-final: $(BUILD)/final.odb scripts/utilization.tcl
 	UTIL_ODB=$(BUILD)/final.odb $(OPENROAD_CHECKS) scripts/utilization.tcl
 
 # The two sign-off runs share nothing but the final views, so they run side by side once those are built, and
-# are told not to look at the views' inputs again, which would race on the stage sums.
-BUILT_VIEWS = -o $(BUILD)/synth.v -o $(BUILD)/final.odb -o $(BUILD)/final.gds
+# are told not to look at the views' inputs again, which would race on the stage sums. Every output of the final
+# stage is named: make takes a file given by -o as very old, and a grouped rule with one member taken so remakes
+# the whole group for any other member asked for. With final.odb alone named, the timing views' need of final.spef
+# ran flow/final.tcl again at the start of route-7's sign-off ("final.spef: remade, older than final.sums"), as
+# their need of final.v did in virus-2.
+BUILT_VIEWS = -o $(BUILD)/synth.v $(foreach file,final.odb final.def final.v final.spef final.gds,-o $(BUILD)/$(file))
 signoff:
 	@$(MAKE) --no-print-directory final
 	@$(MAKE) --no-print-directory $(BUILT_VIEWS) handoff-timing

@@ -164,6 +164,17 @@ also prints which output was missing or older than its sums before it runs, so a
 the log. In this job's build every rerun was named that way (for example ``synth.v: remade, older than
 synth.sums`` after a change to ``flow/config.tcl``).
 
+The printed reasons then showed the cause. ``make signoff`` at 71ecb36 on route-7's finished build began by running
+``flow/final.tcl`` again, with ``final.spef: remade, older than final.sums``, although ``final.spef`` (19:23:42) was
+newer than ``final.sums`` (19:22:38). ``make signoff`` builds the timing views with ``-o`` for ``synth.v``,
+``final.odb`` and ``final.gds``, so that the parallel sign-off runs do not recompute the stage sums. make takes a
+file given by ``-o`` as very old, and a grouped rule (``final.odb final.def final.v final.spef final.gds &:``) with
+one member taken so is remade for any other member that is asked for. A five-line Makefile shows it with GNU Make
+4.4.1: with ``-o a``, asking for ``b`` of ``a b &: s`` runs the group's recipe; with ``-o a -o b`` it does not. The
+timing views need ``final.spef`` now and needed ``final.v`` at 55d245e, whose final group held ``final.v`` and
+whose ``-o`` list did not, so this is also virus-2's rerun. ``make signoff`` now names every output of the final
+stage with ``-o`` (``flow/signoff.mk``).
+
 Runs of this job
 ----------------
 
