@@ -237,8 +237,8 @@ flavours, which we have not traced to the hops. Two margins stacked this way mak
 The hold at FF then read 9.8 ps on the global route after the full second route, against the 17 ps the repair
 reached on the placement estimate.
 
-Open
-----
+Open after groute-5 (kept as written then)
+------------------------------------------
 
 - The gate stopped the route in groute-4 and groute-5. In groute-5 hold is at +13.0 ps at FF, but setup misses by
   11.8 ps at SS inside lane 0. No layout of the new flow has been routed, extracted or signed off, so none of the
@@ -356,3 +356,94 @@ whole put in 1,015 hold buffers where groute-6's put in 172, 967 of them counted
 (``runs/tree-1/groute-7_hold_buffers.txt``): the paths to the output ports, whose hold the earlier reference
 register had read too high, are among them, but we have not split the 967 by endpoint. Hold buffers at the global
 route: 5,969, of which 366 at SRAM inputs, 1,676 on scan hops and 3,927 functional.
+
+route-7 and its sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The detailed route of groute-7 ended with 0 violations in 38.9 minutes (peak 38.7 GB), 782,309 um of wire. The ECO
+stage, now reading the SDC after the SPEF, read hold -8.3 ps at SS and -1.9 ps at FF before its swaps and found 50
+endpoints under 13 ps, of which it could swap 2: the rest have no cell left on their path that is not already RVT
+or a flop. ``make signoff SIGNOFF_RECORD=--record`` at 71ecb36 on that final database (``runs/route-7``) ended in
+``signoff: 8 passed, 1 failed``: the sign-off run at the virus load failed two checks, 27 passed.
+
+- ``clocks``: the clock slew at TT is 65.9 ps on 17 of 18,515 clock pins against 60 ps, all on one leaf, lane 0's
+  ``g_slot[8].u_slot_gate.u_icg`` (``ICGx5_ASAP7_75t_SL``, the largest size, 24 flops in a 16.6 x 14.9 um box).
+  The tree stage read that leaf at 56.3 ps at SS on its placement estimate and the routed extraction reads 78.4 ps
+  at SS; its clone 2 went from 58.7 to 76.7 ps. Over all 1,096 leaves the routed slew at SS is 0.8 ps above the
+  estimate on average, and 12 leaves are over 72 ps routed. The leaf net's wire segments lie on M1 to M4, most of them on M2
+  and M3, where the estimate takes M5 for clock nets. Why these two nets took 18 to 22 ps more than the rest has not been traced.
+- ``rebuilt``: the committed views are still release 1.3's, so the timing models and the boundary SDC differ from
+  the built ones (the abstract is the same). The views were not renewed from a build that fails sign-off.
+
+The other figures of that run, against release 1.3's (``runs/route-7/figures_71ecb36.txt``, ``own_checks.txt``):
+
+============================================== ========================== ==========================
+Figure                                         Release 1.3 (virus-2)      route-7
+============================================== ========================== ==========================
+Setup at SS, func                              +2.1 ps                    +5.3 ps
+Hold at FF, func and shift                     +4.0 ps                    +2.9 ps (``scan_in[10]``)
+Hold at SS, func and shift                     not recorded here          +7.3 ps (``scan_in[10]``)
+Skew over all ``clk`` sinks (own check)        75.8 ps SS, 55.2 ps FF     75.7 ps SS, 45.8 ps FF
+Flops alone                                    64.5 ps SS, 55.2 ps FF     46.7 ps SS, 35.3 ps FF
+SRAM clocks from the flop mean at SS           -44.3 to -5.2 ps           -53.5 to +13.6 ps
+Hold buffers                                   9,683                      5,969 (366 SRAM, 1,676 scan, 3,927 functional)
+Virus IR drop, VDD / VSS                       12.15 / 11.01 mV           12.55 / 10.93 mV
+Shift IR drop, VDD / VSS                       5.20 / 5.67 mV             5.18 / 5.64 mV
+Virus power                                    128.5 mW                   128.3 mW
+of which clock network                         8.94 mW                    9.55 mW
+SRAMs                                          70.18 mW                   70.18 mW
+registers                                      23.52 mW                   23.67 mW
+other logic                                    25.87 mW                   24.92 mW
+leakage (within the above)                     1.73 mW                    1.74 mW
+Placed standard cells                          104,515                    101,575
+Utilization after routing                      61.6%                      61.5%
+SLVT share                                     6.8%                       7.8%
+Wire                                           775,689 um                 782,309 um
+============================================== ========================== ==========================
+
+The power split is sign-off's (``clock_power_mw``, ``macro_power_mw``, ``sequential_power_mw``,
+``combinational_power_mw``, ``leakage_power_mw``); release 1.3's is from virus-2's report. Routing, DRC, LVS,
+equivalence, gate-level simulation, coverage, mutants (30 of 30), scan shift (16 ``clk`` chains and the ``csr_clk``
+chain), BIST and four-state on the final netlist all passed.
+
+- Hold at FF: the worst path is the input ``scan_in[10]`` to ``u_xbar.g_source[2].g_lane[0].record_q[25]``'s scan
+  input, through ``scan_in_buffer_10`` (already RVT) and a long wire; the capturing flop's clock is 38.5 ps after the
+  port budget's reference register at FF. Next at FF are two scan hops at 7.1 and 7.5 ps
+  (``g_lane[0].u_lane.rsp_data[91]`` to ``round_data_q[42]``, ``g_lane[1].u_lane.locate_y_q[1]`` to
+  ``g_slot[5].data_q[11]``) and one at 9.9 ps, none with a cell that the ECO may swap. The SRAM inputs, 4.2 ps in
+  route-6, are no longer among the worst.
+- The VDD hot spot at the virus load is ``sram_clock_buffer_4`` at (131.9, 300.0) um, north of the last bump row's
+  reach (``runs/route-7/hotspots.txt``): the tree stage's rule moves clock gates, clones and leaf buffers toward the
+  bump array but lets the SRAM clock buffers slide only 10 um along their channel.
+- The IR maps of both rails and loads are ``runs/route-7/ir`` (``make ir-maps``, ``scripts/ir_map.py``), the layout
+  picture ``runs/route-7/routed.png`` (``make picture-routed``).
+- ``--record`` wrote ``runs/signoff.csv`` in the build's checkout. It is not committed, because a record should come
+  from a run that passes.
+
+Fresh clone
+~~~~~~~~~~~
+
+A fresh clone of b98dc04 (flow as 71ecb36) in ``/work/fa``, with an empty ``build/`` linked to a folder of its own,
+ran ``make route`` beside the build above (in ``/work/run``, another path length). Its ``make stage-sums`` equal
+that build's from ``synth.v`` through ``6_cts.odb`` and ``scan_chains.txt``. Its ``7_groute.odb`` differs (107,563,252
+against 107,563,256 bytes, first difference at byte 52,879,850), although the two stage logs are the same line for
+line apart from times and memory, and the two databases give the same DEF, the same global-route guide boxes for
+all 103,784 routed nets, the same instance and net ids and the same block properties. The cause is not found. Its
+detailed route was then killed by the kernel for memory at 20:00 (exit 137), while this build's sign-off ran beside
+it, so it has no ``7_route.odb``; it was started with the highest OOM score for that reason.
+
+Open
+----
+
+- Clock slew at TT on lane 0's ``g_slot[8]`` slot gate (65.9 ps against 60) fails sign-off. The tree stage's leaf
+  slew limit (72 ps at SS on the estimate) holds for the leaves on average but not for these two nets; either the
+  route of these nets or the clone split (24 flops to a gate) needs a look before the next build.
+- Hold: +2.9 ps at FF in sign-off against the target of +10 ps, and below release 1.3's +4.0 ps. The misses under
+  10 ps are one input port and three scan hops with no swappable cell, so the next step is a routed ECO that adds
+  hold cells on the endpoints the extraction leaves under the ECO target (50 under 13 ps in route-7), or a higher
+  route-stage margin for ports and hops where the extraction read them far below the estimate.
+- Skew over all ``clk`` sinks: 75.7 ps at SS against the target of 60 ps (FF 45.8 ps, better than 55.2). The
+  flops alone are at 46.7 ps; the SRAM clocks reach 53.5 ps before the flop mean, set early for their inputs' hold.
+- Virus IR drop on VDD: 12.55 mV against 12.15 mV, at an SRAM clock buffer beyond the bump array's reach.
+- Release 1.4 itself, the views and the second fresh clone through the detailed route remain, as does the
+  difference between the two clones' ``7_groute.odb``.

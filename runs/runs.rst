@@ -87,6 +87,9 @@ tree-6    0c758bf    clock tree        -19.9     -1.39      +9.2      not run   
 groute-6  0c758bf    global route      +9.7      0.0        +13.1     0          not run   (repair)     clock_hold.rst
 route-6   0c758bf    GDS               +6.5      0.0        +2.9      0          0         (final)      clock_hold.rst
 groute-7  0c758bf    global route      +9.5      0.0        +13.0     0          not run   (repair)     clock_hold.rst
+route-7   0c758bf    GDS               +5.3      0.0        +2.7      0          0         32,047       clock_hold.rst
+route-7   0c758bf    sign-off, FAIL    +5.3      0.0        +2.9      0          0         32,047       clock_hold.rst
+fresh-4   0c758bf    killed in route   not read  not read   not read  0          not run   (repair)     clock_hold.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
