@@ -218,7 +218,8 @@ Layout and sign-off findings
 The first full pass (runs, First full pass) ended in SIGNOFF FAIL. Findings L1 to L7 were read from signoff-1
 and final-1, and the closure pass (runs, Closure pass) carries their fixes. L8 comes from the clock stage's
 sign-off, L9 to L11 from the review of release 1.2's virus load, timing models and a build on another machine, and
-L12 to L16 from the review of release 1.3's clock, hold and flow (runs, Clock tree and hold recovery).
+L12 to L16 from the review of release 1.3's clock, hold and flow (runs, Clock tree and hold recovery), and L17 and
+L18 from the first route and sign-off of the reworked flow (same record, route-6 and route-7).
 
 .. list-table::
    :header-rows: 1
@@ -308,38 +309,62 @@ L12 to L16 from the review of release 1.3's clock, hold and flow (runs, Clock tr
      - The scan stitch and the tree stage sort their clean-up's nets by Tcl handle, which is the object's
        address. Sorting by name gives one database for every build folder in a trial of the stitch stage.
      - fresh-1 to fresh-3 (runs, Virus load, timing models and fresh builds). The by-name sort is in the flow from
-       1570e9f. Open: two fresh clones with different path lengths have not yet been built through the route
+       1570e9f. fresh-4, a fresh clone in another path, gave the same stage sums as route-7's build through the
+       tree stage, and a ``7_groute.odb`` that differs in bytes with the same DEF, guides and ids. Open
    * - L12
      - Hold at FF had 4.0 ps of margin in sign-off, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. That
        flop sat on one of the latest leaves (22.7 ps after the port budget's reference at FF), its hold was
        repaired before the clock stage routed the block again, and the ECO stage aimed at only 5 ps.
      - A balanced trunk (L14), one detailed route, and margins from ``scripts/hold_gap.tcl``: 13 ps in the tree
        stage, 17 ps in the route stage, 13 ps in the ECO stage for 10 ps in sign-off.
-     - groute-5 (runs, Clock tree and hold recovery): hold +13.0 ps at FF on the global route. Open: the new flow
-       has not been routed and signed off
+     - route-7 (runs, Clock tree and hold recovery): +2.9 ps at FF in sign-off, on ``scan_in[10]``, whose
+       capturing flop is 38.5 ps after the port budget's reference at FF; three scan hops follow at 7.1 to 9.9
+       ps. The ECO's Vt swaps have no cell left on those paths. Open: below release 1.3 at FF and below the 10 ps
+       asked
    * - L13
      - 9,683 of the 104,515 placed cells were hold buffers (1,475 at SRAM inputs, 1,516 on scan hops, 6,692
        functional), all ``BUFx2``, about 15 ps each at FF.
      - The kit's hold cells in the hold repairs, SRAM clocks scheduled against their launching flops, scan chains
        ordered from late to early leaf.
-     - groute-5: 8,711 hold buffers (190, 5,427 and 3,094) at a 17 ps margin in both stages; tree-4 had 3,556 at
-       13 ps in the tree stage. Open: above the 6,000 asked, mostly scan hops
+     - route-7: 5,969 hold buffers (366 SRAM inputs, 1,676 scan hops, 3,927 functional) with the margins by
+       class (scan hops 15 ps, SRAM inputs 25 ps in the route stage, the rest 17 ps), against 8,711 in groute-5
+       at one 17 ps margin. Closed for the count; the hold figure stays open under L12
    * - L14
      - The skew over all ``clk`` sinks was 75.8 ps at SS. The trunk reached the leaf drivers over 63.8 ps, because
        the tree builder's last wires ran from 26 to 132 um and a long-wire repair added a buffer to two branches.
      - Trunk padding with small SL buffers, one a round, up to the latest unit, and the leaf drivers sized again
        once the SRAM clock buffers hang on the tree.
-     - trunk trials a to i and tree-4: leaf spread 35.0 ps at SS and 31.4 ps at FF on the placement estimate, from
-       70.9 and 61.6 ps in release 1.3's tree stage. Open until routed
+     - route-7, own check on the routed database: 75.7 ps at SS and 45.8 ps at FF over all sinks (75.8 and 55.2
+       in release 1.3), the flops alone 46.7 and 35.3 ps (64.5 and 55.2). Open: the SRAM clocks, early for their
+       inputs' hold, keep the skew at SS above the 60 ps asked
    * - L15
      - The flow routed the block twice and ran a clock stage, a reroute stage and a straps stage after the route,
        fed by lists taken from old maps and markers.
      - The straps are laid with the grid, clock cells are kept within the bump array's reach by a rule in the tree
        stage, and the detailed route runs once, only from a global route that meets the margins. The lists and
        their stages are gone.
-     - Open: the new route has not been run
+     - route-7: one detailed route (0 violations, 38.9 minutes), an ECO of Vt swaps and the final stage, with no
+       stage that moves a wire after the route. Closed for the flow; the build failed sign-off on L18
    * - L16
      - In virus-2 make ran the final stage again on an unchanged database.
      - The picture has a rule of its own, and every stage prints which output was missing or older than its sums
        before it runs. The output behind virus-2's rerun could not be recovered.
-     - This job's builds: every rerun named its cause. Closed
+     - This job's builds: every rerun named its cause. route-7's sign-off then named one (``final.spef: remade,
+       older than final.sums``): ``make signoff`` gave ``final.odb`` by ``-o``, and make remakes a grouped rule
+       whose member is given so when another member is asked for. Every output of the final stage is now named.
+       Closed
+   * - L17
+     - The route, ECO and final stages read the SDC before any parasitics, so the register that the port budgets
+       count from was chosen on clocks with no wires. The ECO read the worst input port's hold 12.6 ps low at SS
+       and swapped 43 input buffers for it (route-6).
+     - Those stages read the SDC after the SPEF (the route stage reads it once for the clocks alone and again
+       after the global route); ``scripts/routed_timing.tcl`` gives a routed database's timing that way.
+     - route-7: the worst hold at FF read +1.4 ps in the ECO stage after its swaps, +2.7 ps in the final stage
+       and +2.9 ps in sign-off, where route-6's ECO had read -5.4 ps against sign-off-like +2.9 ps from
+       ``scripts/routed_timing.tcl``. Closed
+   * - L18
+     - Clock slew at TT of 65.9 ps against 60 on the 17 flops of lane 0's ``g_slot[8]`` slot gate, which the
+       tree stage read at 56.3 ps at SS on its estimate and the extraction at 78.4 ps.
+     - Not fixed. The leaf nets route on M2 and M3 where the estimate takes M5; over all leaves the difference
+       is 0.8 ps on average, and for this gate and its clone 2 it is 18 to 22 ps.
+     - route-7's sign-off, ``clocks`` failed. Open

@@ -33,20 +33,20 @@ figures, mutants 30 of 30 (`runs/virus-2/release_d5683c3.txt`), and `bash .ci/ru
 with an empty HOME gave `ci: 5 passed, 0 failed` (28 minutes). Release 1.3 is commit d5683c3. The record is
 `runs/virus_and_views.rst`.
 
-**Toward release 1.4: flow reworked, not yet signed off.** The flow after d5683c3 builds a different layout from
-the same RTL, and the committed views are still release 1.3's, so `rebuilt` will fail until a new build makes new
-views. To build release 1.3 itself, check out d5683c3. The new flow lays the extra M7 straps with the grid, pads
-the clock trunk and places the clock cells in the tree stage, hangs each SRAM clock for a target taken from its
-launching flops, orders the scan chains from late to early leaf, lets the hold repairs use the kit's hold cells,
-and routes the block once, with no stage after the route that moves a wire. On this placement the tree stage
-brings the spread of leaf arrivals from 70.9 to 35.0 ps at SS (run tree-4, placement estimate after the tree stage,
-against release 1.3's), and at release 1.3's 13 ps margin its hold buffers from 7,782 to 3,556. The route stage's hold repair against the global
-route spent over 40 minutes in its first iteration (groute-1 and groute-2), because every hold buffer reroutes its
-nets before the next, so it now repairs against the placement estimate. With one hold margin for the tree and
-route stages, the global route (groute-5, `make groute` at fadba91) has no overflow and hold +13.0 ps at FF, but
-setup misses by 11.8 ps at SS inside lane 0 (27 ps of skew against a path of 947 ps), so the gate before the
-detailed route held and no layout of the new flow has been routed yet. Its hold buffers are 8,711. The record is
-`runs/clock_hold.rst`, with what remains open at its end.
+**Toward release 1.4: routed once, not signed off.** The flow after d5683c3 builds a different layout from the
+same RTL, and the committed views are still release 1.3's, so `rebuilt` fails until a build that passes makes new
+views. To build release 1.3 itself, check out d5683c3. The new flow lays the extra M7 straps with the grid, pads the
+clock trunk and places the clock cells in the tree stage, hangs each SRAM clock for a target taken from its
+launching flops, orders the scan chains from late to early leaf, repairs hold by class (scan hops to 15 ps, SRAM
+inputs to 25 ps in the route stage, the rest to 17 ps, each from its measured gap to the extraction), steps the
+leaves of paths that setup repair leaves short at the global route, reads the port budgets only once the
+parasitics are in, and routes the block once, with no stage after the route that moves a wire. Run route-7
+(`make final` at 71ecb36) routed it clean, and `make signoff` on it ended in `signoff: 8 passed, 1 failed`: the
+sign-off run at the virus load passed 27 checks and failed `clocks` (clock slew at TT 65.9 ps against 60 on the 17
+flops of one clock gate in lane 0) and `rebuilt` (the views are release 1.3's). Against release 1.3 it has setup
++5.3 ps (was +2.1), hold +2.9 ps at FF (was +4.0), 5,969 hold buffers (was 9,683), skew 75.7 ps at SS and 45.8 ps
+at FF (was 75.8 and 55.2), 101,575 placed cells (was 104,515) and 128.3 mW. Release 1.4 does not exist yet. The
+record is `runs/clock_hold.rst`, with the open items at its end, and `runs/route-7`.
 
 **RTL freeze.** The RTL is frozen at commit 0c758bf and unchanged since. The outline for it, derived in the
 specification (Floorplan), is a core of 162.0 x 324.0 um in a die of 166.32 x 332.64 um (55,325 um2), now a locked
@@ -96,16 +96,35 @@ same `make signoff`, all on that final database.
 
 ## Open
 
-Nothing stands in `signoff/pending`. The reworked flow after d5683c3 has these open items (runs/clock_hold.rst):
+Nothing stands in `signoff/pending`. The reworked flow after d5683c3 has these open items (runs/clock_hold.rst), with
+the targets of the job that asks for release 1.4 (figures of run route-7, sign-off at 71ecb36, against release
+1.3's):
 
-- No layout of the new flow has been routed or signed off. Its global route (groute-5) misses the gate that stands
-  before the detailed route, with setup -11.8 ps at SS inside lane 0, where the balanced tree took away the skew
-  that release 1.3's lane 0 product clones had in their favour. Hold meets the gate (+13.0 ps at FF).
-- Its hold buffers are 8,711 at the global route, against a target of 6,000. At the 17 ps margin that the sign-off
-  target of +10 ps asks for, the scan hops alone take 5,427.
-- None of this job's sign-off targets has a figure from the new flow yet (hold and setup at both corners, skew
-  with the SRAMs, hold buffers by class, IR drop at both loads, power and its split, placed cells and utilization),
-  and two fresh clones have not been built through the route.
+| Target | Release 1.3 | Asked for 1.4 | route-7 | State |
+|---|---|---|---|---|
+| Sign-off | PASS | PASS, views rebuilt | FAIL: clock slew at TT 65.9 ps on one leaf, views not renewed | open |
+| Hold, func and shift | +4.0 ps at FF | at least +10 ps at FF and SS | +2.9 ps at FF, +7.3 ps at SS (input `scan_in[10]`; then three scan hops at 7.1 to 9.9 ps) | missed, worse at FF |
+| Setup at SS | +2.1 ps | no worse, aim +5 | +5.3 ps | met |
+| Skew over all `clk` sinks (own check) | 75.8 ps SS, 55.2 ps FF | at most 60 at SS, FF no worse | 75.7 ps SS (flops alone 46.7), 45.8 ps FF | missed at SS |
+| Hold buffers | 9,683 | at most 6,000, by class | 5,969: 366 SRAM inputs, 1,676 scan hops, 3,927 functional | met |
+| Virus IR drop, VDD / VSS | 12.15 / 11.01 mV | no worse | 12.55 / 10.93 mV | VDD worse |
+| Shift IR drop, VDD / VSS | 5.20 / 5.67 mV | no worse | 5.18 / 5.64 mV | met |
+| Virus power and split | 128.5 mW | both | 128.3 mW: clock 9.55, SRAMs 70.18, registers 23.67, other logic 24.92, leakage 1.74 | read |
+| Placed cells, utilization | 104,515, 61.6% | both | 101,575, 61.5% | read |
+| Two fresh clones, same stage sums through the route | | | one clone: equal through the tree stage, `7_groute.odb` differs with the same DEF and guides; its route was killed for memory | open |
+
+What limits each miss, as far as it is known:
+
+- Hold: the ECO stage swaps Vt only, and the paths under 10 ps have no cell left that is not RVT or a flop (flops
+  stay LVT). The port path's capturing flop is 38.5 ps after the port budget's reference at FF. The next attempt is
+  a routed ECO with hold cells, which moves wires and so needs figures that show it is needed; route-7 gives them
+  (50 endpoints under 13 ps after the swaps).
+- Clock slew: two leaf nets of lane 0's slot gate routed 18 to 22 ps slower at SS than the tree stage estimated,
+  against 0.8 ps on average over the 1,096 leaves.
+- Skew: the SRAM clocks are set early for their inputs' hold, down to 53.5 ps before the flop mean at SS, and the
+  flops spread 46.7 ps routed against 36.2 ps on the tree stage's estimate.
+- VDD drop: the worst point is `sram_clock_buffer_4`, north of the bump array's reach, which the tree stage's
+  placement rule does not move.
 
 These are the known limits of the signed-off release 1.3:
 
@@ -156,8 +175,8 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `bash .ci/run` | the test command: `make ci`, which runs the bench and lock checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its fault test |
 | `make bench` | `signoff run signoff/mvb.toml --only lock,design,bench` |
 | `make synth`, `make place` | synthesis, then floorplan, power grid, scan swap, global and detailed placement |
-| `make cts` | the tree stage: clock gate clones and leaf buffers, the trunk with padding, leaf driver sizes, SRAM clocks hung for their targets, clock cells kept within the bump array's reach, scan chains reordered by clock arrival, and repair (`build/mvb/6_cts.odb`, about 35 minutes) |
-| `make groute`, `make route` | global route with timing repair (`build/mvb/7_groute.odb`), then the single detailed route, which starts only when the global route has no overflow and meets the margins in `flow/config.tcl` (`build/mvb/7_route.odb`, about 50 minutes and 40 GB) |
+| `make cts` | the tree stage: clock gate clones and leaf buffers, the trunk with padding, leaf driver sizes, SRAM clocks hung for their targets, clock cells kept within the bump array's reach, scan chains reordered by clock arrival, and repair (`build/mvb/6_cts.odb`, about 20 minutes) |
+| `make groute`, `make route` | global route with timing repair (`build/mvb/7_groute.odb`), then the single detailed route, which starts only when the global route has no overflow and meets the margins in `flow/config.tcl` (`build/mvb/7_route.odb`, about 40 minutes and 39 GB) |
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
 | `make bist-final`, `make bist-fault` | memory BIST through the register port on `build/mvb/final.v` in Icarus Verilog, then the same with one data bit of bank 6 stuck, which BIST must report (logs and reports in `build/mvb/bist_*`) |
