@@ -360,11 +360,12 @@ L18 from the first route and sign-off of the reworked flow (same record, route-6
      - Those stages read the SDC after the SPEF (the route stage reads it once for the clocks alone and again
        after the global route); ``scripts/routed_timing.tcl`` gives a routed database's timing that way.
      - route-7: the worst hold at FF read +1.4 ps in the ECO stage after its swaps, +2.7 ps in the final stage
-       and +2.9 ps in sign-off, where route-6's ECO had read -5.4 ps against sign-off-like +2.9 ps from
-       ``scripts/routed_timing.tcl``. Closed
+       and +2.9 ps in sign-off. On route-6's database the ECO had read -5.4 ps where
+       ``scripts/routed_timing.tcl`` read +2.9 ps. Closed
    * - L18
      - Clock slew at TT of 65.9 ps against 60 on the 17 flops of lane 0's ``g_slot[8]`` slot gate, which the
        tree stage read at 56.3 ps at SS on its estimate and the extraction at 78.4 ps.
      - Not fixed. The leaf nets route on M2 and M3 where the estimate takes M5; over all leaves the difference
-       is 0.8 ps on average, and for this gate and its clone 2 it is 18 to 22 ps.
+       is 0.8 ps on average, and for this gate and its clone 2 it is 18 to 22 ps, lost along the wire (61.1 ps
+       at the gate's output, 78.4 ps at its farthest flop).
      - route-7's sign-off, ``clocks`` failed. Open

@@ -371,7 +371,10 @@ or a flop. ``make signoff SIGNOFF_RECORD=--record`` at 71ecb36 on that final dat
   The tree stage read that leaf at 56.3 ps at SS on its placement estimate and the routed extraction reads 78.4 ps
   at SS; its clone 2 went from 58.7 to 76.7 ps. Over all 1,096 leaves the routed slew at SS is 0.8 ps above the
   estimate on average, and 12 leaves are over 72 ps routed. The leaf net's wire segments lie on M1 to M4, most of them on M2
-  and M3, where the estimate takes M5 for clock nets. Why these two nets took 18 to 22 ps more than the rest has not been traced.
+  and M3, where the estimate takes M5 for clock nets. The loss is in the wire: at the gate's output the slew is 61.1 ps routed
+  against 55.7 ps estimated, at its farthest flop 78.4 against 56.3 ps. The net has 72.7 um of wire for a
+  half-perimeter of 31.5 um (37.7 um on M3, 26.5 on M2, 8.5 on M4); lane 2's slot 8 gate, with 64.4 um for 25.3 um,
+  reads 56.0 ps routed. Why this net's far branch is so resistive has not been traced further.
 - ``rebuilt``: the committed views are still release 1.3's, so the timing models and the boundary SDC differ from
   the built ones (the abstract is the same). The views were not renewed from a build that fails sign-off.
 
