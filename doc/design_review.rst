@@ -319,8 +319,8 @@ L18 from the first route and sign-off of the reworked flow (same record, route-6
        stage, 17 ps in the route stage, 13 ps in the ECO stage for 10 ps in sign-off.
      - route-7 (runs, Clock tree and hold recovery): +2.9 ps at FF in sign-off, on ``scan_in[10]``, whose
        capturing flop is 38.5 ps after the port budget's reference at FF; three scan hops follow at 7.1 to 9.9
-       ps. The ECO's Vt swaps have no cell left on those paths. Open: below release 1.3 at FF and below the 10 ps
-       asked
+       ps. The ECO's Vt swaps have no cell left on those paths. ``hub_rsp_valid`` itself reads +13.5 ps at FF.
+       Open: below release 1.3 at FF and below the 10 ps asked
    * - L13
      - 9,683 of the 104,515 placed cells were hold buffers (1,475 at SRAM inputs, 1,516 on scan hops, 6,692
        functional), all ``BUFx2``, about 15 ps each at FF.

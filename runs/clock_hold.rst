@@ -414,7 +414,9 @@ chain), BIST and four-state on the final netlist all passed.
   port budget's reference register at FF. Next at FF are two scan hops at 7.1 and 7.5 ps
   (``g_lane[0].u_lane.rsp_data[91]`` to ``round_data_q[42]``, ``g_lane[1].u_lane.locate_y_q[1]`` to
   ``g_slot[5].data_q[11]``) and one at 9.9 ps, none with a cell that the ECO may swap. The SRAM inputs, 4.2 ps in
-  route-6, are no longer among the worst.
+  route-6, are no longer among the worst. ``hub_rsp_valid``, release 1.3's worst port at +4.0 ps, reads +13.5 ps at
+  FF and +36.7 ps at SS to ``u_fill.rsp_valid_q`` on route-7's extraction with the SDC read after the SPEF: its
+  flop no longer sits on a leaf far later than the others, and its hold was repaired on the one route it has.
 - The VDD hot spot at the virus load is ``sram_clock_buffer_4`` at (131.9, 300.0) um, north of the last bump row's
   reach (``runs/route-7/hotspots.txt``): the tree stage's rule moves clock gates, clones and leaf buffers toward the
   bump array but lets the SRAM clock buffers slide only 10 um along their channel.
