@@ -433,7 +433,10 @@ ran ``make route`` beside the build above (in ``/work/run``, another path length
 that build's from ``synth.v`` through ``6_cts.odb`` and ``scan_chains.txt``. Its ``7_groute.odb`` differs (107,563,252
 against 107,563,256 bytes, first difference at byte 52,879,850), although the two stage logs are the same line for
 line apart from times and memory, and the two databases give the same DEF, the same global-route guide boxes for
-all 103,784 routed nets, the same instance and net ids and the same block properties. The cause is not found. Its
+all 103,784 routed nets, the same instance and net ids and the same block properties. A third run of the route stage's script alone on the same ``6_cts.odb``, from a checkout with a
+path of the same length as the build's (``/work/rep``, 8 threads as the flow), gave a third ``7_groute.odb``
+(107,563,264 bytes) with the same timing lines, so the bytes differ from one run to the next, not with the path.
+Whether the detailed route then differs, and with it the views, has not been tried. The cause is not found. Its
 detailed route was then killed by the kernel for memory at 20:00 (exit 137), while this build's sign-off ran beside
 it, so it has no ``7_route.odb``; it was started with the highest OOM score for that reason.
 
@@ -451,4 +454,6 @@ Open
   flops alone are at 46.7 ps; the SRAM clocks reach 53.5 ps before the flop mean, set early for their inputs' hold.
 - Virus IR drop on VDD: 12.55 mV against 12.15 mV, at an SRAM clock buffer beyond the bump array's reach.
 - Release 1.4 itself, the views and the second fresh clone through the detailed route remain, as does the
-  difference between the two clones' ``7_groute.odb``.
+  run-to-run difference in ``7_groute.odb``'s bytes.
+
+CI on a fresh clone of 4a12c0c (the flow of 71ecb36) with an empty HOME: ``ci: 5 passed, 0 failed`` in 1,516 s.

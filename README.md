@@ -111,7 +111,7 @@ the targets of the job that asks for release 1.4 (figures of run route-7, sign-o
 | Shift IR drop, VDD / VSS | 5.20 / 5.67 mV | no worse | 5.18 / 5.64 mV | met |
 | Virus power and split | 128.5 mW | both | 128.3 mW: clock 9.55, SRAMs 70.18, registers 23.67, other logic 24.92, leakage 1.74 | read |
 | Placed cells, utilization | 104,515, 61.6% | both | 101,575, 61.5% | read |
-| Two fresh clones, same stage sums through the route | | | one clone: equal through the tree stage, `7_groute.odb` differs with the same DEF and guides; its route was killed for memory | open |
+| Two fresh clones, same stage sums through the route | | | one clone: equal through the tree stage; `7_groute.odb` differs in bytes with the same DEF and guides, and so does a second run on the same input; the clone's route was killed for memory | open |
 
 What limits each miss, as far as it is known:
 
