@@ -310,7 +310,8 @@ L18 from the first route and sign-off of the reworked flow (same record, route-6
        address. Sorting by name gives one database for every build folder in a trial of the stitch stage.
      - fresh-1 to fresh-3 (runs, Virus load, timing models and fresh builds). The by-name sort is in the flow from
        1570e9f. fresh-4, a fresh clone in another path, gave the same stage sums as route-7's build through the
-       tree stage, and a ``7_groute.odb`` that differs in bytes with the same DEF, guides and ids. Open
+       tree stage, and a ``7_groute.odb`` that differs in bytes with the same DEF, guides and ids, as a second
+       run of that stage on the same input also does. Open
    * - L12
      - Hold at FF had 4.0 ps of margin in sign-off, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. That
        flop sat on one of the latest leaves (22.7 ps after the port budget's reference at FF), its hold was
