@@ -368,5 +368,6 @@ L18 from the first route and sign-off of the reworked flow (same record, route-6
        tree stage read at 56.3 ps at SS on its estimate and the extraction at 78.4 ps.
      - Not fixed. The leaf nets route on M2 and M3 where the estimate takes M5; over all leaves the difference
        is 0.8 ps on average, and for this gate and its clone 2 it is 18 to 22 ps, lost along the wire (61.1 ps
-       at the gate's output, 78.4 ps at its farthest flop).
+       at the gate's output, 78.4 ps at its farthest flop). The global router's guides for the leaf net stay on
+       M1 to M4, outside the M4 to M7 set for clock nets.
      - route-7's sign-off, ``clocks`` failed. Open

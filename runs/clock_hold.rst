@@ -374,7 +374,10 @@ or a flop. ``make signoff SIGNOFF_RECORD=--record`` at 71ecb36 on that final dat
   and M3, where the estimate takes M5 for clock nets. The loss is in the wire: at the gate's output the slew is 61.1 ps routed
   against 55.7 ps estimated, at its farthest flop 78.4 against 56.3 ps. The net has 72.7 um of wire for a
   half-perimeter of 31.5 um (37.7 um on M3, 26.5 on M2, 8.5 on M4); lane 2's slot 8 gate, with 64.4 um for 25.3 um,
-  reads 56.0 ps routed. Why this net's far branch is so resistive has not been traced further.
+  reads 56.0 ps routed. The global router's guides for this net lie on M1 to M4 (47 of 100 on M2), although the
+  stage sets clock nets to M4 to M7: the trunk net above it (``clknet_leaf_57_clk``) has guides up to M5, the leaf
+  net none above M4, so the leaf nets are routed as signal nets while the tree stage estimates every clock net on
+  M5. Why this net's far branch is so much more resistive than its neighbours' has not been traced further.
 - ``rebuilt``: the committed views are still release 1.3's, so the timing models and the boundary SDC differ from
   the built ones (the abstract is the same). The views were not renewed from a build that fails sign-off.
 
