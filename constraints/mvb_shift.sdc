@@ -19,9 +19,12 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The window macros come with a typical view only, so they get twice the usual derate.
+# The window macros come with a typical view only, so they get twice the usual derate. Their setup and hold
+# checks are timing checks, not cell delays, so they get their own 10% guard: both grow by a tenth.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # scan_mode holds both synchronized resets inactive while the chains shift
 set_case_analysis 1 [get_ports scan_mode]

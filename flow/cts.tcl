@@ -36,11 +36,13 @@ set reach_y [expr {round(($last_row + 8.0) * $dbu)}]
 set sram_slide [expr {round(20.0 * $dbu)}]
 set moved_in 0
 
+# A cell beyond an edge of the reach is mirrored inside it, not clamped onto it, so the cells keep their spread
+# (route-9 clamped the north-east corner's cluster buffers and pads onto one point, and drew 14.62 mV there).
 proc inside_reach {x y box} {
   global reach_x reach_y moved_in
   lassign $box x0 y0 x1 y1
-  set new_x [expr {$x > $reach_x ? max($x0, $reach_x) : $x}]
-  set new_y [expr {$y > $reach_y ? max($y0, $reach_y) : $y}]
+  set new_x [expr {$x > $reach_x ? max($x0, 2 * $reach_x - $x) : $x}]
+  set new_y [expr {$y > $reach_y ? max($y0, 2 * $reach_y - $y) : $y}]
   if {$new_x != $x || $new_y != $y} { incr moved_in }
   return [list $new_x $new_y]
 }

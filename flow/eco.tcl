@@ -42,7 +42,8 @@ puts $summary [timing_line before]
 # their implant layers. The swap goes through odb alone, because the resizer's swap started the global router's
 # bookkeeping and left the swapped cells' nets without wires (eco-4). Each failing hold path gets at most one swap
 # a round, the first cell from its start whose pins keep setup_floor of setup slack. Flops, latches and clock gates
-# are left out, since the specification keeps them on LVT, so a scan hop with no buffer on it gets no swap.
+# are left out: a slower flop delays every path that it launches, and a slower clock gate delays the clock of its
+# whole group, so neither is a local fix. A scan hop with no buffer on it therefore gets no swap.
 set hold_target $eco_hold_target
 set setup_floor 20.0
 set slower {SL L L R}

@@ -17,7 +17,7 @@ if {[regexp -nocase {unconstrained endpoint} $setup_log]} {
   error "floorplan: the netlist has unconstrained endpoints"
 }
 
-# Size the core
+# Cell and macro area
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set site_name asap7sc7p5t
@@ -46,33 +46,25 @@ if {[llength $macros] != 12} {
   error "floorplan: expected twelve fakeram_256x128 macros, found [llength $macros]"
 }
 
-# Taps depend on the core size, so the estimate is run twice.
-set util $::env(PNR_CORE_UTIL)
-set tap_distance 25.0
-set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
-set core_height [expr {sqrt(2.0 * ($cell_area + $macro_area) / $util)}]
-for {set pass 0} {$pass < 2} {incr pass} {
-  set core_width [expr {$core_height / 2.0}]
-  set taps [expr {$core_height / $row_height * (ceil($core_width / $tap_distance) + 2)}]
-  set total [expr {$cell_area + $macro_area + $taps * $tap_area}]
-  set core_height [expr {sqrt(2.0 * $total / $util)}]
-}
-
-# Core edges snap to 2.16 um upright (rows and M4 tracks) and 0.432 um across (sites and M1 to M5 tracks).
-set grid_y 2.16
+# Outline frozen at RTL freeze: a 2:1 die with the core on the 2.16 um row and 0.432 um site grid. The pin
+# coordinates given to the decoder top follow from it, so it does not move with the synthesized area.
+set core_width 162.0
+set core_height 324.0
 set grid_x 0.432
-set core_height [expr {round($core_height / $grid_y) * $grid_y}]
-set core_width [expr {round($core_height / 2.0 / $grid_x) * $grid_x}]
-
+set grid_y 2.16
 set margin_x [expr {5 * $grid_x}]
+set margin_y [expr {2 * $grid_y}]
 set die_width [expr {$core_width + 2 * $margin_x}]
-set margin_y [expr {max(1, round(($die_width * 2.0 - $core_height) / 2.0 / $grid_y)) * $grid_y}]
 set die_height [expr {$core_height + 2 * $margin_y}]
-
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$margin_x + $core_width}]
 set core_ury [expr {$margin_y + $core_height}]
+
+set tap_distance 25.0
+set tap_area [expr {[$tap_master getWidth] * [$tap_master getHeight] / double($dbu * $dbu)}]
+set taps [expr {$core_height / $row_height * (ceil($core_width / $tap_distance) + 2)}]
+set total [expr {$cell_area + $macro_area + $taps * $tap_area}]
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, taps about %.0f" $cell_area $macro_area $taps]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um, utilization %.1f%%" \
   $core_width $core_height $die_width $die_height \

@@ -1,12 +1,11 @@
 # Floorplan, power grid, scan swap and placement of mvb
 
-PNR_CORE_UTIL ?= 0.56
 PNR_DENSITY ?= 0.60
 PNR_THREADS ?= 4
 PNR_CPUS ?= 0-3
 PNR_SDC ?= constraints/mvb_func.sdc
 PNR_SCRATCH ?= $(BUILD)/scratch/pnr
-export PNR_CORE_UTIL PNR_DENSITY PNR_SDC RTL_FILES
+export PNR_DENSITY PNR_SDC RTL_FILES
 
 # The picture at placement comes from an offscreen view.
 OPENROAD_PNR ?= QT_QPA_PLATFORM=offscreen taskset -c $(PNR_CPUS) openroad -no_init -no_splash -exit -threads $(PNR_THREADS)
@@ -72,7 +71,7 @@ check-floorplan: $(CHECK_ODB)
 check-floorplan-fault: $(BUILD)/4_dpl.odb
 	mkdir -p $(PNR_FAULTS)
 	FAULT_OUT=$(PNR_FAULTS) $(OPENROAD_PNR) tests/faults/floorplan_faults.tcl
-	for fault in rotated_macro pin_side; do \
+	for fault in rotated_macro pin_side resized_die; do \
 	  if CHECK_ODB=$(PNR_FAULTS)/$$fault.odb $(OPENROAD_PNR) scripts/check_floorplan.tcl \
 	      > $(PNR_FAULTS)/$$fault.log 2>&1; then \
 	    echo "check-floorplan-fault: $$fault passed the check"; exit 1; \

@@ -25,6 +25,8 @@ proc in_halo {box halo} {
 # Limits
 set utilization_range {50.0 70.0}
 set aspect_range {1.95 2.05}
+set frozen_die {166.32 332.64}
+set frozen_core {162.0 324.0}
 set halo_x 2.16
 set halo_y 1.08
 set min_channel 14.0
@@ -40,6 +42,13 @@ set core [$block getCoreArea]
 set aspect [expr {[$die dy] / double([$die dx])}]
 result [expr {$aspect >= [lindex $aspect_range 0] && $aspect <= [lindex $aspect_range 1]}] outline \
   [format "die %.2f x %.2f um, height over width %.3f" [um [$die dx]] [um [$die dy]] $aspect]
+set frozen 1
+foreach have [list [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]] \
+    want [concat $frozen_die $frozen_core] {
+  if {abs($have - $want) > 0.001} { set frozen 0 }
+}
+result $frozen frozen_outline [format "die %.2f x %.2f um, core %.2f x %.2f um" \
+  [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
 
 # Utilization
 set area 0.0

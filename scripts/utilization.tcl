@@ -1,4 +1,4 @@
-# Areas and utilization of an mvb database, and the 2:1 outline that the planned utilization would give
+# Areas and utilization of an mvb database, and its outline against the frozen one
 
 if {[catch {
   set odb [expr {[info exists ::env(UTIL_ODB)] ? $::env(UTIL_ODB) : "build/mvb/4_dpl.odb"}]
@@ -51,18 +51,17 @@ foreach {kind label} {cells "standard cells" taps taps macros macros fill "fill 
 puts [format "utilization: %.1f%% of the core in standard cells, taps and macros (fill and decap left out)" \
   [expr {100.0 * $total / $core_area}]]
 
-# Planned outline, sized and snapped as flow/floorplan.tcl does. The taps are the database's, although a
-# new outline would have a slightly different number of them.
-set target [expr {[info exists ::env(PNR_CORE_UTIL)] ? $::env(PNR_CORE_UTIL) : 0.56}]
-set grid_y 2.16
-set grid_x 0.432
-set core_height [expr {round(sqrt(2.0 * $total / $target) / $grid_y) * $grid_y}]
-set core_width [expr {round($core_height / 2.0 / $grid_x) * $grid_x}]
-set margin_x [expr {5 * $grid_x}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set margin_y [expr {max(1, round(($die_width * 2.0 - $core_height) / 2.0 / $grid_y)) * $grid_y}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "utilization: at %.0f%%, core %.3f x %.3f um and die %.3f x %.3f um, giving %.1f%%" \
-  [expr {100.0 * $target}] $core_width $core_height $die_width $die_height \
-  [expr {100.0 * $total / ($core_width * $core_height)}]]
+# Outline frozen at RTL freeze
+set frozen_die {166.32 332.64}
+set frozen_core {162.0 324.0}
+set sizes [list [um [$die dx]] [um [$die dy]] [um [$core dx]] [um [$core dy]]]
+set same 1
+foreach have $sizes want [concat $frozen_die $frozen_core] {
+  if {abs($have - $want) > 0.001} { set same 0 }
+}
+if {!$same} {
+  puts "FAIL utilization: the outline is not the frozen die [join $frozen_die { x }] um, core [join $frozen_core { x }] um"
+  exit 1
+}
+puts "utilization: the outline is the frozen one"
 exit 0

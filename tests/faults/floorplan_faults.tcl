@@ -27,3 +27,9 @@ foreach box [$bpin getBoxes] { odb::dbBox_destroy $box }
 set y [expr {[$die yMax] / 2 + 1000}]
 odb::dbBox_create $bpin [[ord::get_db_tech] findLayer M4] [$die xMin] $y [expr {[$die xMin] + 400}] [expr {$y + 24}]
 write_db $::env(FAULT_OUT)/pin_side.odb
+
+# Die widened by one site, as a floorplan sized from the synthesized area would do
+set die_box [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die_box xMin] [$die_box yMin] [expr {[$die_box xMax] + 54}] [$die_box yMax]]
+write_db $::env(FAULT_OUT)/resized_die.odb
+$block setDieArea $die_box
