@@ -36,8 +36,8 @@ set reach_y [expr {round(($last_row + 8.0) * $dbu)}]
 set sram_slide [expr {round(20.0 * $dbu)}]
 set moved_in 0
 
-# A cell beyond an edge of the reach is mirrored inside it, not clamped onto it, so the cells keep their spread
-# (route-9 clamped the north-east corner's cluster buffers and pads onto one point, and drew 14.62 mV there).
+# A cell beyond an edge of the reach is mirrored inside it rather than set on the edge, so the cells keep their
+# spread and no corner point collects them.
 proc inside_reach {x y box} {
   global reach_x reach_y moved_in
   lassign $box x0 y0 x1 y1
