@@ -122,8 +122,8 @@ The memory BIST runs March C- on all twelve SRAMs in parallel and is started fro
 
 1. Stop sending fetches and motion beats, or let the block hold them: from the start write until BIST is done,
    ``fetch_req_ready`` and ``mw_ready`` are low.
-2. Write 1 to ``BIST_CTRL`` (0x21). The block drains its queues and hub reads, and ``bist_running`` (``STATUS``
-   bit 2) rises.
+2. Write 1 to ``BIST_CTRL`` (0x21). ``bist_running`` (``STATUS`` bit 2) rises at the start write, before the block
+   drains its queues and hub reads.
 3. Poll ``STATUS`` until ``bist_done`` (bit 3) is 1. This takes about 2,600 ``clk`` cycles.
 4. Read ``bist_pass`` (bit 4). On a fail, ``BIST_RESULT`` (0x22) has one bit per bank, bank ``4 * source + bank
    index``.

@@ -105,6 +105,11 @@ Bits      Field            Meaning
 
 A request with source 3 is answered with status absent.
 
+A fetch is made for the CTU at the current view position or the CTU after it. A collocated fetch must read a block
+in the CTU row of its (x, y), and a view fetch a block within R block columns of the CTU of its (x, y). Otherwise a
+collocated fetch into the next CTU row of a picture wider than 128 blocks can wait for a fill that waits for the
+position, and a view fetch beyond R can read a block that the lead rule lets the view overwrite.
+
 Fetch response
 --------------
 
@@ -157,6 +162,8 @@ of a partial CTU that lie outside the picture. Inside a CTU the record of block 
 4 * (by mod 4) + (bx mod 4), so record r of CTU c is at byte ``base + 256 * c + 16 * r``. A beat carries two records,
 the even index in bits 127:0. Read responses come back in request order, and ``hub_rsp_ready`` is high whenever the
 fill engine has room for the beat. A spilled beat whose odd record lies outside the picture carries zero there.
+A spilled record carries its beat's tag and its ``pos_hi`` of the 128x8 shape in bits 127:113, and the fill engine
+ignores those bits of what it reads.
 
 The hub port belongs to the core clock domain and is reset by ``rst_n``: the hub must drop every read it owes when
 ``rst_n`` is asserted.
@@ -173,7 +180,8 @@ three ``csr_clk`` cycles and four ``clk`` cycles in each direction.
 Registers
 ---------
 
-Writes to read-only fields and to unused addresses are ignored, and reads of unused addresses return zero.
+Every RW field is 0 after ``rst_n``. Writes to read-only fields and to unused addresses are ignored, and reads of
+unused addresses and of ``BIST_CTRL`` return zero.
 
 ======= ================= ==== =================================================================================
 Address Name              Type Fields
@@ -201,11 +209,15 @@ Address Name              Type Fields
 0x29    COUNT_ABSENT      RO   responses with status absent
 0x2A    COUNT_LATE        RO   responses with status late
 0x2B    COUNT_LEAD        RO   writes that broke the lead rule
-0x2C    COUNT_CONFLICT    RO   cycles in which a lane waited for a bank that another lane or a writer held
+0x2C    COUNT_CONFLICT    RO   one per lane and cycle in which the lane waited for a bank that another lane or a writer held
 ======= ================= ==== =================================================================================
 
 Counters are 32 bits, wrap, and are cleared by ``rst_n`` only. ``armed`` is cleared by the block when the current view
 leaves the set's picture (its last ``end_of_ctu`` beat), and software re-arms the set for the picture after next.
+
+Three lanes that ask one bank at three addresses in one cycle add 3 to ``COUNT_CONFLICT``, two in the first cycle
+and one in the second. ``windows_empty`` is 1 while no source's frontier is valid, from ``rst_n`` or the end of BIST
+until the first frontier moves.
 
 Requests that meet
 ------------------
@@ -226,12 +238,19 @@ A fetch and a write of the same slot              A fetch released by the scoreb
 Fill and fetch of one slot                        As for a write: the fill engine keeps its own lead rule, so a
                                                   held fetch always finds its record.
 Beats of two destinations at ``mw_``              Taken in port order; no destination waits for a fetch.
-``fetch_rsp_ready`` low                           The response queue holds 12 entries and the lane stops taking
-                                                  requests when all are owed; no bank waits.
+``fetch_rsp_ready`` low                           The response queue holds 12 entries. A lane takes at most 17
+                                                  requests beyond those whose responses have been taken (12
+                                                  for the queue and 5 in its first stages) before
+                                                  ``fetch_req_ready`` falls. No bank waits.
 A register write during BIST                      Takes effect at once. A second BIST start while BIST runs is
                                                   ignored.
 A register write to an armed set                  Takes effect at once; software must write a set only while it
                                                   is not armed.
+                                                  Writing ``SETx_CTRL`` again with the same value has no effect
+                                                  while the set is armed, so software may repeat an arming write
+                                                  that ``csr_rst_n`` may have dropped. A repeat that takes effect
+                                                  in or after the cycle in which the block clears ``armed``
+                                                  leaves the set armed.
 Fetch while the block drains for BIST             ``fetch_req_ready`` and ``mw_ready`` are low from the start
                                                   write until BIST is done.
 ================================================= =============================================================
@@ -255,6 +274,7 @@ clears what it wrote like any other register contents.
 ``csr_rst_n`` alone clears the register port and the core half of the bridge. The core keeps running and keeps every
 register value. An access that had not yet been acknowledged is dropped; a write that had reached the core before
 the reset stays done.
+A ``csr_req`` that is still high when ``csr_rst_n`` ends starts a new access.
 
 Each reset must be held low for at least 25 ns, with both clocks running: two edges of its own clock to assert,
 two edges of the other clock for its copy in the other domain, and three cycles of the slower clock to clear the

@@ -23,7 +23,8 @@ Source                       Position
 ============================ ============================================================================
 0 (collocated)               xs = x, ys = y, clamped to the current picture
 view (kind 0)                xs = x + ((dv_x + 2) >> 2), clamped to 0 .. 16 * width_blocks - 1;
-                             ys = y + ((dv_y + 2) >> 2), clamped to the CTU row of y and to the source picture
+                             ys = y + ((dv_y + 2) >> 2), clamped first to the CTU row of y, then to the
+                             source picture
 layer (kind 1)               xs = (x * scale_x + 8192) >> 14, ys = (y * scale_y + 8192) >> 14, each clamped
                              to the source picture
 ============================ ============================================================================
@@ -123,6 +124,8 @@ all taken from the request's set. ``rst_n`` and the end of BIST make every front
 A fetch that is not ready waits in its lane's stage 4 and is tested again each cycle. Fetches behind it in the same
 lane wait too. When it has waited ``LATE_LIMIT`` cycles it leaves in the next cycle with status late, so a stalled
 upstream decoder cannot hang a lane. A ``LATE_LIMIT`` of zero never releases a fetch late.
+The wait is counted from the cycle in which the fetch enters stage 4. A fetch that is never ready is therefore
+answered ``LATE_LIMIT`` cycles later than a ready one.
 
 Fill engine
 ~~~~~~~~~~~
@@ -143,11 +146,15 @@ what it has already read and leaves the unfinished CTU's frontier where it was. 
 the picture's last CTU one cycle after it starts. The fill engine checks the lead rule once per CTU, before the CTU's
 first read, and keeps at most two hub reads outstanding. That is enough to keep a collocated CTU (8 beats) ahead of
 every current-view CTU (256 beats).
+The fill engine reads all eight beats of every CTU, partial CTUs included, and steps over the blocks outside the
+picture without a bank access.
 
 Queues are short because the writers are slow. Only one beat in 16 is kept, so the write queue of each source and
 the spill queue hold three entries, and ``mw_ready`` falls when a queue would hold two or more after the edge. The
 spill engine pairs a block with its right neighbour, which follows it in z-order. A block whose neighbour lies
 outside the picture is written at once with a zero partner.
+An entry of a write queue holds a record, the end marker of a CTU or both, and an entry of the spill queue holds one
+record.
 
 Lead rule
 ~~~~~~~~~
@@ -182,8 +189,9 @@ CTU row, and may start the next CTU row only up to column 107.
 Fetch pipeline
 --------------
 
-A request is taken at the port on edge 0 and its response is valid at the port register 15 edges later, one cycle
-inside the requirement of 16 for a ready row with no bank conflict.
+A request taken at the port on edge 1 has its response valid at the port register after edge 15, and the response
+can be taken at edge 16 at the earliest. That is 15 cycles, one inside the requirement of 16 for a ready row with no
+bank conflict.
 
 ====== ============================================================================== =========================
 Edge   Stage                                                                          Placed
@@ -266,6 +274,12 @@ drained (``busy`` in ``STATUS``), and only then switches the bank slices' multip
 slice, so only a fail bit per bank travels to ``mvb_bist``. When BIST ends, the frontiers, fill state and position are
 cleared as at a core reset, and ``windows_empty`` reads 1. A fetch after BIST waits until its row is written again.
 
+``bist_running`` is 1 from the start write, the drain included, until BIST ends, and a start in that time is ignored.
+A current-view record that still waits for its right neighbour when BIST starts is kept through BIST. The next kept
+current-view record replaces it if that record's bx is even, as it is for the first block of a CTU. If that bx is
+odd, the kept record is spilled as its left partner. After BIST, every set that is still armed is filled again from
+its first CTU, set 0 first.
+
 Scan and clock gating
 ---------------------
 
@@ -319,7 +333,10 @@ needs 50 ps of hold at every corner plus 10% derate and 8 ps uncertainty, agains
 FF, so each macro's clock is scheduled early against the flops that launch into it, as far as the skew allows: no
 more than 42 ps before the latest flop at SS on the tree stage's estimate (routing moved the macros up to 14 ps
 earlier against the flops on the first routed layouts of this tree). The hold its inputs still need is met with the kit's hold cells. SLVT is
-kept to at most 32% of cells, and flops and clock buffers are LVT.
+kept to at most 32% of cells, and flops are LVT.
+The tree stage builds the clock network from SLVT buffers and clock gates, because they give the tree less insertion
+delay and skew at SS and the network is a small share of the cells. Only a leaf driver that must slow an early leaf
+may take one of the slower steps below the smallest SLVT size, RVT ``ICGx1`` and RVT or LVT ``BUFx2``.
 
 Floorplan
 ---------
