@@ -23,7 +23,9 @@ proc in_halo {box halo} {
 }
 
 # Limits
-set utilization_range {50.0 70.0}
+# The frozen outline holds the synthesized netlist at about 56% and the placed one, with scan flops and
+# placement buffers, at about 59.5%.
+set utilization_range {57.0 62.0}
 set aspect_range {1.95 2.05}
 set frozen_die {166.32 332.64}
 set frozen_core {162.0 324.0}
