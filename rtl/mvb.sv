@@ -199,6 +199,7 @@ module mvb
   // writers, one per source: fill engine for source 0, write unit for 1 and 2
   logic [SOURCES-1:0]                  wr_valid;
   logic [SOURCES-1:0][1:0]             wr_bank;
+  logic                                wr_upper;
   logic [SOURCES-1:0][ADDR_BITS-1:0]   wr_addr;
   logic [SOURCES-1:0][RECORD_BITS-1:0] wr_data;
   logic [SOURCES-1:0]                  wr_grant;
@@ -229,6 +230,7 @@ module mvb
     .mw_data          (mw_data),
     .wr_valid         (wr_valid[2:1]),
     .wr_bank          (wr_bank[2:1]),
+    .wr_upper         (wr_upper),
     .wr_addr          (wr_addr[2:1]),
     .wr_data          (wr_data[2:1]),
     .wr_grant         (wr_grant[2:1]),
@@ -336,8 +338,10 @@ module mvb
     .lane_addr      (lane_req_addr),
     .lane_grant     (lane_grant),
     .lane_record    (lane_record),
+    .source1_wide   (cfg.sources[1].shape),
     .wr_valid       (wr_valid),
     .wr_bank        (wr_bank),
+    .wr_upper       (wr_upper),
     .wr_addr        (wr_addr),
     .wr_data        (wr_data),
     .wr_grant       (wr_grant),

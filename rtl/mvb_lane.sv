@@ -295,8 +295,9 @@ module mvb_lane
     .gated_clk   (locate_clk)
   );
 
+  // Source 2 has no window while source 1 is 256x8, so its fetches go on as source 3 and are answered absent.
   always_ff @(posedge locate_clk) begin
-    locate_source_q <= port_source;
+    locate_source_q <= (port_source == 2'd2 && cfg.sources[1].shape == SHAPE_256X8) ? 2'd3 : port_source;
     locate_set_q <= port_set;
     locate_tmvp_q <= port_tmvp;
     locate_x_q <= position_x;
@@ -353,10 +354,12 @@ module mvb_lane
   end
 
   // map the block to its bank, address, pos_hi and tags
-  logic                 block_shape;
+  logic                 block_wide;
   logic [8:0]           block_height;
   logic                 block_rows_odd;
   logic                 block_flip;
+  logic                 block_upper;
+  logic [1:0]           block_group;
   logic [3:0]           block_bank;
   logic [ADDR_BITS-1:0] block_addr;
   logic [7:0]           block_pos_hi;
@@ -366,28 +369,29 @@ module mvb_lane
   always_comb begin
     case (block_source_q)
       2'd1: begin
-        block_shape = cfg.sources[1].shape;
         block_height = cfg.sources[1].height_blocks;
         block_query_tag = cfg.sets[block_set_q].source1_tag;
       end
       2'd2: begin
-        block_shape = cfg.sources[2].shape;
         block_height = cfg.sources[2].height_blocks;
         block_query_tag = cfg.sets[block_set_q].source2_tag;
       end
       default: begin
-        block_shape = SHAPE_128X8;
         block_height = cfg.current_height_blocks;
         block_query_tag = cfg.sets[block_set_q].current_tag;
       end
     endcase
   end
 
+  // A 256x8 source 1 keeps alternate CTU rows in its own banks (group 1) and in those of source 2 (group 2).
+  assign block_wide = (block_source_q == 2'd1) && (cfg.sources[1].shape == SHAPE_256X8);
   assign block_rows_odd = 1'((10'(block_height) + 10'd3) >> 2);
   assign block_flip = block_set_q & block_rows_odd;
-  assign block_bank = {block_source_q, block_y_q[0], block_x_q[0]};
-  assign block_addr = (block_shape == SHAPE_256X4) ? {block_y_q[1], block_x_q[7:1]} : {block_y_q[2] ^ block_flip, block_y_q[1], block_x_q[6:1]};
-  assign block_pos_hi = (block_shape == SHAPE_256X4) ? {block_y_q[8:2], block_x_q[8]} : {block_y_q[8:3], block_x_q[8:7]};
+  assign block_upper = block_y_q[2] ^ block_flip;
+  assign block_group = block_wide ? {block_upper, ~block_upper} : block_source_q;
+  assign block_bank = {block_group, block_y_q[0], block_x_q[0]};
+  assign block_addr = block_wide ? {block_y_q[1], block_x_q[7:1]} : {block_upper, block_y_q[1], block_x_q[6:1]};
+  assign block_pos_hi = {block_y_q[8:3], block_x_q[8:7]};
   assign block_expect_tag = (block_source_q == 2'd0) ? cfg.sets[block_set_q].col_tag : block_query_tag;
 
   // issue stage

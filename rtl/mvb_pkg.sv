@@ -80,7 +80,7 @@ package mvb_pkg;
 
   // window shapes and source kinds
   localparam logic SHAPE_128X8 = 1'b0;
-  localparam logic SHAPE_256X4 = 1'b1;
+  localparam logic SHAPE_256X8 = 1'b1;
   localparam logic KIND_VIEW = 1'b0;
   localparam logic KIND_LAYER = 1'b1;
 

@@ -100,11 +100,12 @@ module mvb_regs
         late_limit <= reg_wdata[15:0];
       end
 
+      // Only source 1 can take the 256x8 shape, so bit 28 of SRC2_CFG stays 0.
       for (int source = 1; source <= 2; source++) begin
         if (reg_addr == REG_SRC1_CFG + SOURCE_STRIDE * 8'(source - 1)) begin
           sources[source].width_blocks <= reg_wdata[8:0];
           sources[source].height_blocks <= reg_wdata[24:16];
-          sources[source].shape <= reg_wdata[28];
+          sources[source].shape <= (source == 1) && reg_wdata[28];
           sources[source].kind <= reg_wdata[29];
         end
         if (reg_addr == REG_SRC1_SCALE + SOURCE_STRIDE * 8'(source - 1)) begin

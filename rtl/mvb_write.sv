@@ -3,6 +3,7 @@
 // Sources 1 and 2 have an in-order write queue each, whose head drives the writer port, and an end_of_ctu beat
 // queues a marker that advances the frontier two cycles after the CTU's last grant. Current-view records go to the
 // spill queue, and current-view end_of_ctu beats move the position that every write is checked against.
+// While source 1 is 256x8 its queue also writes the banks of source 2, and beats for source 2 are dropped.
 module mvb_write
   import mvb_pkg::*;
 (
@@ -23,6 +24,7 @@ module mvb_write
 
   output logic [2:1]                  wr_valid,
   output logic [2:1][1:0]             wr_bank,
+  output logic                        wr_upper,
   output logic [2:1][ADDR_BITS-1:0]   wr_addr,
   output logic [2:1][RECORD_BITS-1:0] wr_data,
   input  logic [2:1]                  wr_grant,
@@ -58,6 +60,7 @@ module mvb_write
   typedef struct packed {
     logic                   write;
     logic                   marker;
+    logic                   upper;
     logic [1:0]             bank;
     logic [ADDR_BITS-1:0]   addr;
     logic [RECORD_BITS-1:0] data;
@@ -105,9 +108,12 @@ module mvb_write
   assign beat_block.motion = beat_q[MW_MOTION +: MOTION_BITS];
 
   // static picture sizes in CTUs
+  logic            wide;
   logic [2:1][7:0] source_rows;
   logic [7:0]      current_cols;
   logic [7:0]      current_rows;
+
+  assign wide = (cfg.sources[1].shape == SHAPE_256X8);
 
   always_ff @(posedge clk) begin
     for (int source = 1; source <= 2; source++)
@@ -135,7 +141,9 @@ module mvb_write
 
   for (genvar source = 1; source <= 2; source++) begin : g_source
     entry_t    beat_entry;
+    // verilator lint_off UNUSEDSIGNAL
     entry_t    head_q;
+    // verilator lint_on UNUSEDSIGNAL
     entry_t    ring_q [2];
     logic      head_valid_q;
     logic [1:0] ring_count_q;
@@ -159,20 +167,21 @@ module mvb_write
     assign beat_entry.write = kept;
     assign beat_entry.marker = end_of_ctu;
     assign beat_entry.bank = {beat_block.by[0], beat_block.bx[0]};
+    assign beat_entry.data = {beat_block.tag, beat_block.by[8:3], beat_block.bx[8:7], beat_block.motion};
     assign beat_entry.ctu_row = beat_block.by[8:2];
     assign beat_entry.ctu_col = beat_block.bx[8:2];
 
     always_comb begin
-      if (cfg.sources[source].shape == SHAPE_256X4) begin
+      if (source == 1 && wide) begin
+        beat_entry.upper = beat_block.by[2] ^ flip;
         beat_entry.addr = {beat_block.by[1], beat_block.bx[7:1]};
-        beat_entry.data = {beat_block.tag, beat_block.by[8:2], beat_block.bx[8], beat_block.motion};
       end else begin
+        beat_entry.upper = 1'b0;
         beat_entry.addr = {beat_block.by[2] ^ flip, beat_block.by[1], beat_block.bx[6:1]};
-        beat_entry.data = {beat_block.tag, beat_block.by[8:3], beat_block.bx[8:7], beat_block.motion};
       end
     end
 
-    assign push = beat_valid_q && (beat_dest == 2'(source)) && (kept || end_of_ctu);
+    assign push = beat_valid_q && (beat_dest == 2'(source)) && (kept || end_of_ctu) && !(source == 2 && wide);
     assign marker_only = head_valid_q && !head_q.write;
     assign granted = wr_valid[source] && wr_grant[source];
     assign pop = granted || (marker_only && !pending_q[source]);
@@ -208,6 +217,9 @@ module mvb_write
 
     assign wr_valid[source] = head_valid_q && head_q.write;
     assign wr_bank[source] = head_q.bank;
+    if (source == 1) begin : g_upper
+      assign wr_upper = head_q.upper;
+    end
     assign wr_addr[source] = head_q.addr;
     assign wr_data[source] = head_q.data;
 
@@ -367,7 +379,7 @@ module mvb_write
     if (!reset_n)
       lead_valid_q <= 1'b0;
     else
-      lead_valid_q <= beat_valid_q && kept && (beat_dest == DEST_SOURCE1 || beat_dest == DEST_SOURCE2);
+      lead_valid_q <= beat_valid_q && kept && (beat_dest == DEST_SOURCE1 || (beat_dest == DEST_SOURCE2 && !wide));
     lead_source2_q <= beat_dest[1];
     lead_set_q <= beat_block.set;
     lead_row_q <= unit_y[10:4];
@@ -417,7 +429,7 @@ module mvb_write
   assign write_row = {2'b00, lead_row_q} + ((lead_set_q != lead_position_q.set) ? {1'b0, check_rows} : 9'd0);
   assign current_row = check_layer ? base_row : {3'b000, lead_position_q.ctu_row};
   assign current_column = check_layer ? base_column : {3'b000, lead_position_q.ctu_col, 2'b00};
-  assign check_range = (check_layer || check_shape == SHAPE_256X4) ? 6'd0 : cfg.range_blocks;
+  assign check_range = (check_layer || check_shape == SHAPE_256X8) ? 6'd0 : cfg.range_blocks;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -447,7 +459,7 @@ module mvb_write
   assign same_row = (check_distance_q == 11'sd0);
 
   always_comb begin
-    if (check_shape_q == SHAPE_256X4)
+    if (check_shape_q == SHAPE_256X8)
       broken = far_ahead || (next_row && !(check_last_reader_q && ({3'b000, check_bx_q} < check_column_q)));
     else
       broken = far_ahead

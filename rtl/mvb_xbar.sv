@@ -3,6 +3,7 @@
 // with it. The bank's writer takes a cycle without lanes, or wins outright once it has waited
 // WRITER_WAIT cycles. The granted lanes travel with the command and steer the bank's output
 // back to them through two registered AND-OR stages, first within a source and then across.
+// While source 1 is 256x8, its write queue is the writer of source 2's banks as well.
 module mvb_xbar
   import mvb_pkg::*;
 #(
@@ -18,8 +19,10 @@ module mvb_xbar
   output logic [LANES-1:0]                    lane_grant,
   output logic [LANES-1:0][RECORD_BITS-1:0]   lane_record,
 
+  input  logic                                source1_wide,
   input  logic [SOURCES-1:0]                  wr_valid,
   input  logic [SOURCES-1:0][1:0]             wr_bank,
+  input  logic                                wr_upper,
   input  logic [SOURCES-1:0][ADDR_BITS-1:0]   wr_addr,
   input  logic [SOURCES-1:0][RECORD_BITS-1:0] wr_data,
   output logic [SOURCES-1:0]                  wr_grant,
@@ -69,6 +72,35 @@ module mvb_xbar
     end
   end
 
+  // Writer of each bank group. The select is a local copy of the shape bit, which keeps the long wire from
+  // the register file off the request and write data paths.
+  logic                                  wide_q;
+  logic [SOURCES-1:0]                    group_valid;
+  logic [SOURCES-1:0][1:0]               group_bank;
+  logic [SOURCES-1:0]                    group_urgent;
+  logic [SOURCES-1:0][ADDR_BITS-1:0]     group_addr;
+  logic [SOURCES-1:0][RECORD_BITS-1:0]   group_data;
+
+  always_ff @(posedge clk) begin
+    wide_q <= source1_wide;
+  end
+
+  always_comb begin
+    group_valid = wr_valid;
+    group_bank = wr_bank;
+    group_urgent = writer_urgent;
+    group_addr = wr_addr;
+    group_data = wr_data;
+    group_valid[1] = wr_valid[1] & ~wr_upper;
+    if (wide_q) begin
+      group_valid[2] = wr_valid[1] & wr_upper;
+      group_bank[2] = wr_bank[1];
+      group_urgent[2] = writer_urgent[1];
+      group_addr[2] = wr_addr[1];
+      group_data[2] = wr_data[1];
+    end
+  end
+
   // per-bank arbitration
   logic [BANKS-1:0][LANES-1:0]     bank_hit;
   logic [BANKS-1:0][LANES-1:0]     bank_lane_grant;
@@ -86,7 +118,7 @@ module mvb_xbar
       for (int lane = 0; lane < LANES; lane++) begin
         bank_hit[bank][lane] = lane_valid[lane] & (lane_bank[lane] == 4'(bank));
       end
-      writer_hit = wr_valid[bank / BANKS_PER_SOURCE] & (wr_bank[bank / BANKS_PER_SOURCE] == 2'(bank % BANKS_PER_SOURCE));
+      writer_hit = group_valid[bank / BANKS_PER_SOURCE] & (group_bank[bank / BANKS_PER_SOURCE] == 2'(bank % BANKS_PER_SOURCE));
 
       // round-robin from the lane after the last one granted
       found = 1'b0;
@@ -100,7 +132,7 @@ module mvb_xbar
       end
       bank_winner[bank] = winner;
 
-      bank_writer_grant[bank] = writer_hit & (writer_urgent[bank / BANKS_PER_SOURCE] | ~found);
+      bank_writer_grant[bank] = writer_hit & (group_urgent[bank / BANKS_PER_SOURCE] | ~found);
       for (int lane = 0; lane < LANES; lane++) begin
         bank_lane_grant[bank][lane] = bank_hit[bank][lane] & ~bank_writer_grant[bank] & same_addr[lane][winner];
       end
@@ -123,9 +155,10 @@ module mvb_xbar
     for (int bank = 0; bank < BANKS; bank++) begin
       lane_grant = lane_grant | bank_lane_grant[bank];
     end
-    for (int source = 0; source < SOURCES; source++) begin
-      wr_grant[source] = |bank_writer_grant[BANKS_PER_SOURCE*source +: BANKS_PER_SOURCE];
-    end
+    wr_grant[0] = |bank_writer_grant[0 +: BANKS_PER_SOURCE];
+    wr_grant[1] = |bank_writer_grant[BANKS_PER_SOURCE +: BANKS_PER_SOURCE]
+                | (wide_q & (|bank_writer_grant[2*BANKS_PER_SOURCE +: BANKS_PER_SOURCE]));
+    wr_grant[2] = ~wide_q & (|bank_writer_grant[2*BANKS_PER_SOURCE +: BANKS_PER_SOURCE]);
   end
 
   always_ff @(posedge clk) begin
@@ -176,10 +209,10 @@ module mvb_xbar
 
     always_ff @(posedge command_clk) begin
       if (bank_writer_grant[bank])
-        addr_q <= wr_addr[bank / BANKS_PER_SOURCE];
+        addr_q <= group_addr[bank / BANKS_PER_SOURCE];
       else
         addr_q <= lane_addr[bank_winner[bank]];
-      wdata_q <= wr_data[bank / BANKS_PER_SOURCE];
+      wdata_q <= group_data[bank / BANKS_PER_SOURCE];
     end
 
     assign cmd_addr[bank] = addr_q;
