@@ -335,7 +335,6 @@ module mvb_write
   logic             layer_picture_done_q;
   logic [2:1][23:0] layer_x_q;
   logic [2:1][23:0] layer_y_q;
-  logic [2:1][23:0] layer_y_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear)
@@ -347,8 +346,6 @@ module mvb_write
   end
 
   for (genvar source = 1; source <= 2; source++) begin : g_layer
-    assign layer_y_next[source] = layer_y_q[source] + 24'(cfg.sources[source].scale_y);
-
     always_ff @(posedge clk) begin
       if (!reset_n || clear) begin
         layer_x_q[source] <= 24'd128;
@@ -358,7 +355,7 @@ module mvb_write
           layer_x_q[source] <= layer_x_q[source] + 24'(cfg.sources[source].scale_x);
         end else if (!layer_picture_done_q) begin
           layer_x_q[source] <= 24'd128;
-          layer_y_q[source] <= layer_y_next[source];
+          layer_y_q[source] <= layer_y_q[source] + 24'(cfg.sources[source].scale_y);
         end else begin
           layer_x_q[source] <= 24'd128;
           layer_y_q[source] <= 24'd128;
@@ -389,47 +386,41 @@ module mvb_write
 
   // lead rule, first stage
   logic               check_layer;
-  logic               check_shape;
   logic [7:0]         check_rows;
   logic [9:0]         base_row;
-  logic [9:0]         base_row_next;
   logic [11:0]        base_column;
   logic [8:0]         write_row;
   logic [9:0]         current_row;
   logic [11:0]        current_column;
   logic [5:0]         check_range;
+  logic [7:0]         check_width;
 
   logic               check_valid_q;
-  logic               check_shape_q;
   logic signed [10:0] check_distance_q;
   logic [8:0]         check_bx_q;
-  logic [11:0]        check_column_q;
   logic [12:0]        check_same_limit_q;
-  logic [6:0]         check_next_limit_q;
-  logic               check_last_reader_q;
+  logic [7:0]         check_next_limit_q;
 
   always_comb begin
     if (lead_source2_q) begin
       check_layer = (cfg.sources[2].kind == KIND_LAYER);
-      check_shape = cfg.sources[2].shape;
       check_rows = source_rows[2];
       base_row = layer_y_q[2][23:14];
-      base_row_next = layer_y_next[2][23:14];
       base_column = layer_x_q[2][23:12];
     end else begin
       check_layer = (cfg.sources[1].kind == KIND_LAYER);
-      check_shape = cfg.sources[1].shape;
       check_rows = source_rows[1];
       base_row = layer_y_q[1][23:14];
-      base_row_next = layer_y_next[1][23:14];
       base_column = layer_x_q[1][23:12];
     end
   end
 
+  // window width less one, 255 for a 256x8 source 1 and 127 otherwise
+  assign check_width = {wide && !lead_source2_q, 7'h7F};
   assign write_row = {2'b00, lead_row_q} + ((lead_set_q != lead_position_q.set) ? {1'b0, check_rows} : 9'd0);
   assign current_row = check_layer ? base_row : {3'b000, lead_position_q.ctu_row};
   assign current_column = check_layer ? base_column : {3'b000, lead_position_q.ctu_col, 2'b00};
-  assign check_range = (check_layer || check_shape == SHAPE_256X8) ? 6'd0 : cfg.range_blocks;
+  assign check_range = check_layer ? 6'd0 : cfg.range_blocks;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -439,13 +430,10 @@ module mvb_write
   end
 
   always_ff @(posedge clk) begin
-    check_shape_q <= check_shape;
     check_distance_q <= $signed({2'b00, write_row}) - $signed({1'b0, current_row});
     check_bx_q <= lead_bx_q;
-    check_column_q <= current_column;
-    check_same_limit_q <= {1'b0, current_column} + 13'd127 - 13'(check_range);
-    check_next_limit_q <= 7'd127 - 7'(check_range);
-    check_last_reader_q <= !check_layer || (base_row_next != base_row);
+    check_same_limit_q <= {1'b0, current_column} + 13'(check_width) - 13'(check_range);
+    check_next_limit_q <= check_width - 8'(check_range);
   end
 
   // lead rule, second stage
@@ -458,14 +446,9 @@ module mvb_write
   assign next_row = (check_distance_q == 11'sd1);
   assign same_row = (check_distance_q == 11'sd0);
 
-  always_comb begin
-    if (check_shape_q == SHAPE_256X8)
-      broken = far_ahead || (next_row && !(check_last_reader_q && ({3'b000, check_bx_q} < check_column_q)));
-    else
-      broken = far_ahead
-            || (next_row && (check_bx_q > {2'b00, check_next_limit_q}))
-            || (same_row && ({4'b0000, check_bx_q} > check_same_limit_q));
-  end
+  assign broken = far_ahead
+               || (next_row && (check_bx_q > {1'b0, check_next_limit_q}))
+               || (same_row && ({4'b0000, check_bx_q} > check_same_limit_q));
 
   always_ff @(posedge clk) begin
     if (!reset_n)
