@@ -68,16 +68,24 @@ and ``source1_tag`` or ``source2_tag`` for sources 1 and 2. A fetch that the sco
 Memory organization
 -------------------
 
-Each source has four banks, one fakeram_256x128 each, 1,024 records in all. Bank ``4 * s + 2 * by[0] + bx[0]`` holds
-block (bx, by) of source ``s``, so horizontal and vertical neighbours fall into different banks. The window shape is
-set per source (source 0 always uses 128x8).
+Each source has four banks, one fakeram_256x128 each, 1,024 records in all. In the 128x8 shape, bank
+``4 * s + 2 * by[0] + bx[0]`` holds block (bx, by) of source ``s``, so horizontal and vertical neighbours fall into
+different banks. Sources 0 and 2 always use 128x8. Source 1 can use 256x8 instead (``SRC1_CFG`` bit 28), which takes
+the banks of source 2 as well. Its CTU rows then alternate between bank group 1 (banks 4 to 7) and bank group 2
+(banks 8 to 11), and each group holds one CTU row of up to 256 blocks.
 
-================ ============================================ ========================= ==================
-Shape            Address                                      pos_hi                    Use
-================ ============================================ ========================= ==================
-128x8            {by[2] ^ flip, by[1], bx[6:1]}               {by[8:3], bx[8:7]}        views, collocated
-256x4            {by[1], bx[7:1]}                             {by[8:2], bx[8]}          base layers up to 256 blocks wide
-================ ============================================ ========================= ==================
+=====  ==========================================  ==============================  ==================  ================
+Shape  Bank                                        Address                         pos_hi              Use
+=====  ==========================================  ==============================  ==================  ================
+128x8  4 * s + 2 * by[0] + bx[0]                   {by[2] ^ flip, by[1], bx[6:1]}  {by[8:3], bx[8:7]}  collocated
+                                                                                                       picture, views
+                                                                                                       and layers up to
+                                                                                                       128 blocks wide
+256x8  4 + 4 * (by[2] ^ flip) + 2 * by[0] + bx[0]  {by[1], bx[7:1]}                {by[8:3], bx[8:7]}  source 1 only,
+                                                                                                       views and layers
+                                                                                                       up to 256 blocks
+                                                                                                       wide
+=====  ==========================================  ==============================  ==================  ================
 
 ``flip`` is ``set & rows[0]``, where ``rows`` is the source picture's number of CTU rows, ``(height_blocks + 3) >> 2``.
 With an odd number of CTU rows, consecutive pictures (which alternate sets) then place their CTU rows in alternate
@@ -85,9 +93,18 @@ halves of the window across the picture boundary too. Without it, the last CTU r
 of the next share a half, and a reference view that is ahead by one CTU row overwrites blocks that the current view
 still needs (2560x1600 has 25 CTU rows).
 
-A base layer at ratio 2 is read twice per base CTU row (by two enhancement CTU rows), so it uses the 256x4 shape,
-which keeps one whole base CTU row. A base layer wider than 256 blocks (ratio 1.5 at 8K) is outside the supported
-range.
+Both shapes hold two CTU rows of the source. A reference view is read only in the current CTU row, because Locate
+clamps it there, and the second row lets the view's decoder run ahead. A base layer needs both rows. At a layer ratio
+of 1 to 2, an enhancement CTU row maps to 32 to 64 base sample rows, and these often straddle a base CTU row
+boundary. At ratio 2 the last block row of every odd enhancement CTU row maps into the next base CTU row (y = 127
+gives ys = 64), and at ratio 1.5 most enhancement CTU rows span two base CTU rows. So while the current CTU's
+top-left lies in base CTU row ``rc``, the current view still reads row ``rc`` and may already read row ``rc + 1`` at
+the same columns, and the window must hold both. With ``scale_y`` at most 0x4000 (a ratio of 1 or more) no block of
+an enhancement CTU row lies further down than ``rc + 1``.
+
+A view or base layer up to 128 blocks wide uses 128x8, and one of 129 to 256 blocks uses 256x8 on source 1, which
+leaves source 2 without a window (Adzebill-MVB interface, section Fetch request). A source wider than 256 blocks
+(a base layer at ratio 1.5 at 8K) is outside the supported range.
 
 Every simulation uses the project's own model of fakeram_256x128, which overwrites on write, returns the old word on a
 read during a write and gives X while ``ce_in`` is low. The bank output register loads only in the cycle after a read.
@@ -162,22 +179,20 @@ current position's adds ``rows`` of the source picture. With ``d = rw - rc`` and
 Shape                        The write breaks the rule when
 ============================ ===================================================================================
 128x8, view                  d >= 2, or d = 1 and bx > 127 - R, or d = 0 and bx > P + 127 - R
-128x8, layer                 the same with R = 0, in base-layer blocks
-256x4, layer                 d >= 2, or d = 1 unless the current CTU row is the last one that reads the base
-                             row and bx < the current position in base blocks
+256x8, view                  d >= 2, or d = 1 and bx > 255 - R, or d = 0 and bx > P + 255 - R
+layer                        the rule of its shape with R = 0, in base-layer blocks
 ============================ ===================================================================================
 
-For a layer, ``rc`` and ``P`` are the current position mapped into the base layer with ``scale_y`` and ``scale_x``,
-and the current CTU row is the last reader of its base row when the next current CTU row maps to another base row.
-The current view position counts the current view's ``end_of_ctu`` beats, so it does not depend on their
-``unit_x`` and ``unit_y``. For a layer, the position mapped into the base layer is the current CTU's top-left
-corner under the Locate formula, and a 256x4 view uses the 256x4 rule with its own position, as the last reader of
-every row.
-A write that breaks the rule is still made, and is counted in ``COUNT_LEAD``. The fill engine never breaks it: it
-waits instead.
+For a layer, ``rc`` and ``P`` are the current CTU's top-left corner mapped into the base layer under the Locate
+formula. The base layer may then write all of base CTU row ``rc + 1``, which is the lowest row that the current
+enhancement CTU row can read, and nothing below it. The current view position counts the current view's
+``end_of_ctu`` beats, so it does not depend on their ``unit_x`` and ``unit_y``. A write that breaks the rule is still
+made, and is counted in ``COUNT_LEAD``. The fill engine never breaks it: it waits instead.
 
 For example, at 8K with R = 20 the reference view may be at most 107 blocks ahead of the current view within a
-CTU row, and may start the next CTU row only up to column 107.
+CTU row, and may start the next CTU row only up to column 107. At ratio 2 with the current view in CTU (1, 0),
+y = 64 maps to base CTU row 0, so the base layer may write all of base CTU row 1, and a fetch at y = 127 of that CTU
+(base block row 4) is answered once the base layer has written it.
 
 Fetch pipeline
 --------------
