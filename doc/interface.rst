@@ -103,7 +103,9 @@ Bits      Field            Meaning
 71        reserved
 ========= ================ =======================================================================================
 
-A request with source 3 is answered with status absent.
+A request with source 3 is answered with status absent. While source 1 is 256x8 (``SRC1_CFG`` bit 28), source 2 has
+no window, so a request with source 2 is answered absent at once, never held, and a motion write beat for source 2 is
+taken and dropped without a write, a frontier move or a count in ``COUNT_LEAD``.
 
 Fetch response
 --------------
@@ -180,8 +182,8 @@ Address Name              Type Fields
 ======= ================= ==== =================================================================================
 0x00    ID                RO   0x4D564201
 0x01    CUR_GEOM          RW   width_blocks 8:0, height_blocks 24:16 of the current picture
-0x02    SRC1_CFG          RW   width_blocks 8:0, height_blocks 24:16, shape 28 (0 128x8, 1 256x4), kind 29 (0 view, 1 layer)
-0x03    SRC2_CFG          RW   as SRC1_CFG
+0x02    SRC1_CFG          RW   width_blocks 8:0, height_blocks 24:16, shape 28 (0 128x8, 1 256x8), kind 29 (0 view, 1 layer)
+0x03    SRC2_CFG          RW   as SRC1_CFG, but bit 28 is reserved and reads 0 (always 128x8)
 0x04    SRC1_SCALE        RW   scale_x 15:0, scale_y 31:16, unsigned, 14 fraction bits (0x4000 is 1.0)
 0x05    SRC2_SCALE        RW   as SRC1_SCALE
 0x06    RANGE             RW   disparity range R in blocks 5:0, at most 60
