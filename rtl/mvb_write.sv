@@ -191,7 +191,11 @@ module mvb_write
     assign ring_out = head_free && ring_busy;
     assign ring_in = push && !(head_free && !ring_busy);
     assign ring_count_next = ring_count_q + 2'(ring_in) - 2'(ring_out);
-    assign queue_room[source] = (ring_count_next == 2'd0);
+
+    // Room is ring_count_next == 0, written out from the present count so that the late writer grant (through
+    // head_free) passes only one gate on its way to mw_ready.
+    assign queue_room[source] = (ring_count_q == 2'd0 && !push)
+                             || (head_free && (ring_count_q == 2'd0 || (ring_count_q == 2'd1 && !push)));
     assign queue_empty[source] = !head_valid_q;
 
     always_ff @(posedge clk) begin
