@@ -141,9 +141,9 @@ Rules the decoder top must keep
   absent.
 - Program a picture set only while it is not armed, and arm it before the first fetch or motion write that names
   it. The block clears ``armed`` when the current view leaves the set's picture.
-- Keep the disparity range at 60 blocks or less, and every reference view and base layer at 256 blocks wide or less.
-  A view or base layer wider than 128 blocks must be source 1 with the 256x8 shape (``SRC1_CFG`` bit 28), and
-  source 2 then has no window. Keep base layers at a ratio of 1 or more (``scale_y`` at most 0x4000).
+- Keep the disparity range at 60 blocks or less, and base layers at 256 blocks wide or less. A base layer wider
+  than 128 blocks must be source 1 with the 256x8 shape (``SRC1_CFG`` bit 28), and source 2 then has no window.
+  Keep base layers at a ratio of 1 or more (``scale_y`` at most 0x4000).
 - Run BIST only with the block otherwise quiet enough to drain: BIST lowers every functional ready until it ends.
 
 Scan

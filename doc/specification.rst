@@ -78,11 +78,12 @@ the banks of source 2 as well. Its CTU rows then alternate between bank group 1 
 Shape  Bank                                        Address                         pos_hi              Use
 =====  ==========================================  ==============================  ==================  ================
 128x8  4 * s + 2 * by[0] + bx[0]                   {by[2] ^ flip, by[1], bx[6:1]}  {by[8:3], bx[8:7]}  collocated
-                                                                                                       picture, views
-                                                                                                       and layers up to
-                                                                                                       128 blocks wide
+                                                                                                       picture, any
+                                                                                                       view, layers up
+                                                                                                       to 128 blocks
+                                                                                                       wide
 256x8  4 + 4 * (by[2] ^ flip) + 2 * by[0] + bx[0]  {by[1], bx[7:1]}                {by[8:3], bx[8:7]}  source 1 only,
-                                                                                                       views and layers
+                                                                                                       any view, layers
                                                                                                        up to 256 blocks
                                                                                                        wide
 =====  ==========================================  ==============================  ==================  ================
@@ -102,9 +103,10 @@ top-left lies in base CTU row ``rc``, the current view still reads row ``rc`` an
 the same columns, and the window must hold both. With ``scale_y`` at most 0x4000 (a ratio of 1 or more) no block of
 an enhancement CTU row lies further down than ``rc + 1``.
 
-A view or base layer up to 128 blocks wide uses 128x8, and one of 129 to 256 blocks uses 256x8 on source 1, which
-leaves source 2 without a window (Adzebill-MVB interface, section Fetch request). A source wider than 256 blocks
-(a base layer at ratio 1.5 at 8K) is outside the supported range.
+A view can use either shape at any width, and 256x8 lets its decoder run further ahead. A base layer up to 128 blocks
+wide uses 128x8, and one of 129 to 256 blocks uses 256x8 on source 1, which leaves source 2 without a window
+(Adzebill-MVB interface, section Fetch request). A base layer wider than 256 blocks (ratio 1.5 at 8K) is outside
+the supported range.
 
 Every simulation uses the project's own model of fakeram_256x128, which overwrites on write, returns the old word on a
 read during a write and gives X while ``ce_in`` is low. The bank output register loads only in the cycle after a read.
