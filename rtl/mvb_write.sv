@@ -3,6 +3,7 @@
 // Sources 1 and 2 have an in-order write queue each, whose head drives the writer port, and an end_of_ctu beat
 // queues a marker that advances the frontier two cycles after the CTU's last grant. Current-view records go to the
 // spill queue, and current-view end_of_ctu beats move the position that every write is checked against.
+// While source 1 is 256x8 its queue also writes the banks of source 2, and beats for source 2 are dropped.
 module mvb_write
   import mvb_pkg::*;
 (
@@ -23,6 +24,7 @@ module mvb_write
 
   output logic [2:1]                  wr_valid,
   output logic [2:1][1:0]             wr_bank,
+  output logic                        wr_upper,
   output logic [2:1][ADDR_BITS-1:0]   wr_addr,
   output logic [2:1][RECORD_BITS-1:0] wr_data,
   input  logic [2:1]                  wr_grant,
@@ -58,6 +60,7 @@ module mvb_write
   typedef struct packed {
     logic                   write;
     logic                   marker;
+    logic                   upper;
     logic [1:0]             bank;
     logic [ADDR_BITS-1:0]   addr;
     logic [RECORD_BITS-1:0] data;
@@ -105,9 +108,12 @@ module mvb_write
   assign beat_block.motion = beat_q[MW_MOTION +: MOTION_BITS];
 
   // static picture sizes in CTUs
+  logic            wide;
   logic [2:1][7:0] source_rows;
   logic [7:0]      current_cols;
   logic [7:0]      current_rows;
+
+  assign wide = (cfg.sources[1].shape == SHAPE_256X8);
 
   always_ff @(posedge clk) begin
     for (int source = 1; source <= 2; source++)
@@ -135,7 +141,9 @@ module mvb_write
 
   for (genvar source = 1; source <= 2; source++) begin : g_source
     entry_t    beat_entry;
+    // verilator lint_off UNUSEDSIGNAL
     entry_t    head_q;
+    // verilator lint_on UNUSEDSIGNAL
     entry_t    ring_q [2];
     logic      head_valid_q;
     logic [1:0] ring_count_q;
@@ -159,20 +167,21 @@ module mvb_write
     assign beat_entry.write = kept;
     assign beat_entry.marker = end_of_ctu;
     assign beat_entry.bank = {beat_block.by[0], beat_block.bx[0]};
+    assign beat_entry.data = {beat_block.tag, beat_block.by[8:3], beat_block.bx[8:7], beat_block.motion};
     assign beat_entry.ctu_row = beat_block.by[8:2];
     assign beat_entry.ctu_col = beat_block.bx[8:2];
 
     always_comb begin
-      if (cfg.sources[source].shape == SHAPE_256X4) begin
+      if (source == 1 && wide) begin
+        beat_entry.upper = beat_block.by[2] ^ flip;
         beat_entry.addr = {beat_block.by[1], beat_block.bx[7:1]};
-        beat_entry.data = {beat_block.tag, beat_block.by[8:2], beat_block.bx[8], beat_block.motion};
       end else begin
+        beat_entry.upper = 1'b0;
         beat_entry.addr = {beat_block.by[2] ^ flip, beat_block.by[1], beat_block.bx[6:1]};
-        beat_entry.data = {beat_block.tag, beat_block.by[8:3], beat_block.bx[8:7], beat_block.motion};
       end
     end
 
-    assign push = beat_valid_q && (beat_dest == 2'(source)) && (kept || end_of_ctu);
+    assign push = beat_valid_q && (beat_dest == 2'(source)) && (kept || end_of_ctu) && !(source == 2 && wide);
     assign marker_only = head_valid_q && !head_q.write;
     assign granted = wr_valid[source] && wr_grant[source];
     assign pop = granted || (marker_only && !pending_q[source]);
@@ -182,7 +191,11 @@ module mvb_write
     assign ring_out = head_free && ring_busy;
     assign ring_in = push && !(head_free && !ring_busy);
     assign ring_count_next = ring_count_q + 2'(ring_in) - 2'(ring_out);
-    assign queue_room[source] = (ring_count_next == 2'd0);
+
+    // Room is ring_count_next == 0, written out from the present count so that the late writer grant (through
+    // head_free) passes only one gate on its way to mw_ready.
+    assign queue_room[source] = (ring_count_q == 2'd0 && !push)
+                             || (head_free && (ring_count_q == 2'd0 || (ring_count_q == 2'd1 && !push)));
     assign queue_empty[source] = !head_valid_q;
 
     always_ff @(posedge clk) begin
@@ -208,6 +221,9 @@ module mvb_write
 
     assign wr_valid[source] = head_valid_q && head_q.write;
     assign wr_bank[source] = head_q.bank;
+    if (source == 1) begin : g_upper
+      assign wr_upper = head_q.upper;
+    end
     assign wr_addr[source] = head_q.addr;
     assign wr_data[source] = head_q.data;
 
@@ -323,7 +339,6 @@ module mvb_write
   logic             layer_picture_done_q;
   logic [2:1][23:0] layer_x_q;
   logic [2:1][23:0] layer_y_q;
-  logic [2:1][23:0] layer_y_next;
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear)
@@ -335,8 +350,6 @@ module mvb_write
   end
 
   for (genvar source = 1; source <= 2; source++) begin : g_layer
-    assign layer_y_next[source] = layer_y_q[source] + 24'(cfg.sources[source].scale_y);
-
     always_ff @(posedge clk) begin
       if (!reset_n || clear) begin
         layer_x_q[source] <= 24'd128;
@@ -346,7 +359,7 @@ module mvb_write
           layer_x_q[source] <= layer_x_q[source] + 24'(cfg.sources[source].scale_x);
         end else if (!layer_picture_done_q) begin
           layer_x_q[source] <= 24'd128;
-          layer_y_q[source] <= layer_y_next[source];
+          layer_y_q[source] <= layer_y_q[source] + 24'(cfg.sources[source].scale_y);
         end else begin
           layer_x_q[source] <= 24'd128;
           layer_y_q[source] <= 24'd128;
@@ -367,7 +380,7 @@ module mvb_write
     if (!reset_n)
       lead_valid_q <= 1'b0;
     else
-      lead_valid_q <= beat_valid_q && kept && (beat_dest == DEST_SOURCE1 || beat_dest == DEST_SOURCE2);
+      lead_valid_q <= beat_valid_q && kept && (beat_dest == DEST_SOURCE1 || (beat_dest == DEST_SOURCE2 && !wide));
     lead_source2_q <= beat_dest[1];
     lead_set_q <= beat_block.set;
     lead_row_q <= unit_y[10:4];
@@ -377,47 +390,41 @@ module mvb_write
 
   // lead rule, first stage
   logic               check_layer;
-  logic               check_shape;
   logic [7:0]         check_rows;
   logic [9:0]         base_row;
-  logic [9:0]         base_row_next;
   logic [11:0]        base_column;
   logic [8:0]         write_row;
   logic [9:0]         current_row;
   logic [11:0]        current_column;
   logic [5:0]         check_range;
+  logic [7:0]         check_width;
 
   logic               check_valid_q;
-  logic               check_shape_q;
   logic signed [10:0] check_distance_q;
   logic [8:0]         check_bx_q;
-  logic [11:0]        check_column_q;
   logic [12:0]        check_same_limit_q;
-  logic [6:0]         check_next_limit_q;
-  logic               check_last_reader_q;
+  logic [7:0]         check_next_limit_q;
 
   always_comb begin
     if (lead_source2_q) begin
       check_layer = (cfg.sources[2].kind == KIND_LAYER);
-      check_shape = cfg.sources[2].shape;
       check_rows = source_rows[2];
       base_row = layer_y_q[2][23:14];
-      base_row_next = layer_y_next[2][23:14];
       base_column = layer_x_q[2][23:12];
     end else begin
       check_layer = (cfg.sources[1].kind == KIND_LAYER);
-      check_shape = cfg.sources[1].shape;
       check_rows = source_rows[1];
       base_row = layer_y_q[1][23:14];
-      base_row_next = layer_y_next[1][23:14];
       base_column = layer_x_q[1][23:12];
     end
   end
 
+  // window width less one, 255 for a 256x8 source 1 and 127 otherwise
+  assign check_width = {wide && !lead_source2_q, 7'h7F};
   assign write_row = {2'b00, lead_row_q} + ((lead_set_q != lead_position_q.set) ? {1'b0, check_rows} : 9'd0);
   assign current_row = check_layer ? base_row : {3'b000, lead_position_q.ctu_row};
   assign current_column = check_layer ? base_column : {3'b000, lead_position_q.ctu_col, 2'b00};
-  assign check_range = (check_layer || check_shape == SHAPE_256X4) ? 6'd0 : cfg.range_blocks;
+  assign check_range = check_layer ? 6'd0 : cfg.range_blocks;
 
   always_ff @(posedge clk) begin
     if (!reset_n)
@@ -427,13 +434,10 @@ module mvb_write
   end
 
   always_ff @(posedge clk) begin
-    check_shape_q <= check_shape;
     check_distance_q <= $signed({2'b00, write_row}) - $signed({1'b0, current_row});
     check_bx_q <= lead_bx_q;
-    check_column_q <= current_column;
-    check_same_limit_q <= {1'b0, current_column} + 13'd127 - 13'(check_range);
-    check_next_limit_q <= 7'd127 - 7'(check_range);
-    check_last_reader_q <= !check_layer || (base_row_next != base_row);
+    check_same_limit_q <= {1'b0, current_column} + 13'(check_width) - 13'(check_range);
+    check_next_limit_q <= check_width - 8'(check_range);
   end
 
   // lead rule, second stage
@@ -446,14 +450,9 @@ module mvb_write
   assign next_row = (check_distance_q == 11'sd1);
   assign same_row = (check_distance_q == 11'sd0);
 
-  always_comb begin
-    if (check_shape_q == SHAPE_256X4)
-      broken = far_ahead || (next_row && !(check_last_reader_q && ({3'b000, check_bx_q} < check_column_q)));
-    else
-      broken = far_ahead
-            || (next_row && (check_bx_q > {2'b00, check_next_limit_q}))
-            || (same_row && ({4'b0000, check_bx_q} > check_same_limit_q));
-  end
+  assign broken = far_ahead
+               || (next_row && (check_bx_q > {1'b0, check_next_limit_q}))
+               || (same_row && ({4'b0000, check_bx_q} > check_same_limit_q));
 
   always_ff @(posedge clk) begin
     if (!reset_n)
