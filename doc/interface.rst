@@ -246,11 +246,13 @@ edge after ``rst_n`` falls until the core has left reset, because the core reset
 through a synchronizer.
 
 ``rst_n`` alone clears the whole core domain: lanes, queues, frontiers, position, fill state, registers and
-counters. The window contents are kept but no longer trusted (``windows_empty`` is 1). A register access that is in
-flight is started again and completed once after the reset ends, provided the master still holds ``csr_req``.
-The register port sees the core reset only through a synchronizer, so an access whose ``csr_ack`` rises before the
-second ``csr_clk`` edge after ``rst_n`` falls was completed before the reset: it is not repeated, and the reset
-clears what it wrote like any other register contents.
+counters. The window contents are kept but no longer trusted (``windows_empty`` is 1). The register port sees the
+core reset only through a synchronizer, so an access whose ``csr_ack`` rises before the second ``csr_clk`` edge after
+``rst_n`` falls was completed before the reset. It is not repeated, and the reset clears what it wrote like any other
+register contents. If the master still holds ``csr_req`` when the core leaves reset, ``csr_ack`` stays low until the
+master lowers it, and the next access starts at the next rise of ``csr_req``. Any other access in flight is started
+again and completed once after the core has left reset, provided the master still holds ``csr_req``. In either case
+``csr_ack`` does not rise while ``csr_req`` is low.
 
 ``csr_rst_n`` alone clears the register port and the core half of the bridge. The core keeps running and keeps every
 register value. An access that had not yet been acknowledged is dropped; a write that had reached the core before

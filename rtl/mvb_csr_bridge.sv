@@ -2,7 +2,8 @@
 // The csr half holds the access and raises a request level, the core half makes exactly one register access
 // and answers with an acknowledge level, and both levels return to zero after the master drops csr_req.
 // Each half is cleared by its own synchronized reset and by a synchronized copy of the other one, so an access
-// cut by the core reset is started again by the csr half once that reset ends.
+// cut by the core reset is started again by the csr half once that reset ends, unless the master has already
+// seen its acknowledge. The csr half keeps that fact through the core reset.
 
 module mvb_csr_bridge (
   input  logic        csr_clk,
@@ -64,12 +65,13 @@ module mvb_csr_bridge (
   logic [31:0] wdata_hold;
   logic        request_q;
   logic        csr_ack_q;
+  logic        acknowledged_q;
   logic        csr_start;
   logic        csr_capture;
   logic [31:0] rdata_hold;
 
   // Start only once the core half has returned to zero from the previous access.
-  assign csr_start = !request_q && !csr_ack_q && csr_req_q && !ack_csr;
+  assign csr_start = !request_q && !csr_ack_q && !acknowledged_q && csr_req_q && !ack_csr;
   assign csr_capture = request_q && !csr_ack_q && ack_csr;
 
   always_ff @(posedge csr_clk) begin
@@ -92,6 +94,17 @@ module mvb_csr_bridge (
         request_q <= 1'b0;
         csr_ack_q <= 1'b0;
       end
+    end
+  end
+
+  // The acknowledge is noted from the gated csr_ack and kept while the csr_req pin stays high, since the core
+  // reset copy holds csr_req_q low. An acknowledge raised at the edge where that copy falls is never seen, so
+  // its access is started again.
+  always_ff @(posedge csr_clk) begin
+    if (!csr_reset_n) begin
+      acknowledged_q <= 1'b0;
+    end else begin
+      acknowledged_q <= (acknowledged_q || csr_ack) && csr_req;
     end
   end
 
