@@ -135,9 +135,29 @@ module mvb_fill
     end
   end
 
+  // A pass keeps its own copy of the set's tags, because software may program the set for a later picture as
+  // soon as the block clears its armed bit, while the pass still writes what it has read.
+  logic [TAG_BITS-1:0] pass_current_tag_q;
+  logic [TAG_BITS-1:0] pass_col_tag_q;
+
   always_ff @(posedge clk) begin
-    if (fill_start)
+    if (fill_start) begin
       pass_set_q <= next_set_q;
+      pass_current_tag_q <= cfg.sets[next_set_q].current_tag;
+      pass_col_tag_q <= cfg.sets[next_set_q].col_tag;
+    end
+  end
+
+  // Current view's copy of each set. A copy follows its set only while the current view is in the set's picture,
+  // so spill beats of a picture that has ended keep its spill area after the set has been programmed for a later
+  // picture. Reset loads both, so the copy of a set not yet visited is never unknown.
+  logic [1:0][23:0] view_spill_base_q;
+
+  always_ff @(posedge clk) begin
+    for (int set = 0; set < 2; set++) begin
+      if (position.set == 1'(set) || !reset_n)
+        view_spill_base_q[set] <= cfg.sets[set].spill_base[31:8];
+    end
   end
 
   // request queue
@@ -310,7 +330,7 @@ module mvb_fill
   assign wr_valid = read_valid_q[0] && write_inside;
   assign wr_bank = {write_by[0], write_bx[0]};
   assign wr_addr = {write_by[2] ^ flip, write_by[1], write_bx[6:1]};
-  assign wr_data = {cfg.sets[pass_set_q].col_tag, write_by[8:3], write_bx[8:7], write_motion};
+  assign wr_data = {pass_col_tag_q, write_by[8:3], write_bx[8:7], write_motion};
 
   // blocks outside the picture are stepped over without a bank access
   assign write_step = read_valid_q[0] && (!write_inside || wr_grant);
@@ -362,7 +382,7 @@ module mvb_fill
     end
 
     if (advance_wait_q)
-      frontier_update <= '{valid: 1'b1, tag: cfg.sets[pass_set_q].current_tag, ctu_row: advance_row_q, ctu_col: advance_col_q};
+      frontier_update <= '{valid: 1'b1, tag: pass_current_tag_q, ctu_row: advance_row_q, ctu_col: advance_col_q};
     else if (empty_pass)
       frontier_update <= '{valid: 1'b1, tag: cfg.sets[next_set_q].current_tag, ctu_row: last_row, ctu_col: last_col};
   end
@@ -388,7 +408,7 @@ module mvb_fill
     spill_product_low_q <= spill_ctu_row * ctu_cols_q[3:0] + 12'(spill_ctu_col);
     spill_product_high_q <= spill_ctu_row * ctu_cols_q[7:4];
     spill_key_b_q <= spill_key_a_q;
-    spill_base_q <= cfg.sets[spill_key_a_q[14]].spill_base[31:8] + 24'(spill_product_low_q)
+    spill_base_q <= view_spill_base_q[spill_key_a_q[14]] + 24'(spill_product_low_q)
                   + {9'd0, spill_product_high_q, 4'd0};
     spill_outside_q[0] <= ({1'b0, spill_key_a_q[6:0], 2'd1} >= {1'b0, cfg.current_width_blocks});
     spill_outside_q[1] <= ({1'b0, spill_key_a_q[6:0], 2'd3} >= {1'b0, cfg.current_width_blocks});
