@@ -1,8 +1,9 @@
 // Fill and spill engine on the memory hub.
 // A fill pass reads one collocated picture from the hub in CTU raster order and writes its records into source 0's
-// window. A CTU that would break the lead rule against the current view position is not read until the position
-// has moved on, and each finished CTU advances source 0's frontier two cycles after its last grant. Current-view
-// records from the write unit are paired into 256-bit beats and written to the spill area ahead of any fill read.
+// window. A CTU that would break the lead rule against the current view position, or that the block has not yet
+// spilled itself, is not read until the position or the spill frontier has moved on, and each finished CTU
+// advances source 0's frontier two cycles after its last grant. Current-view records from the write unit are
+// paired into 256-bit beats and written to the spill area ahead of any fill read.
 module mvb_fill
   import mvb_pkg::*;
 (
@@ -149,14 +150,17 @@ module mvb_fill
   end
 
   // Current view's copy of each set. A copy follows its set only while the current view is in the set's picture,
-  // so spill beats of a picture that has ended keep its spill area after the set has been programmed for a later
-  // picture. Reset loads both, so the copy of a set not yet visited is never unknown.
-  logic [1:0][23:0] view_spill_base_q;
+  // so spill beats and the spill frontier of a picture that has ended keep its values after the set has been
+  // programmed for a later picture. Reset loads both, so the copy of a set not yet visited is never unknown.
+  logic [1:0][TAG_BITS-1:0] view_tag_q;
+  logic [1:0][23:0]         view_spill_base_q;
 
   always_ff @(posedge clk) begin
     for (int set = 0; set < 2; set++) begin
-      if (position.set == 1'(set) || !reset_n)
+      if (position.set == 1'(set) || !reset_n) begin
+        view_tag_q[set] <= cfg.sets[set].current_tag;
         view_spill_base_q[set] <= cfg.sets[set].spill_base[31:8];
+      end
     end
   end
 
@@ -234,12 +238,14 @@ module mvb_fill
   logic [8:0]       fill_row;
   logic signed [9:0] lead_distance;
   logic             lead_ok;
+  logic             spill_wait;
 
   assign fill_row = {2'b00, read_row_q} + ((pass_set_q != position.set) ? {1'b0, ctu_rows_q} : 9'd0);
   assign lead_distance = $signed({1'b0, fill_row}) - $signed({3'b000, position.ctu_row});
-  assign lead_ok = (lead_distance < 10'sd0)
-                || ((lead_distance == 10'sd0) && ({1'b0, read_col_q} <= {1'b0, position.ctu_col} + 8'd31))
-                || ((lead_distance == 10'sd1) && (read_col_q <= 7'd31));
+  assign lead_ok = !spill_wait
+                && ((lead_distance < 10'sd0)
+                 || ((lead_distance == 10'sd0) && ({1'b0, read_col_q} <= {1'b0, position.ctu_col} + 8'd31))
+                 || ((lead_distance == 10'sd1) && (read_col_q <= 7'd31)));
 
   always_ff @(posedge clk) begin
     lead_ok_q <= lead_ok;
@@ -479,6 +485,81 @@ module mvb_fill
   assign hub_req_write = request_q[0].write;
   assign hub_req_addr = {request_q[0].addr, 5'b00000};
   assign hub_req_wdata = request_q[0].data;
+
+  // Spill frontier. While no record of a completed CTU is left at the spill head, the position is sampled with
+  // the number of hub requests queued ahead of the later records. Once the hub has taken those, the sample
+  // becomes the frontier: every current-view CTU before it has been spilled. A frontier or sample from the last
+  // picture of the set that the current view enters is dropped, since it no longer says where that set stands.
+  logic       head_clear;
+  logic       picture_turn;
+  logic       view_set_q;
+  logic       sample_busy_q;
+  logic       popped_q;
+  logic [1:0] sample_ahead_q;
+  position_t  sample_q;
+  logic       sample_stale;
+  logic       sample_done;
+  logic       spilled_valid_q;
+  position_t  spilled_q;
+
+  assign head_clear = !spill_valid || (spill_key == position);
+  assign picture_turn = (view_set_q != position.set);
+  assign sample_stale = picture_turn && (sample_q.set == position.set);
+  assign sample_done = sample_busy_q && (sample_ahead_q == 2'd0) && !sample_stale;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n || clear) begin
+      view_set_q <= 1'b0;
+      sample_busy_q <= 1'b0;
+      spilled_valid_q <= 1'b0;
+    end else begin
+      view_set_q <= position.set;
+
+      if (sample_busy_q)
+        sample_busy_q <= (sample_ahead_q != 2'd0) && !sample_stale;
+      else
+        sample_busy_q <= head_clear;
+
+      if (sample_done)
+        spilled_valid_q <= 1'b1;
+      else if (picture_turn && spilled_q.set == position.set)
+        spilled_valid_q <= 1'b0;
+    end
+  end
+
+  // Pops are counted a cycle late, which keeps hub_req_ready on the queue head alone.
+  always_ff @(posedge clk) begin
+    popped_q <= request_pop;
+
+    if (!sample_busy_q) begin
+      sample_q <= position;
+      sample_ahead_q <= {request_valid_q[1], request_valid_q[0] ^ request_valid_q[1]};
+    end else if (popped_q) begin
+      sample_ahead_q <= sample_ahead_q - 2'd1;
+    end
+
+    if (sample_done)
+      spilled_q <= sample_q;
+  end
+
+  // A pass reads a CTU of the picture that the current view is in, or of the one it has left, only once the CTU
+  // is behind the spill frontier. The read then follows the CTU's spill writes through the hub's request order.
+  logic [1:0] tag_match;
+  logic       match_now;
+  logic       match_left;
+  logic       spilled_here;
+  logic       spilled_before;
+
+  for (genvar set = 0; set < 2; set++) begin : g_tag_match
+    assign tag_match[set] = (pass_col_tag_q == view_tag_q[set]);
+  end
+
+  assign match_now = tag_match[position.set];
+  assign match_left = tag_match[!position.set];
+  assign spilled_here = spilled_valid_q && (spilled_q.set == position.set);
+  assign spilled_before = ({read_row_q, read_col_q} < {spilled_q.ctu_row, spilled_q.ctu_col});
+  assign spill_wait = (match_now && !(spilled_here && spilled_before))
+                   || (match_left && !spilled_here && !(spilled_valid_q && spilled_before));
 
   // A record held for its pair does not count, because it touches neither the hub nor the banks until its
   // partner arrives.
