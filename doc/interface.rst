@@ -158,6 +158,10 @@ of a partial CTU that lie outside the picture. Inside a CTU the record of block 
 the even index in bits 127:0. Read responses come back in request order, and ``hub_rsp_ready`` is high whenever the
 fill engine has room for the beat. A spilled beat whose odd record lies outside the picture carries zero there.
 
+The hub must answer a read with the data of every write that it took before the read, even one taken in the
+cycle just before it. The block reads back a collocated picture that it may still be spilling, and it orders that
+read only by sending it after the spill writes.
+
 The hub port belongs to the core clock domain and is reset by ``rst_n``: the hub must drop every read it owes when
 ``rst_n`` is asserted.
 

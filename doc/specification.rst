@@ -110,8 +110,8 @@ Frontiers
 
 Each source has a frontier: the tag and CTU (row, column) of the last CTU whose records are all in the SRAM. For
 sources 1 and 2 the tag is the source picture's. For source 0 it is the tag of the current picture that the fill
-pass serves (``current_tag`` of its set), because a collocated picture can be read by several current pictures, and
-in any order.
+pass serves (``current_tag`` of its set, as the pass took it when it started), because a collocated picture can be
+read by several current pictures, and in any order.
 
 A writer advances its frontier with a marker that follows the CTU's last record through its in-order write queue. The
 marker takes effect two cycles after the last record is granted, when that write reaches the SRAM, never from the
@@ -124,6 +124,12 @@ A fetch that is not ready waits in its lane's stage 4 and is tested again each c
 lane wait too. When it has waited ``LATE_LIMIT`` cycles it leaves in the next cycle with status late, so a stalled
 upstream decoder cannot hang a lane. A ``LATE_LIMIT`` of zero never releases a fetch late.
 
+The current view has a spill frontier as well, which no fetch reads. It holds the tag and CTU (row, column) of the
+last current-view CTU all of whose spill beats the hub has taken (``hub_req_valid`` and ``hub_req_ready`` high),
+and whether that CTU is the last of its picture. The tag is ``current_tag`` of the picture's set, kept from the time
+the current view was in that picture. The spill frontier can trail the hub by a few cycles, but it never runs ahead
+of it. ``rst_n`` and the end of BIST make it invalid.
+
 Fill engine
 ~~~~~~~~~~~
 
@@ -133,16 +139,32 @@ collocated tag and the block's ``pos_hi``. It starts the pass for a set only whe
 pass is complete. A set without ``fill_enable`` makes its pass empty. The fill engine keeps to the lead rule below
 with R = 0, counting rows across the picture boundary as the current view does.
 
+A pass takes ``fill_enable``, ``col_base``, ``current_tag`` and ``col_tag`` of its set when it starts and uses
+these copies until it ends, never the registers. Software may program a set as soon as the block has cleared its
+``armed`` bit, while a pass of the old picture can still be writing what it has read.
+
 The current view's kept records go to the spill queue and are written to the hub at ``spill_base`` of their set,
-two records per beat. Spill has priority over fill reads, so ``mw_ready`` never waits for a fetch.
+two records per beat. Spill has priority over fill reads, so ``mw_ready`` never waits for a fetch. The spill engine
+keeps its own copy of each set's ``spill_base`` and ``current_tag``, which follows the registers only while the
+current view is in that set's picture. The beats of a picture that has ended therefore go to its own spill area,
+even when they are still queued behind a stalled hub after software has programmed the set for a later picture.
+
+The fill engine does not read the collocated picture ahead of the block's own spill of it. A read of collocated CTU
+(r, c) for a pass whose ``col_tag`` is T waits while T is the tag of the picture that the current view is in, or of
+the picture it has left while spill beats of it are still owed, and the spill frontier is not at tag T at or after
+(r, c) in raster order. The read then enters the hub's in-order request port behind every spill write of that CTU,
+and the hub answers it with their data (Adzebill-MVB interface, section Memory hub). This holds whatever the number
+of CTU rows, and the lead rule applies as well. For example, with pictures of one CTU row, the pass of picture 1
+whose collocated picture is picture 0 may start while the current view is still in picture 0, but it reads
+collocated CTU (0, 2) only after the hub has taken the last spill beat of picture 0's CTU (0, 2).
 
 A fill pass ends when the current view leaves its picture, whether it is running or has not yet started, so a
 re-armed set is never filled ahead of the other set's pass. Each set is filled once per arming, so the fill engine never refills a set that is still armed from its last
 pass. A pass whose set is disarmed before it ends (the current view has overtaken the fill) stops reading, writes
 what it has already read and leaves the unfinished CTU's frontier where it was. An empty pass moves the frontier to
-the picture's last CTU one cycle after it starts. The fill engine checks the lead rule once per CTU, before the CTU's
-first read, and keeps at most two hub reads outstanding. That is enough to keep a collocated CTU (8 beats) ahead of
-every current-view CTU (256 beats).
+the picture's last CTU one cycle after it starts. The fill engine checks the lead rule and the spill frontier once
+per CTU, before the CTU's first read, and keeps at most two hub reads outstanding. That is enough to keep a
+collocated CTU (8 beats) ahead of every current-view CTU (256 beats).
 
 Queues are short because the writers are slow. Only one beat in 16 is kept, so the write queue of each source and
 the spill queue hold three entries, and ``mw_ready`` falls when a queue would hold two or more after the edge. The
