@@ -167,6 +167,10 @@ fill engine has room for the beat. A spilled beat whose odd record lies outside 
 A spilled record carries its beat's tag and its ``pos_hi`` of the 128x8 shape in bits 127:113, and the fill engine
 ignores those bits of what it reads.
 
+The hub must answer a read with the data of every write that it took before the read, even one taken in the
+cycle just before it. The block reads back a collocated picture that it may still be spilling, and it orders that
+read only by sending it after the spill writes.
+
 The hub port belongs to the core clock domain and is reset by ``rst_n``: the hub must drop every read it owes when
 ``rst_n`` is asserted.
 
