@@ -369,10 +369,11 @@ cut, because their synchronizers tolerate any phase but the held data must settl
 
 ``clk`` has one tree. The SRAM clock pins are taken off the macro tree and hung on the register tree. A macro input
 needs 50 ps of hold at every corner plus 10% derate and 8 ps uncertainty, against a flop's 28 ps clock-to-output at
-FF, so each macro's clock is scheduled early against the flops that launch into it, as far as the skew allows: no
-more than 42 ps before the latest flop at SS on the tree stage's estimate (routing moved the macros up to 14 ps
-earlier against the flops on the first routed layouts of this tree). The hold its inputs still need is met with the kit's hold cells. SLVT is
-kept to at most 32% of cells, and flops are LVT.
+FF. The derate applies to the macro's setup and hold checks as well as to its arcs, so both checks read 55 ps. Each
+macro's clock is scheduled early against the flops that launch into it, as far as the skew allows: no more than 42 ps
+before the latest flop at SS on the tree stage's estimate (routing moved the macros up to 14 ps earlier against the
+flops on the first routed layouts of this tree). The hold its inputs still need is met with the kit's hold cells. SLVT
+is kept to at most 32% of cells, and flops are LVT.
 The tree stage builds the clock network from SLVT buffers and clock gates, because they give the tree less insertion
 delay and skew at SS and the network is a small share of the cells. Only a leaf driver that must slow an early leaf
 may take one of the slower steps below the smallest SLVT size, RVT ``ICGx1`` and RVT or LVT ``BUFx2``.
