@@ -261,33 +261,31 @@ give 11 fetches in 12 cycles.
 Size
 ----
 
-The first synthesis of the full RTL (``make synth``, Yosys with ASAP7 LVT, RVT and SLVT at SS) gave these counts.
+The requirements plan about 50,000 cells plus the macros, and sign-off allows 1.5 times that, 75,000. Synthesis of the
+present RTL (``make synth``, Yosys with ASAP7 LVT, RVT and SLVT at SS, run repair-1) gives 88,859 cells, so the size
+is a miss by 13,859 cells.
 
 ================== ========= ======== =========== ==============================================
 Unit               Copies    Cells    Area um2    Notes
 ================== ========= ======== =========== ==============================================
-``mvb_lane``       3         41,678   5,829       eight multipliers each, 12-entry queue
-``mvb_xbar``       1         10,655   1,667       command, return-1 and return-2 registers
+``mvb_lane``       3         46,397   6,450       eight multipliers each, 12-entry queue
+``mvb_xbar``       1         10,908   1,686       command, return-1 and return-2 registers
 ``mvb_bank``       12        10,116   17,923      includes the twelve macros (16,854 um2)
-``mvb_write``      1         8,422    1,119       lead rule with its layer mapping
-``mvb_fill``       1         7,219    1,001
-``mvb_scoreboard`` 1         469      63
-``mvb_regs``       1         2,331    360         counters and two picture sets
-``mvb_csr_bridge`` 1         650      94
-``mvb_bist``       1         285      45          comparators sit in the bank slices
-Total                        81,833   28,104      SLVT 12.3% of cells
+``mvb_write``      1         8,869    1,177       lead rule with its layer mapping
+``mvb_fill``       1         8,096    1,103       fill and spill, with their frontiers
+``mvb_scoreboard`` 1         484      65
+``mvb_regs``       1         2,903    360         counters and two picture sets
+``mvb_csr_bridge`` 1         727      95
+``mvb_bist``       1         337      43          comparators sit in the bank slices
+Total                        88,859   28,907      SLVT 8.4% of cells
 ================== ========= ======== =========== ==============================================
 
-The retiming of the lanes for 1.0 GHz (partial products registered between stages) later raised the count to
-87,547 cells (run trial-2). About 11,300 of the cells are the inverters that go with ASAP7's inverted-output flops, and scan, the clock tree and
-hold buffers come on top (the hold buffers at the SRAM inputs alone were estimated at 5,500 to 8,500 cells).
+About 11,300 of the cells are the inverters that go with ASAP7's inverted-output flops, and the lanes are
+registered between partial products for 1.0 GHz. Scan, the clock tree and hold buffers come on top.
 
-``LANES`` is 3. Every lane sustains one fetch per cycle, so two lanes reach 2.0 fetches per cycle only with no bank
-conflict and no bubble at all, which a real stream of prediction units never gives (a synthesis with two lanes gave 65,146
-cells, still far above 50,000). Four lanes would add about
-14,000 cells and move the count further from 50,000. Three lanes are therefore the count nearest 50,000 among those
-that sustain 2.0, and the planned size is corrected to about 82,000 cells plus the macros. The first estimate of
-60,000 undercounted the lane's multipliers (about 6,900 cells each) and the inverters of the flops.
+The lane count moves the size most. ``LANES`` is 3, because every lane sustains one fetch per cycle and two lanes
+reach the 2.0 fetches per cycle that worst-case prediction units need only with no bank conflict and no bubble at
+all. A synthesis with two lanes gave 65,146 cells, still above 50,000, and four lanes would add about 14,000.
 
 Resets
 ------
