@@ -212,6 +212,69 @@ specification.
      - The frontier moves two cycles after the last grant.
      - ``mvb_pipeline.m``; ``+test=scoreboard``
 
+RTL repairs after freeze
+------------------------
+
+These cases were found in the frozen RTL of 0c758bf by working legal input sequences through it cycle by cycle.
+Each is mended at its cause, and each test fails on 0c758bf and passes on the repaired RTL. F4 and F5 changed the
+architecture: the wide window shape and its lead rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Failing case
+     - Fix
+     - Test or run
+   * - F1
+     - A register write acknowledged just before ``rst_n`` fell was made a second time after the core reset,
+       because the csr half forgot on the core reset copy that it had acknowledged the access. A master that
+       lowers ``csr_req`` after the reset saw ``csr_ack`` rise with no request.
+     - The csr half keeps an acknowledged flag that only ``csr_rst_n`` clears, and starts no access while it is
+       set. An access that was not acknowledged is still started again once.
+     - ``+test=port_reset``
+   * - F2
+     - A spill beat waiting behind fill reads of a stalled hub took ``spill_base`` as software had written it
+       for the next picture, so a record of the ended picture went to the new area.
+     - Every picture-set value that a pass or a spilled record uses is copied when the pass starts or the
+       picture becomes current.
+     - ``+test=spill_address``
+   * - F3
+     - A fill pass finishing after its set was disarmed and reprogrammed moved source 0's frontier with the later
+       picture's ``current_tag``, so fetches of the next picture were answered absent before their CTUs were
+       filled.
+     - As F2: the pass holds its own copy of the tags, the collocated base and ``fill_enable``.
+     - ``+test=fill_tags``
+   * - F4
+     - A 256x4 view lost blocks within its disparity range, since the one-row window let the next CTU row
+       overwrite columns the current row still needed.
+     - The wide shape is 256x8 over the banks of sources 1 and 2, with the 128x8 rule at 255 columns and the
+       view's own range.
+     - ``+test=view_range``
+   * - F5
+     - A base layer at ratio 2 or 1.5 (its enhancement rows map into the next base CTU row) held a fetch for
+       good: the 256x4 rule kept that row unwritten while the current view was in the row above.
+     - The 256x8 shape holds two base CTU rows, and the rule lets the base write all of the next one. A 256x8
+       source 1 leaves source 2 without a window.
+     - ``+test=layer_rows``
+   * - F6
+     - With one CTU row per picture, the next picture's fill pass read the collocated picture from the hub before
+       the block had spilled it, and found an older picture's records.
+     - A spill frontier: a fill read of a CTU of the picture being spilled waits until that CTU's beats have been
+       taken by the hub, and the hub must answer a read after the writes it took before it.
+     - ``+test=one_row_fill``
+   * - F7
+     - The SRAM's 10% derate reached its arcs only. Its setup and hold checks stayed at the bare 50 ps.
+     - ``-cell_check`` derates of 1.10 on both sides in both modes, so both checks read 55 ps.
+     - Sign-off timing of run repair-1
+   * - F8
+     - The floorplan stage sized the core from the synthesized area, so an RTL change would move the outline and
+       the pins given to the decoder top.
+     - The die and core are the frozen figures, and the floorplan check and the utilization script fail on any
+       other outline.
+     - ``make check-floorplan-fault`` (a widened die fails ``frozen_outline``)
+
 Layout and sign-off findings
 ----------------------------
 
