@@ -42,7 +42,10 @@
       "+test=bist",
       "+test=tmvp",
       "+test=fill",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=view_range",
+      "+test=layer_rows",
+      "+test=one_row_fill"
     ]
   },
   "spec": "doc/specification.rst",
