@@ -42,7 +42,8 @@
       "+test=bist",
       "+test=tmvp",
       "+test=fill",
-      "+test=lanes"
+      "+test=lanes",
+      "+test=port_reset"
     ]
   },
   "spec": "doc/specification.rst",
