@@ -43,7 +43,8 @@
       "+test=tmvp",
       "+test=fill",
       "+test=lanes",
-      "+test=port_reset"
+      "+test=port_reset",
+      "+test=spill_address"
     ]
   },
   "spec": "doc/specification.rst",
