@@ -44,7 +44,8 @@
       "+test=fill",
       "+test=lanes",
       "+test=port_reset",
-      "+test=spill_address"
+      "+test=spill_address",
+      "+test=fill_tags"
     ]
   },
   "spec": "doc/specification.rst",
