@@ -45,7 +45,10 @@
       "+test=lanes",
       "+test=view_range",
       "+test=layer_rows",
-      "+test=one_row_fill"
+      "+test=one_row_fill",
+      "+test=port_reset",
+      "+test=spill_address",
+      "+test=fill_tags"
     ]
   },
   "spec": "doc/specification.rst",
