@@ -45,7 +45,7 @@ set_false_path -hold -from [get_ports {rst_n csr_rst_n}]
 
 # Insertion delay of each clock from its port to the block's registers, early at FF and late at SS.
 # The top balances its own registers on these interfaces to it.
-set_clock_latency -min 155.8 [get_clocks clk]
-set_clock_latency -max 227.6 [get_clocks clk]
-set_clock_latency -min 32.1 [get_clocks csr_clk]
-set_clock_latency -max 48.1 [get_clocks csr_clk]
+set_clock_latency -min 164.8 [get_clocks clk]
+set_clock_latency -max 244.8 [get_clocks clk]
+set_clock_latency -min 33.2 [get_clocks csr_clk]
+set_clock_latency -max 49.0 [get_clocks csr_clk]
