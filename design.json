@@ -42,13 +42,7 @@
       "+test=bist",
       "+test=tmvp",
       "+test=fill",
-      "+test=lanes",
-      "+test=view_range",
-      "+test=layer_rows",
-      "+test=one_row_fill",
-      "+test=port_reset",
-      "+test=spill_address",
-      "+test=fill_tags"
+      "+test=lanes"
     ]
   },
   "spec": "doc/specification.rst",
