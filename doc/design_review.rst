@@ -283,7 +283,7 @@ and final-1, and the closure pass (runs, Closure pass) carries their fixes. L8 c
 sign-off, L9 to L11 from the review of release 1.2's virus load, timing models and a build on another machine, and
 L12 to L16 from the review of release 1.3's clock, hold and flow (runs, Clock tree and hold recovery), L17 and
 L18 from the first route and sign-off of the reworked flow (same record, route-6 and route-7), L19 to L21 from
-the second (same record, route-8), and L22 from route-9.
+the second (same record, route-8), L22 from route-9, and L23 from repair-1 (runs, RTL repairs and the frozen outline).
 
 .. list-table::
    :header-rows: 1
@@ -473,7 +473,15 @@ the second (same record, route-8), and L22 from route-9.
    * - L22
      - The reach rule of f0b162b moves the tree builder's cluster buffers and the trunk pads onto the edge of the
        bump reach, and route-9's virus VDD drop rose to 14.6 mV (route-8 12.34, release 1.3 12.15, limit 16.8).
-     - Not fixed. Its worst nodes are three cluster buffers of the north-east corner and their pads, all clamped
-       to one corner point of the reach and legalized side by side at (131.4 to 132.2, 283.2 to 283.8) um.
-     - Open: the rule has to spread what it moves, judged on the IR map. Sign-off's ``routing`` also failed on
-       route-9 with one M3 corner spacing marker at (133.155, 275.841) um, on the reach's east edge
+     - Partly fixed. A cell beyond the reach is now mirrored inside it rather than set on its edge, which cleared
+       route-9's M3 corner spacing marker on the reach's edge. The corner's clock cells still gather inside it.
+     - repair-1 (fb91624): routing 0 violations in sign-off; virus VDD drop 15.9 mV at ``clkbuf_leaf_137_clk``
+       (131.6, 278.4) um, just inside the reach. Open
+   * - L23
+     - Sign-off's ``rtl`` check found three registers of source 2's write ring whose next states differ from the
+       RTL. Synthesis drops the ring's constant ``upper`` bit (Yosys ``opt_mem``) and renumbers the bits above
+       it, so the check pairs the flop holding ``write`` with the RTL's ``marker``.
+     - Not fixed in repair-1. The cones were proved equal with the bits paired one place down (Yosys ``sat`` on
+       the extracted cones), and ``equiv`` proves the final netlist equal to the synthesized one. The next
+       synthesis must keep the lane, for example by running the memory passes without ``opt_mem``.
+     - repair-1 (fb91624): ``rtl`` 5 of 6. Open, pending row ``mvb:rtl:registers``

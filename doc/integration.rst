@@ -145,6 +145,8 @@ Rules the decoder top must keep
   than 128 blocks must be source 1 with the 256x8 shape (``SRC1_CFG`` bit 28), and source 2 then has no window.
   Keep base layers at a ratio of 1 or more (``scale_y`` at most 0x4000).
 - Run BIST only with the block otherwise quiet enough to drain: BIST lowers every functional ready until it ends.
+  A fetch held for a row that is never written, with ``LATE_LIMIT`` at 0, holds the drain for good, so write
+  every row that an owed fetch needs (or set ``LATE_LIMIT`` above 0) before the start write.
 
 Scan
 ----

@@ -218,6 +218,9 @@ Address Name              Type Fields
 0x2C    COUNT_CONFLICT    RO   one per lane and cycle in which the lane waited for a bank that another lane or a writer held
 ======= ================= ==== =================================================================================
 
+The source configurations, and the shape above all, may change only while the block is idle and no set is armed,
+because records already in a window keep the placement they were written with.
+
 Counters are 32 bits, wrap, and are cleared by ``rst_n`` only. ``armed`` is cleared by the block when the current view
 leaves the set's picture (its last ``end_of_ctu`` beat), and software re-arms the set for the picture after next.
 

@@ -101,6 +101,11 @@ groute-9  0c758bf    global route      +7.9      0.0        +15.0     0         
 fresh-6   0c758bf    global route      +7.9      0.0        +15.0     0          not run   (repair)     clock_hold.rst
 route-9   0c758bf    GDS               +3.4      0.0        +6.1      0          0         32,165       clock_hold.rst
 route-9   0c758bf    sign-off, FAIL    +3.4      0.0        +6.1      0          1         32,165       clock_hold.rst
+outline-1 0c758bf    global route      +7.1      0.0        +14.8     0          not run   (repair)     rtl_repairs.rst
+repair-1  fb91624    clock tree        -7.5      -0.02      +5.8      not run    not run   (tree)       rtl_repairs.rst
+repair-1  fb91624    global route      +8.2      0.0        +15.0     0          not run   (repair)     rtl_repairs.rst
+repair-1  fb91624    GDS               +7.1      0.0        +7.4      0          0         32,292       rtl_repairs.rst
+repair-1  fb91624    sign-off, FAIL    +7.1      0.0        +7.4      0          0         32,292       rtl_repairs.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from
