@@ -52,3 +52,44 @@ The ECO stage found the final database at -15.8 ps of setup at SS and +7.6 ps of
 
 Each new bench case fails on the RTL of 0c758bf for its own reason (``runs/repair-1/bench_old_rtl.txt``, the
 bench of 64bc80d on that RTL with the shape constant renamed) and passes on the repaired RTL.
+
+Sign-off of repair-1
+--------------------
+
+``make signoff`` at 64bc80d ended ``signoff: 8 passed, 1 failed``. The sign-off run at the virus load ended in
+SIGNOFF FAIL with 27 checks passed, ``size`` open on its pending row, and two failures
+(``runs/repair-1/signoff_64bc80d.txt``)::
+
+    FAIL  rtl          5 of 6 items passed, 1659 s
+            fail registers: 3 of 18692 registers' next states differ from the RTL: u_write.g_source[2].ring_q[0][153], ...
+    FAIL  record       37 of 38 items passed, 0 s
+            fail wire_length_um: 7.9858e+05, recorded as 7.7569e+05 (within 1.55e+04)
+
+The ``rtl`` failure is a pairing by name. Synthesis drops bit 152 (``upper``, always 0 for source 2) from source
+2's write ring and renumbers bits 153 and 154 one place down (``synth.log``: "removing const-0 lane 152"), so the
+flop named ``ring_q[w][153]`` holds the RTL's ``write`` and the one named ``[152]`` its ``marker``. The cones of
+these flops, extracted from ``synth.v`` and ``final.v``, prove equal to the RTL's next-state functions with that
+shifted pairing and fail with the pairing by name (Yosys ``sat -prove`` on a miter, cut at flop outputs, with the
+inputs free). The flow stages after synthesis changed nothing there, and ``equiv`` proves the final netlist equal
+to the synthesized one. The mend is a synthesis that keeps the lane, which needs a new layout, so it stands as a
+pending row. The wire length moved 2.9% with the new layout, and ``signoff run --only routing --record`` renewed
+that figure in ``runs/signoff.csv``. Routing passed with no violation, so the M3 marker that route-9 had on the
+edge of the bump reach is gone, but the virus VDD drop rose to 15.9 mV at ``clkbuf_leaf_137_clk``, just inside
+the reach's north-east corner (route-9 14.62, limit 16.8).
+
+==================================== ======================= =======================
+Figure                               route-9 (464c9e4)       repair-1 (64bc80d)
+==================================== ======================= =======================
+Setup at SS / hold at FF             +3.4 / +6.1 ps          +7.1 / +7.4 ps
+Skew over all clk sinks, SS / FF     62.4 / 37.7 ps          69.4 / 38.2 ps
+Hold buffers                         6,136                   6,554
+Virus power                          129.6 mW                130.2 mW
+Virus IR drop, VDD / VSS             14.62 / 10.93 mV        15.9 / 11.1 mV
+Shift IR drop, VDD / VSS             5.19 / 5.64 mV          5.23 / 5.65 mV
+Placed standard cells, utilization   102,166, 61.7%          102,897, 62.0%
+Wire                                 788,784 um              798,576 um
+==================================== ======================= =======================
+
+The own checks all passed (``runs/repair-1/own_checks.txt``): 17 chains shift through 18,605 flops, SLVT is 7.9%,
+four-state and its fault, BIST on the final netlist and its fault, the IR maps, and the utilization script with
+the frozen outline.

@@ -34,4 +34,4 @@ mvb,power_mw,128.501
 mvb,setup_slack_ns,0.002142
 mvb,synth_cells,88311
 mvb,timed_endpoints,80199
-mvb,wire_length_um,775689
+mvb,wire_length_um,798576
