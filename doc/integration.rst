@@ -88,6 +88,8 @@ Clocks and resets
 and must be held for at least 25 ns with both clocks running. The memory hub port belongs to the ``clk`` domain and is
 reset by ``rst_n``: the hub must drop every read that it owes the block when ``rst_n`` is asserted, because the fill
 engine forgets its outstanding reads.
+The hub must also answer a read with the data of every write that it took before the read, because the fill of a
+collocated picture that the block has just spilled reads it back through the same port (interface, Memory hub).
 
 Both clocks have their trees inside the block. The port budgets of the block count from the mean clock arrival at
 its registers, so the top must clock its own registers on these interfaces with about the same insertion delay, and
@@ -276,19 +278,22 @@ The small views (``mvb.lef``, the six models, ``mvb_top.sdc`` and ``ir_summary.t
 Open items
 ----------
 
-The block is signed off (SIGNOFF PASS on run reroute-1's layout, at release 1.3's virus load as run virus-2).
-These limits remain:
+The views in ``views/`` and the hand-off come from run repair-1 (``make signoff`` and ``make handoff`` at 64bc80d),
+which is not signed off: sign-off's ``rtl`` check pairs three registers of the write unit with the wrong RTL bits
+after synthesis renamed them, and the size is above sign-off's bar (README, Open). Timing, power and IR drop are
+estimates, since the SRAM views are typical only. These limits remain:
 
-- Hold at FF has 4.0 ps of margin, on the input ``hub_rsp_valid`` to ``u_fill.rsp_valid_q``. The top's flat timing
-  may read a block's hold a few ps worse than the block alone, so check this path there first.
-- The skew over all ``clk`` sinks is 75.8 ps at SS against the 80 ps limit, with the SRAM clocks up to 44.3 ps
+- Hold at FF has 7.4 ps of margin, on a scan hop from ``u_xbar.cmd_wdata[581]`` into ``g_bank[4].u_bank``. The
+  top's flat timing may read a block's hold a few ps worse than the block alone, so check this path there first.
+- The skew over all ``clk`` sinks is 69.4 ps at SS against the 80 ps limit, with the SRAM clocks up to 31.8 ps
   before the flop mean. The top adds its own skew to the block's.
 - The timing models must be read in pairs, the setup model as the maximum and the hold model as the minimum
   library of a corner. Away from the sign-off load of 5 fF and the clock pin's slew they follow the raw model's
   tables, moved by a constant.
-- The virus load misses its ceiling on ``hub_req_wdata`` (15.4% of 33%) and on the SRAM write and read data
-  (13.7% and 29.2% of 33%), as the specification lists (Power loads).
-- The worst virus VDD point is a clock gate clone on the north edge (12.15 mV), which the clock stage left in place
-  because moving it would shift its flops' clock by 5.7 ps. The worst VSS point is a hold buffer beside it.
-- A build of this release from a fresh clone in another checkout path gives another route, and so other views
-  (README, Open).
+- The virus load misses its ceiling on ``hub_req_wdata`` and on the SRAM write and read data, as the
+  specification lists (Power loads).
+- The worst virus VDD point is the cluster buffer ``clkbuf_leaf_137_clk`` at (131.6, 278.4) um, 15.9 mV (2.28%)
+  against the 2.4% limit, and the worst VSS point is at (131.8, 27.5) um, 11.1 mV. The block's share of the
+  chip's IR budget is that limit.
+- A 256x8 source 1 leaves source 2 without a window, so a decoder with a base layer wider than 128 blocks has one
+  reference view or layer beside the collocated picture.

@@ -107,19 +107,19 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make handoff-model-fault` | show the timing model check failing on the raw models of `write_timing_model` |
 | `make stage-sums` | print the sha256 of every stage's output in `build/`, to find the first stage where two builds differ |
 
-The large views come from the build and are not committed. From virus-2's hand-off (`make handoff` at commit
-54293e8 on the reroute-1 build, after its `make signoff`; the full list with the small views is in
-`runs/virus-2/handoff/MANIFEST`):
+The large views come from the build and are not committed. From repair-1's hand-off (`make handoff` at 64bc80d
+on the repair-1 build, after its `make signoff`; the full list with the small views is in
+`runs/repair-1/handoff/MANIFEST`):
 
 | File | Bytes | sha256 |
 |---|---|---|
-| `mvb.gds` | 171,336,722 | `42bd66e99a8f4042a734e59618dd17a3a52683ad79af1263c58b5912a4fb2752` |
-| `mvb.v.gz` | 1,669,713 | `3a34c42e19ee34e4c91828b05feee2ec123a9234118f5204d6b2268c93ff08e1` |
-| `mvb.spef.gz` | 50,004,721 | `eff54581c3b4de013c55c53189f8381849945978a1faa88515aa3a63b42fc15b` |
-| `virus_activity.saif.gz` | 1,041,107 | `6a68e3604e1056c5cacd9d10c01fc410f35167cb74d3cfaed0679068cee3a41d` |
+| `mvb.gds` | 170,782,880 | `80ddcbc8dd079dccaf9b3df05159277a8f489cede3c9b4630031b1b0822cec9d` |
+| `mvb.v.gz` | 1,658,501 | `38b4babf02659b6adf81341adbad1f24c2bc96141d4c3a353ce11fdfdd9e950c` |
+| `mvb.spef.gz` | 50,163,894 | `8765567b9cca6d3b7395ce5a8382b736eeb63bd20b87f4b2a5345aa64a21288d` |
+| `virus_activity.saif.gz` | 1,034,951 | `8fb58fa0b5e170796d3edd8622ce69d436b62ea54bc3bf853b0f991d151f7b63` |
 
-The GDS and the SPEF are release 1.2's with new dates in their headers (the final stage ran again on the same
-database), the netlist is release 1.2's, and the activity is the new virus load's.
+The abstract check passed on all 1,375 pin shapes, the timing models on 7,812 port checks at three corners, and the
+SAIF read back to the same power (`runs/repair-1/handoff/MANIFEST`).
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 
