@@ -483,5 +483,6 @@ the second (same record, route-8), L22 from route-9, and L23 from repair-1 (runs
        it, so the check pairs the flop holding ``write`` with the RTL's ``marker``.
      - Not fixed in repair-1. The cones were proved equal with the bits paired one place down (Yosys ``sat`` on
        the extracted cones), and ``equiv`` proves the final netlist equal to the synthesized one. The next
-       synthesis must keep the lane, for example by running the memory passes without ``opt_mem``.
-     - repair-1 (fb91624): ``rtl`` 5 of 6. Open, pending row ``mvb:rtl:registers``
+       synthesis keeps the lane: ``flow/synth.tcl`` runs the memory passes without ``opt_mem``.
+     - repair-1 (fb91624): ``rtl`` 5 of 6. A synthesis with the fix names the flops as the RTL does and keeps
+       88,859 cells; its layout has not run. Open, pending row ``mvb:rtl:registers``

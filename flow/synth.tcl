@@ -50,7 +50,17 @@ opt_clean
 alumacc
 share
 opt -keepdc
-memory -nomap
+# The memory passes of "memory -nomap" without opt_mem, which drops a constant bit lane of a memory and renumbers
+# the bits above it, so that the flops of a word keep the RTL's bit numbers.
+opt_mem_priority
+opt_mem_feedback
+memory_bmux2rom
+memory_dff
+opt_clean
+memory_share
+opt_mem_widen
+opt_clean
+memory_collect
 opt_clean
 
 opt -keepdc -fast -full

@@ -74,7 +74,9 @@ These items stand in `tb/pending` or are known weaknesses:
 - `rtl` (pending row `mvb:rtl:registers`): synthesis drops the constant `upper` bit of source 2's write ring
   (Yosys `opt_mem`) and renumbers the two bits above it, so sign-off pairs `ring_q[*][153]` and `head_q[153]`
   with the wrong RTL bits. Their cones were proved equal with the bits paired one place down (Yosys `sat`), and
-  the synthesized netlist equals the final one. The next layout needs a synthesis that keeps the lane.
+  the synthesized netlist equals the final one. `flow/synth.tcl` now runs the memory passes without `opt_mem`,
+  which keeps the bit numbers (a synthesis gave the same 88,859 cells), but no layout has been made with it, so
+  the committed views are still repair-1's and `make signoff` at the present commit builds a new layout.
 - Size (pending row `mvb:size`): 88,859 cells against 75,000. Three lanes of eight multipliers each are needed for
   2.0 fetches per cycle, and two lanes gave 65,146 cells (specification, Size).
 - The virus VDD drop rose to 15.9 mV (release 1.3 12.15, limit 16.8) at `clkbuf_leaf_137_clk`, inside the north-east
