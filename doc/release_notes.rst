@@ -1,6 +1,9 @@
 Adzebill-MVB release notes
 ==========================
 
+Timing, power and IR drop figures in these notes are estimates, because they rest on the SRAM's typical-only
+timing and power views.
+
 Release 1.3
 -----------
 
