@@ -48,7 +48,7 @@ are estimates, because the SRAM's timing and power views are typical only.
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
 | Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 caught; the survivor (92, in `u_xbar.writer_wait_q`) fails the `conflicts` run added after 64bc80d, shown on a mutant copy but not yet by sign-off | pass |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 caught at 64bc80d; with the idle-writer check added to the `conflicts` run, 30 of 30 and 20 of 20 in CI at 2ff8279 | pass |
 | Line and branch coverage | at least 90% | 100% lines, 99.5% branches | pass |
 | Size | at most 75,000 cells, 1.5 times the requirements' 50,000 | 88,859 cells synthesized, 82,536 logic cells in sign-off's count | miss |
 | Setup, every mode and corner | no negative slack | +7.1 ps at SS in func (`g_lane[1].u_lane.factor_negative_q[3]` to `product_q[197]`), estimate | pass |
