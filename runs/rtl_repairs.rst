@@ -93,3 +93,7 @@ Wire                                 788,784 um              798,576 um
 The own checks all passed (``runs/repair-1/own_checks.txt``): 17 chains shift through 18,605 flops, SLVT is 7.9%,
 four-state and its fault, BIST on the final netlist and its fault, the IR maps, and the utilization script with
 the frozen outline.
+
+``bash .ci/run`` with an empty HOME on fresh clones gave ``ci: 5 passed, 0 failed`` at ba9ac1d and at 2ff8279
+(the latter with the synthesis that keeps the write ring's bit numbers; mutants 30 of 30 and 20 of 20 in control
+logic, placed utilization 59.6%).
