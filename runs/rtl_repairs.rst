@@ -97,3 +97,42 @@ the frozen outline.
 ``bash .ci/run`` with an empty HOME on fresh clones gave ``ci: 5 passed, 0 failed`` at ba9ac1d and at 2ff8279
 (the latter with the synthesis that keeps the write ring's bit numbers; mutants 30 of 30 and 20 of 20 in control
 logic, placed utilization 59.6%).
+
+Bump reach and the cluster buffers
+----------------------------------
+
+Repair-1's worst virus VDD drop (15.9 mV at ``clkbuf_leaf_137_clk``) sits on a pile of the tree builder's cluster
+buffers. The builder places each ``clkbuf_leaf_*`` buffer at the centre of its sinks (in repair-1's ``6_cts.odb`` the
+median distance over 227 of them is 0.7 um, and the farthest are the moved ones), but the tree stage then moves
+every tree buffer beyond the bump reach (x above 133 um or y above 283 um) toward it, within the box of its
+driver and its loads. The sinks of
+the band north of the north-east SRAMs (clock gates at y 296 to 326 um) hang on H-tree buffers at y 272 to 281
+um, so their cluster buffers all stopped at their driver: fourteen BUFx8 of about 15 uW each stand within
+(131.3 to 132.6, 270.5 to 280.3) um, up to 62 um from their loads.
+
+A probe (``runs/reach-probe/move_cluster_buffers.tcl``) set those fourteen buffers back on repair-1's final
+database, without legalization or new wires, and ``signoff run signoff/mvb.toml --only power,ir -D odb=...`` read
+the drop in a checkout of 64bc80d (``runs/reach-probe/probe_ir.txt``):
+
+=========================================== ================ =========================================
+Cluster buffers of the pile                 VDD drop, virus  Worst point
+=========================================== ================ =========================================
+as routed (repair-1's sign-off)             15.9 mV          ``clkbuf_leaf_137_clk`` (131.6, 278.4)
+at the centre of their loads                12.0 mV          ``sram_clock_buffer_4`` (131.9, 290.3)
+spread along the channel at x = 139 um      12.1 mV          ``sram_clock_buffer_4`` (131.9, 290.3)
+=========================================== ================ =========================================
+
+VSS stayed at 11.1 mV in both. The pile is the cause, and the probe's figures leave out the wires that moving
+the buffers would change.
+
+Trial reach-1 (f89c065) left the cluster buffers where the builder puts them and moved only the branch buffers. It
+ran the tree stage and the global route from repair-2's ``5_stitch.odb`` beside repair-2
+(``runs/reach-probe/tree_groute_lines.txt``). The far cluster buffers now hang on long input nets, the latest
+padding unit came 23.8 ps later at SS (322.3 against 298.5 ps), and the padding evened the rest up to it with 784
+trunk pads against 474. The tree stage read setup at -18.1 ps (TNS -1.79 ns) at SS, and the global route -7.7 ps
+(TNS -33 ps), which the route stage's gate refuses, against +8.2 ps for repair-2. The worst endpoints of the
+global route's figure were not read; on the placement estimate of the same database the worst paths at SS run
+from ``u_fill.wr_bank[0]`` to the enables of lane clock gates. 6e8e6df returned the rule of e75cb77, and repair-2
+went on to the detailed route. A mend that keeps the tree's latency must spread the pile without stretching the
+nets from the H-tree, for instance by splitting the north-east H-tree buffers' loads or moving the branch
+buffers themselves north, and it needs its own trial.
