@@ -480,14 +480,14 @@ the second (same record, route-8), L22 from route-9, and L23 from repair-1 (runs
        they gave 12.0 mV in sign-off's ir check; left there by the tree stage (trial reach-1), they delayed the
        trunk by 23.8 ps and the global route missed setup by 7.7 ps, so the rule stands (runs, Bump reach and
        the cluster buffers).
-     - repair-1 (fb91624): routing 0 violations in sign-off; virus VDD drop 15.9 mV at ``clkbuf_leaf_137_clk``
-       (131.6, 278.4) um, just inside the reach. Open
+     - repair-1 (fb91624) and repair-2 (e75cb77): routing 0 violations in sign-off; virus VDD drop 15.9 mV at
+       ``clkbuf_leaf_137_clk`` (131.6, 278.4) um, just inside the reach. Open
    * - L23
      - Sign-off's ``rtl`` check found three registers of source 2's write ring whose next states differ from the
        RTL. Synthesis drops the ring's constant ``upper`` bit (Yosys ``opt_mem``) and renumbers the bits above
        it, so the check pairs the flop holding ``write`` with the RTL's ``marker``.
-     - Not fixed in repair-1. The cones were proved equal with the bits paired one place down (Yosys ``sat`` on
-       the extracted cones), and ``equiv`` proves the final netlist equal to the synthesized one. The next
-       synthesis keeps the lane: ``flow/synth.tcl`` runs the memory passes without ``opt_mem``.
-     - repair-1 (fb91624): ``rtl`` 5 of 6. A synthesis with the fix names the flops as the RTL does and keeps
-       88,859 cells; its layout has not run. Open, pending row ``mvb:rtl:registers``
+     - In repair-1 the cones were proved equal with the bits paired one place down (Yosys ``sat`` on the
+       extracted cones), and ``equiv`` proves the final netlist equal to the synthesized one. ``flow/synth.tcl``
+       now runs the memory passes without ``opt_mem``, so the ring's bits keep their numbers.
+     - repair-1 (fb91624): ``rtl`` 5 of 6. repair-2 (e75cb77, synthesis with the fix): 88,859 cells, the flops
+       named as in the RTL, and ``rtl`` 7 of 7 in sign-off. Closed

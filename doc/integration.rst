@@ -278,10 +278,11 @@ The small views (``mvb.lef``, the six models, ``mvb_top.sdc`` and ``ir_summary.t
 Open items
 ----------
 
-The views in ``views/`` and the hand-off come from run repair-1 (``make signoff`` and ``make handoff`` at 64bc80d),
-which is not signed off: sign-off's ``rtl`` check pairs three registers of the write unit with the wrong RTL bits
-after synthesis renamed them, and the size is above sign-off's bar (README, Open). Timing, power and IR drop are
-estimates, since the SRAM views are typical only. These limits remain:
+The views in ``views/`` and the hand-off come from run repair-2 (``make signoff`` and ``make handoff`` at 233ac77;
+the abstract, timing models and boundary SDC are the same bytes as run repair-1's). Sign-off ended in SIGNOFF
+OPEN: every check passes but the size, which is above sign-off's bar (README, Open), so the block is not signed
+off and has no release. Timing, power and IR drop are estimates, since the SRAM views are typical only. These
+limits remain:
 
 - Hold at FF has 7.4 ps of margin, on a scan hop from ``u_xbar.cmd_wdata[581]`` into ``g_bank[4].u_bank``. The
   top's flat timing may read a block's hold a few ps worse than the block alone, so check this path there first.

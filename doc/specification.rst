@@ -262,8 +262,8 @@ Size
 ----
 
 The requirements plan about 50,000 cells plus the macros, and sign-off allows 1.5 times that, 75,000. Synthesis of the
-present RTL (``make synth``, Yosys with ASAP7 LVT, RVT and SLVT at SS, run repair-1) gives 88,859 cells, so the size
-is a miss by 13,859 cells.
+present RTL (``make synth``, Yosys with ASAP7 LVT, RVT and SLVT at SS, runs repair-1 and repair-2) gives 88,859
+cells, so the size is a miss by 13,859 cells.
 
 ================== ========= ======== =========== ==============================================
 Unit               Copies    Cells    Area um2    Notes

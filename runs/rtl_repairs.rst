@@ -98,6 +98,39 @@ the frozen outline.
 (the latter with the synthesis that keeps the write ring's bit numbers; mutants 30 of 30 and 20 of 20 in control
 logic, placed utilization 59.6%).
 
+Second layout (repair-2)
+------------------------
+
+Run repair-2 is a fresh clone of e75cb77 with an empty ``build/``: its synthesis runs the memory passes without
+``opt_mem`` (2ff8279), and its RTL, constraints and the rest of its flow are those of repair-1. ``make gds`` was
+stopped in the tree stage and started again as ``make groute``, so that the detailed route would wait for the
+reach trial below; then ``make gds`` went on from the global route. ``make handoff-timing``, ``make signoff
+SIGNOFF_RECORD=--record`` and ``make handoff`` ran in the same clone after it was moved to 233ac77, which changes
+only records and the pending list. Synthesis gave 88,859
+cells again, and every stage's figures equal repair-1's (``runs/reach-probe/tree_groute_lines.txt``,
+``runs/repair-2/eco_final_lines.txt``): detailed route 0 violations, one setup Vt swap in the ECO, final stage
++7.1 ps setup at SS and +7.4 ps hold at FF. The detailed route took 59.7 minutes at a 39.0 GB peak, against 40
+minutes in repair-1; a two-thread timing probe ran beside its first minutes, and the rest of the difference was
+not looked into. The
+two ``final.def`` files differ in 40 lines, all of them names of flops in source 2's write ring, which now carry
+the RTL's bit numbers; the timing models, abstract and boundary SDC from ``make handoff-timing`` are the same
+bytes as the committed views.
+
+``make signoff`` ended ``signoff: 9 passed, 0 failed``. The sign-off run at the virus load ended in SIGNOFF OPEN with 28
+checks passed and ``size`` open on its pending row (``runs/repair-2/signoff_233ac77.txt``); ``rtl`` now passes
+7 of 7, with 18 of 58,127 compare points (lane registers ``select_factor_q``) resting on 64 random runs of 20,000
+cycles. ``--record`` renewed every figure of ``runs/signoff.csv``: hold, setup, power, cell area, synthesized
+cells and timed endpoints had stood at release 1.3's values, within 2% of repair-1's. The figures, worst paths,
+IR points and own checks (``runs/repair-2/own_checks.txt``) are repair-1's to the last digit: setup +7.1 ps at
+SS, hold +7.4 ps at FF, 130.2 mW, virus IR drop 15.9 / 11.1 mV and shift 5.23 / 5.65 mV, skew over all ``clk``
+sinks 69.4 ps at SS and 38.2 ps at FF, 102,897 placed cells at 62.0%, 798,576 um of wire. The one bench figure
+that moved is the conflict count, 9,301 against 9,299; the bench changed after 64bc80d in 74940f7 (the idle-writer
+check) and c995c0d (the ``spill_address`` case), and which of the two moved the count was not looked into.
+
+``make handoff`` then passed its checks (``runs/repair-2/handoff``): the abstract on all 1,375 pin shapes, the
+timing models on 7,812 port checks at three corners, and the SAIF read back with no power difference. The IR
+summary from ``make handoff-ir-view`` is the same bytes as the committed one.
+
 Bump reach and the cluster buffers
 ----------------------------------
 

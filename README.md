@@ -9,17 +9,19 @@ candidate requests, one per lane per cycle, and scale the vectors by POC distanc
 <img src="doc/images/routed.png" width="250" alt="Routed layout: lanes in the west strip, twelve SRAMs in three rows of four in the east strip">
 
 The picture is the routed layout of run repair-1, drawn by `flow/picture.tcl` and reduced with `make
-picture-routed`. It leaves the supply nets out.
+picture-routed`. It leaves the supply nets out. Run repair-2's `final.def` differs from repair-1's only in the
+names of the flops of source 2's write ring.
 
-**Status: not signed off.** The RTL of 0c758bf lost or corrupted motion records in six legal input sequences, which
-the RTL, the reference model and the specification now handle (doc/design_review.rst, RTL repairs after freeze). The
-SRAM's 10% derate now covers its setup and hold checks, and the floorplan holds the outline frozen at RTL freeze
-(die 166.32 x 332.64 um, core 162.0 x 324.0 um). Run repair-1 laid out the repaired RTL once from an empty build,
-with no routing violation, and `make signoff` at 64bc80d ended `signoff: 8 passed, 1 failed`: our own checks all
-passed, and the sign-off run at the virus load passed every check but two: `rtl`, on three registers that synthesis
-renamed, and `record`, on the wire length that the new layout moved by 2.9%, which a `--record` run of the routing
-check then renewed. The size is a miss, listed with the other open items below. Release 1.3 (commit d5683c3) remains
-the last release, and it is built from the RTL before the repairs. The record is `runs/rtl_repairs.rst`.
+**Status: not signed off, SIGNOFF OPEN on the size alone.** The RTL of 0c758bf lost or corrupted motion records in
+six legal input sequences, which the RTL, the reference model and the specification now handle
+(doc/design_review.rst, RTL repairs after freeze). The SRAM's 10% derate now covers its setup and hold checks, and
+the floorplan holds the outline frozen at RTL freeze (die 166.32 x 332.64 um, core 162.0 x 324.0 um). Run repair-2
+laid out the repaired RTL from an empty build at e75cb77, and `make signoff SIGNOFF_RECORD=--record` at 233ac77
+(same RTL, constraints and flow) ended `signoff: 9 passed, 0 failed`. The sign-off run at the virus load ended in
+SIGNOFF OPEN: 28 checks passed, and `size` failed on its pending row, since sign-off counts 82,536 cells, buffers
+and ties aside, against its bar of 75,000 (88,859 cells after synthesis). The size is the one item between this
+layout and SIGNOFF PASS, so no release has been made from it. Release 1.3 (commit d5683c3) remains the last
+release, and it is built from the RTL before the repairs. The record is `runs/rtl_repairs.rst`.
 
 ## Releases
 
@@ -37,10 +39,10 @@ and strap stages are kept in `eco/release_1.3`, outside the build and CI; they r
 
 ## Targets and results
 
-Figures are from run repair-1: the layout from `make gds` at fb91624 in a fresh clone, sign-off figures from
-`make signoff` at 64bc80d (same RTL, constraints and flow) at the virus load and at the scan shift load, and own
-checks from the make targets of the same `make signoff`, all on that final database. Timing, power and IR drop
-are estimates, because the SRAM's timing and power views are typical only.
+Figures are from run repair-2: the layout from `make gds` at e75cb77 in a fresh clone, sign-off figures from
+`make signoff SIGNOFF_RECORD=--record` at 233ac77 (same RTL, constraints and flow) at the virus load and at the scan
+shift load, and own checks from the make targets of the same `make signoff`, all on that final database. Timing,
+power and IR drop are estimates, because the SRAM's timing and power views are typical only.
 
 | Target | Specification | Measured | Verdict |
 |---|---|---|---|
@@ -48,7 +50,7 @@ are estimates, because the SRAM's timing and power views are typical only.
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
 | Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
-| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 19 of 20 caught at 64bc80d; with the idle-writer check added to the `conflicts` run, 30 of 30 and 20 of 20 in CI at 2ff8279 | pass |
+| Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | pass |
 | Line and branch coverage | at least 90% | 100% lines, 99.5% branches | pass |
 | Size | at most 75,000 cells, 1.5 times the requirements' 50,000 | 88,859 cells synthesized, 82,536 logic cells in sign-off's count | miss |
 | Setup, every mode and corner | no negative slack | +7.1 ps at SS in func (`g_lane[1].u_lane.factor_negative_q[3]` to `product_q[197]`), estimate | pass |
@@ -56,7 +58,7 @@ are estimates, because the SRAM's timing and power views are typical only.
 | Slew, capacitance, fanout | within Liberty and SDC | electrical 13 of 13; clock slew at TT 52.7 ps against 60 ps, port skew 16.4 ps against 50 ps | pass |
 | Static IR drop, virus load | at most 2.4% of 0.70 V per rail | 2.28% VDD (15.9 mV), 1.58% VSS (11.1 mV), 130.2 mW, estimate | pass |
 | Static IR drop, scan shift load | at most 2.4% | 0.75% VDD (5.23 mV), 0.81% VSS (5.65 mV), 54.7 mW, estimate | pass |
-| RTL against the final netlist | proved or simulated equal | equiv 6 of 6; rtl 5 of 6, three registers paired by name with the wrong bit | open |
+| RTL against the final netlist | proved or simulated equal | equiv 6 of 6; rtl 7 of 7, with 18 of 58,127 compare points (lane registers `select_factor_q`) resting on 64 random runs of 20,000 cycles rather than a proof | pass |
 | Routing, DRC, LVS | clean | 0 violations and 0 opens of 105,139 signal nets, 798,576 um of wire, drc 3 of 3, lvs 7 of 7 | pass |
 | SLVT share | at most 32% of cells | 7.9% (`make backend-checks`) | pass (own check) |
 | Core clock skew over all `clk` sinks | at most 80 ps | 69.4 ps at SS, 38.2 ps at FF (flops alone 55.4 and 33.6); SRAM clocks -31.8 to -7.1 ps from the flop mean at SS | pass (own check) |
@@ -71,21 +73,23 @@ logic, and 1.75 mW of leakage within these.
 
 These items stand in `tb/pending` or are known weaknesses:
 
-- `rtl` (pending row `mvb:rtl:registers`): synthesis drops the constant `upper` bit of source 2's write ring
-  (Yosys `opt_mem`) and renumbers the two bits above it, so sign-off pairs `ring_q[*][153]` and `head_q[153]`
-  with the wrong RTL bits. Their cones were proved equal with the bits paired one place down (Yosys `sat`), and
-  the synthesized netlist equals the final one. `flow/synth.tcl` now runs the memory passes without `opt_mem`,
-  which keeps the bit numbers (a synthesis gave the same 88,859 cells), but no layout has been made with it, so
-  the committed views are still repair-1's and `make signoff` at the present commit builds a new layout.
-- Size (pending row `mvb:size`): 88,859 cells against 75,000. Three lanes of eight multipliers each are needed for
-  2.0 fetches per cycle, and two lanes gave 65,146 cells (specification, Size).
-- The virus VDD drop rose to 15.9 mV (release 1.3 12.15, limit 16.8) at `clkbuf_leaf_137_clk`, inside the north-east
-  corner of the bump reach, where the tree stage gathers the corner's clock cells (design review, L22).
+- Size (pending row `mvb:size`): 88,859 cells after synthesis and 82,536 in sign-off's count, against 75,000.
+  Three lanes of eight multipliers each are needed for 2.0 fetches per cycle, and two lanes gave 65,146 cells
+  (specification, Size). It is the one check that keeps this layout from SIGNOFF PASS and a release.
+- The virus VDD drop is 15.9 mV (release 1.3 12.15, limit 16.8) at `clkbuf_leaf_137_clk`. The tree stage's reach
+  rule stops fourteen cluster buffers of the band north of the north-east SRAMs at their common H-tree driver, and
+  they stand side by side. Set back at the centre of their loads on the routed database, they read 12.0 mV in
+  sign-off's ir check; a trial that left them there missed setup by 7.7 ps at the global route, since the trunk
+  came 23.8 ps later (design review, L22; runs, Bump reach and the cluster buffers).
 - A 256x8 source 1 leaves source 2 without a window, and a layer whose `scale_y` is above 0x4000 (a base taller
   than the enhancement layer) can need a third base CTU row and is outside the supported range (specification,
   Memory organization).
 - The skew, hold-buffer and hold-margin aims of the reworked flow (hold at least +10 ps at FF, skew at most 60 ps)
   are not met: hold is +7.4 ps at FF and the global route reads 68.1 ps over all `clk` sinks.
+- Sign-off's `rtl` check proves 58,109 of its 58,127 compare points; 18 lane registers (`select_factor_q`) rest on
+  64 random runs of 20,000 cycles with no difference.
+- The protocol models do not cover the spill frontier, the per-pass set copies or the 256x8 shape (protocol
+  models, Not covered).
 
 ## Using it
 
@@ -109,19 +113,19 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 | `make handoff-model-fault` | show the timing model check failing on the raw models of `write_timing_model` |
 | `make stage-sums` | print the sha256 of every stage's output in `build/`, to find the first stage where two builds differ |
 
-The large views come from the build and are not committed. From repair-1's hand-off (`make handoff` at 64bc80d
-on the repair-1 build, after its `make signoff`; the full list with the small views is in
-`runs/repair-1/handoff/MANIFEST`):
+The large views come from the build and are not committed. From repair-2's hand-off (`make handoff` at 233ac77
+on the repair-2 build, after its `make signoff`; the full list with the small views is in
+`runs/repair-2/handoff/MANIFEST`):
 
 | File | Bytes | sha256 |
 |---|---|---|
-| `mvb.gds` | 170,782,880 | `80ddcbc8dd079dccaf9b3df05159277a8f489cede3c9b4630031b1b0822cec9d` |
-| `mvb.v.gz` | 1,658,501 | `38b4babf02659b6adf81341adbad1f24c2bc96141d4c3a353ce11fdfdd9e950c` |
-| `mvb.spef.gz` | 50,163,894 | `8765567b9cca6d3b7395ce5a8382b736eeb63bd20b87f4b2a5345aa64a21288d` |
-| `virus_activity.saif.gz` | 1,034,951 | `8fb58fa0b5e170796d3edd8622ce69d436b62ea54bc3bf853b0f991d151f7b63` |
+| `mvb.gds` | 170,782,880 | `5555873cce9b435a1fe3322e72c47d80fdaa82feed7c11d4dde573488c635f5c` |
+| `mvb.v.gz` | 1,658,501 | `5b57921791c2289c57971c19437811ef754b1687d5486d3779e781821b100abe` |
+| `mvb.spef.gz` | 50,163,896 | `d3820102ce1ffeed28318d02823528af5a320937fd83b2d22b3f7b3cb80103f8` |
+| `virus_activity.saif.gz` | 1,034,950 | `3cd7007ad22305f0c75d46022a10e3fa25bb973ff745436274263d9fb10e24bd` |
 
 The abstract check passed on all 1,375 pin shapes, the timing models on 7,812 port checks at three corners, and the
-SAIF read back to the same power (`runs/repair-1/handoff/MANIFEST`).
+SAIF read back to the same power (`runs/repair-2/handoff`).
 
 `build/` holds every result and is never committed. Stages are redone when the content of their inputs changes.
 
