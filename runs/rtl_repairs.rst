@@ -160,9 +160,9 @@ the buffers would change.
 
 Trial reach-1 (f89c065) left the cluster buffers where the builder puts them and moved only the branch buffers. It
 ran the tree stage and the global route from repair-2's ``5_stitch.odb`` beside repair-2
-(``runs/reach-probe/tree_groute_lines.txt``). The far cluster buffers now hang on long input nets, the latest
-padding unit came 23.8 ps later at SS (322.3 against 298.5 ps), and the padding evened the rest up to it with 784
-trunk pads against 474. The tree stage read setup at -18.1 ps (TNS -1.79 ns) at SS, and the global route -7.7 ps
+(``runs/reach-probe/tree_groute_lines.txt``). The far cluster buffers now hang on input nets of 40 to 60 um
+from their H-tree drivers, the latest padding unit came 23.8 ps later at SS (322.3 against 298.5 ps; which unit it
+is was not read), and the padding evened the rest up to it with 784 trunk pads against 474. The tree stage read setup at -18.1 ps (TNS -1.79 ns) at SS, and the global route -7.7 ps
 (TNS -33 ps), which the route stage's gate refuses, against +8.2 ps for repair-2. The worst endpoints of the
 global route's figure were not read; on the placement estimate of the same database the worst paths at SS run
 from ``u_fill.wr_bank[0]`` to the enables of lane clock gates. 6e8e6df returned the rule of e75cb77, and repair-2
