@@ -202,14 +202,12 @@ clock_tree_synthesis -clk_nets [list [$clock_net getName] [[[$block findBTerm cs
   -sink_clustering_max_diameter 25 -distance_between_buffers 60 -no_insertion_delay -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 
-# Tree buffers within the bump reach
-# Each of the tree's branch buffers beyond the reach moves toward it, as far as the box of its own driver and its
-# loads allows, before the padding measures the trunk. The final legalization of this stage seats them. The cluster
-# buffers (clkbuf_leaf_*) stay at the centre of their sinks, where the tree builder puts them: moved, those of the
-# band north of the north-east SRAMs all stopped at their common driver, and twelve BUFx8 side by side at
-# (131.3 to 132.6, 276.7 to 280.3) um were the block's worst VDD drop at the virus load (15.9 mV in repair-1). With
-# the fourteen of that pile set back at the centre of their loads on repair-1's final database, sign-off's ir
-# check read 12.0 mV (runs, Bump reach and the cluster buffers).
+# Cluster buffers within the bump reach
+# The tree builder places its cluster buffers at their sinks, and route-8's VDD hot spot at the virus load (12.34 mV,
+# the block's worst) was a trunk pad at (131.4, 311.3) um standing at the cluster buffer clkbuf_leaf_134_clk, 28 um
+# north of the reach. So each of the tree's buffers beyond the reach moves toward it, as far as the box of its own
+# driver and its loads allows, before the padding measures the trunk. The final legalization of this stage seats
+# them.
 proc driver_and_loads_box {inst} {
   set points [list [$inst getLocation]]
   foreach term {A Y} {
@@ -226,8 +224,7 @@ proc driver_and_loads_box {inst} {
 }
 set moved_before $moved_in
 foreach name [lsort [lmap inst [$block getInsts] {
-    expr {[string match clkbuf_* [$inst getName]] && ![string match clkbuf_leaf_* [$inst getName]] ?
-      [$inst getName] : [continue]}}]] {
+    expr {[string match clkbuf_* [$inst getName]] ? [$inst getName] : [continue]}}]] {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
   set place [inside_reach $x $y [driver_and_loads_box $inst]]
@@ -318,16 +315,8 @@ proc pad_input {iterm number} {
   [$pad findITerm Y] connect $padded
   $iterm connect $padded
   # A pad stands at the cell it feeds, or toward the bump array as far as the box of that cell and the upstream
-  # driver allows (route-8's VDD hot spot was a pad 28 um north of the reach). A pad ahead of a cluster buffer,
-  # or of another pad, stays at the cell it feeds: moved toward the driver, a BUFx2 would drive the wire to the
-  # cluster buffer, up to 62 um in trial reach-1.
+  # driver allows (route-8's VDD hot spot was a pad 28 um north of the reach).
   lassign [[$iterm getInst] getLocation] x y
-  set fed [[$iterm getInst] getName]
-  if {[string match clkbuf_leaf_* $fed] || [string match clock_pad_* $fed]} {
-    $pad setLocation $x $y
-    $pad setPlacementStatus PLACED
-    return
-  }
   set points [list [list $x $y]]
   foreach other [$upstream getITerms] {
     if {[$other isOutputSignal]} { lappend points [[$other getInst] getLocation] }
