@@ -478,8 +478,9 @@ the second (same record, route-8), L22 from route-9, and L23 from repair-1 (runs
        the rule stops the cluster buffers of the band north of the north-east SRAMs at their common H-tree
        driver, fourteen BUFx8 within 1.3 x 9.8 um. Set back at the centre of their loads on repair-1's database,
        they gave 12.0 mV in sign-off's ir check; left there by the tree stage (trial reach-1), the trunk came
-       23.8 ps later and the global route missed setup by 7.7 ps, so the rule stands (runs, Bump reach and
-       the cluster buffers).
+       23.8 ps later and the global route missed setup by 7.7 ps. With the pads ahead of them kept at them too
+       (trial reach-2) the global route read +4.7 ps and passed the route stage's gate, but it has not been
+       routed, so the rule stands (runs, Bump reach and the cluster buffers).
      - repair-1 (fb91624) and repair-2 (e75cb77): routing 0 violations in sign-off; virus VDD drop 15.9 mV at
        ``clkbuf_leaf_137_clk`` (131.6, 278.4) um, just inside the reach. Open
    * - L23

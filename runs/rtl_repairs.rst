@@ -131,6 +131,9 @@ check) and c995c0d (the ``spill_address`` case), and which of the two moved the 
 timing models on 7,812 port checks at three corners, and the SAIF read back with no power difference. The IR
 summary from ``make handoff-ir-view`` is the same bytes as the committed one.
 
+``bash .ci/run`` on a fresh clone of d386733 (the flow of repair-2 and of the present commit) with an empty HOME
+folder gave ``ci: 5 passed, 0 failed`` in 2,697 s, with mutants 30 of 30 and 20 of 20 in control logic.
+
 Bump reach and the cluster buffers
 ----------------------------------
 
@@ -160,12 +163,26 @@ the buffers would change.
 
 Trial reach-1 (f89c065) left the cluster buffers where the builder puts them and moved only the branch buffers. It
 ran the tree stage and the global route from repair-2's ``5_stitch.odb`` beside repair-2
-(``runs/reach-probe/tree_groute_lines.txt``). The far cluster buffers now hang on input nets of 40 to 60 um
-from their H-tree drivers, the latest padding unit came 23.8 ps later at SS (322.3 against 298.5 ps; which unit it
-is was not read), and the padding evened the rest up to it with 784 trunk pads against 474. The tree stage read setup at -18.1 ps (TNS -1.79 ns) at SS, and the global route -7.7 ps
-(TNS -33 ps), which the route stage's gate refuses, against +8.2 ps for repair-2. The worst endpoints of the
-global route's figure were not read; on the placement estimate of the same database the worst paths at SS run
-from ``u_fill.wr_bank[0]`` to the enables of lane clock gates. 6e8e6df returned the rule of e75cb77, and repair-2
-went on to the detailed route. A mend that keeps the tree's latency must spread the pile without stretching the
-nets from the H-tree, for instance by splitting the north-east H-tree buffers' loads or moving the branch
-buffers themselves north, and it needs its own trial.
+(``runs/reach-probe/tree_groute_lines.txt``). The far cluster buffers now hang on input nets of 40 to 60 um from
+their H-tree drivers, the latest padding unit came 23.8 ps later at SS (322.3 against 298.5 ps; which unit it is was
+not read), and the padding evened the rest up to it with 784 trunk pads against 474. The tree stage read setup at
+-18.1 ps (TNS -1.79 ns) at SS, and the global route -7.7 ps (TNS -33 ps), which the route stage's gate refuses,
+against +8.2 ps for repair-2. The worst endpoints of the global route's figure were not read; on the placement
+estimate of the same database the worst paths at SS run from ``u_fill.wr_bank[0]`` to the enables of lane clock
+gates. 6e8e6df returned the rule of e75cb77, and repair-2 went on to the detailed route. A mend that keeps the
+tree's latency must spread the pile without stretching the nets from the H-tree, for instance by splitting the
+north-east H-tree buffers' loads or moving the branch buffers themselves north, and it needs its own trial.
+
+Trial reach-2 (cc56952) kept the cluster buffers at the centre of their sinks and also left each pad ahead of a
+cluster buffer at that buffer, so that no BUFx2 pad drives the long wire: in reach-1 the pads were still mirrored
+toward their H-tree driver and piled at (131.3 to 132.5, 272 to 280) um, 38 to 62 um from nine of the fourteen
+buffers. It ran from the same ``5_stitch.odb``. The padding units already reached their leaf drivers at up to 291.4
+ps at SS before any pad, as in reach-1 (repair-2: 284.0 ps), so that delay comes with the buffers' places and not
+with the pads. After the leaf sizing and the SRAM hang the latest unit stood at 333.3 ps (reach-1 322.3, repair-2
+298.5), the padding took 376 + 601 pads, and the tree stage read setup -24.2 ps (TNS -0.14 ns) at SS and hold +11.7
+ps at FF. The global route then read setup +4.7 ps at SS and hold +15.0 ps at FF with no overflow, which the route
+stage's gate accepts (repair-2: +8.2 and +15.0), with 56 capture-leaf pads against 12 and the flops 34.1 ps later at
+SS after the tree stage (357.5 against 323.4 ps). It has not been routed yet; a detailed route and a sign-off take
+about two hours. 1f75114 returned the rule of e75cb77, so the present flow builds repair-2's layout. Routing reach-2
+(cc56952 again) and reading its IR drop and power in sign-off is the next step. The trunk's extra latency and about
+500 more pads then set its price in clock power against the 3.9 mV that the probe gained.

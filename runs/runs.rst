@@ -112,6 +112,8 @@ reach-1   fb91624    global route      -7.7      -0.03      +15.0     0         
 repair-2  fb91624    global route      +8.2      0.0        +15.0     0          not run   (repair)     rtl_repairs.rst
 repair-2  fb91624    GDS               +7.1      0.0        +7.4      0          0         32,292       rtl_repairs.rst
 repair-2  fb91624    sign-off, OPEN    +7.1      0.0        +7.4      0          0         32,292       rtl_repairs.rst
+reach-2   fb91624    clock tree        -24.2     -0.14      +11.7     not run    not run   (tree)       rtl_repairs.rst
+reach-2   fb91624    global route      +4.7      0.0        +15.0     0          not run   (repair)     rtl_repairs.rst
 ========= ========== ================= ========= ========== ========= ========== ========= ============ ==========================
 
 Report excerpts of trial-2 are in ``runs/trial-2`` (worst paths, cell types, cells per unit). They are copied from

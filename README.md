@@ -79,8 +79,10 @@ These items stand in `tb/pending` or are known weaknesses:
 - The virus VDD drop is 15.9 mV (release 1.3 12.15, limit 16.8) at `clkbuf_leaf_137_clk`. The tree stage's reach
   rule stops fourteen cluster buffers of the band north of the north-east SRAMs at their common H-tree driver, and
   they stand side by side. Set back at the centre of their loads on the routed database, they read 12.0 mV in
-  sign-off's ir check; a trial that left them there missed setup by 7.7 ps at the global route, and its trunk
-  came 23.8 ps later (design review, L22; runs, Bump reach and the cluster buffers).
+  sign-off's ir check. A trial that left them there missed setup by 7.7 ps at the global route, and its trunk
+  came 23.8 ps later; a second, which also kept their pads at them (cc56952), met the route stage's gate at +4.7
+  ps with the flops 34 ps later and about 500 more pads, and has not been routed (design review, L22; runs, Bump
+  reach and the cluster buffers).
 - A 256x8 source 1 leaves source 2 without a window, and a layer whose `scale_y` is above 0x4000 (a base taller
   than the enhancement layer) can need a third base CTU row and is outside the supported range (specification,
   Memory organization).
