@@ -66,11 +66,11 @@ PNR_THREADS = $(NUM_CORES)
 -include flow/hotspots.mk
 
 # continuous integration: bench and lock, the flow through global placement, early sign-off and the floorplan check
-CI_STEPS := ci-bench place_global ci-early check-floorplan check-floorplan-fault
+CI_STEPS := ci-bench bist-rtl place_global ci-early check-floorplan check-floorplan-fault
 
 .PHONY: ci ci-early ci-bench
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage --out build/signoff-ci
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants,coverage,faults --out build/signoff-ci
 
 ci-early: $(BUILD)/4_gpl.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(BUILD)/4_gpl.odb --out build/signoff-early

@@ -175,6 +175,32 @@ S1 to S6 from the second. Testbench runs are named by their plusargs (``+test=NA
        writes and fetches alike.
      - ``mvb_protocol.m`` (odd rows, with and without the inversion); ``+test=window`` (2560x1600)
 
+Test gaps
+---------
+
+A one-line fault of the RTL that passed every test of ``make ci``, each with the test that now fails on it. The
+RTL was not changed for it. Each fault is planted by sign-off's ``faults`` check, which ``make ci`` runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 30 30
+
+   * - ID
+     - Fault that passed
+     - Why no test saw it
+     - Test that fails on it
+   * - T1
+     - ``rtl/mvb_bist.sv`` without the clear of ``second_step`` when a March step ends: after the first read
+       every step is a write, so BIST reads word 0 once and reports a good result on memories with faults
+       elsewhere.
+     - ``+test=bist`` and ``make bist-final`` run BIST on good memories alone, and ``make bist-fault`` (final
+       netlist, outside CI) sticks a bit of bank 6 at 1 in every word, which that one read finds.
+     - ``+test=bist`` fails when ``bist_done`` comes fewer than the 2,560 March commands after the start write
+       (1,597 cycles with the fault). ``make bist-rtl`` runs BIST on the RTL with six March C- faults in six
+       banks at words other than the first and last (stuck at 0 and at 1, a bit that cannot rise or fall, and
+       two coupling faults, one found only by a descending element and one only by an ascending one), and must
+       read ``BIST_RESULT`` 0xD2A: with the fault it read 0x000. Records in ``runs/bist-faults``.
+
 Protocol model findings
 -----------------------
 

@@ -305,10 +305,12 @@ Memory BIST
 -----------
 
 ``mvb_bist`` runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) on all twelve macros in
-parallel with all-zero and all-one words, about 2,600 cycles. A write of 1 to ``BIST_CTRL`` starts it. The block first
-lowers every functional ready and waits until credits, held fetches, the write and spill queues and hub reads have
-drained (``busy`` in ``STATUS``), and only then switches the bank slices' multiplexers. The comparator sits in the
-slice, so only a fail bit per bank travels to ``mvb_bist``. When BIST ends, the frontiers, fill state and position are
+parallel with all-zero and all-one words. It drives one command per cycle to all banks, 2,560 commands (ten
+operations on each of 256 words), so a BIST takes at least 2,560 cycles from its start write, and about 2,600 with
+an idle block. A write of 1 to ``BIST_CTRL`` starts it. The block first lowers every functional ready and waits
+until credits, held fetches, the write and spill queues and hub reads have drained (``busy`` in ``STATUS``), and
+only then switches the bank slices' multiplexers. The comparator sits in the slice, so only a fail bit per bank
+travels to ``mvb_bist``. When BIST ends, the frontiers, fill state and position are
 cleared as at a core reset, and ``windows_empty`` reads 1. A fetch after BIST waits until its row is written again.
 
 ``bist_running`` is 1 from the start write, the drain included, until BIST ends, and a start in that time is ignored.

@@ -51,3 +51,34 @@ bist-fault: $(BIST_WORK)/netlist.v tb/mvb_bist_tb.sv $(BIST_SRAM_MODEL) tests/fa
 	grep -q "^BIST_TB PASS" $(BUILD)/bist_fault.log || \
 	  { echo "bist-fault: BIST did not report bank $(BIST_FAULT_BANK) alone"; exit 1; }
 	@echo "bist-fault: the stuck bit in bank $(BIST_FAULT_BANK) was caught"
+
+# Memory BIST on the RTL in Verilator, through the register port: once on good memories, and once with the
+# deliberate March C- faults of tests/faults/march_faults.py, one in each of six banks at words other than the
+# first and the last, which BIST must report bank by bank. Part of make ci.
+BIST_RTL_WORK ?= $(BUILD)/bist_rtl
+BIST_RTL_FILES = $(shell jq -r '.files[]' design.json)
+BIST_MARCH_RESULT = $(shell python3 tests/faults/march_faults.py --expect)
+
+.PHONY: bist-rtl
+
+# $(1) name, $(2) plusargs, $(3) expected BIST_RESULT
+define bist_rtl_run
+	taskset -c $(BIST_CPUS) $(BIST_RTL_WORK)/obj/Vmvb_bist_tb $(2) +expect=$(3) > $(BIST_RTL_WORK)/$(1).log 2>&1 || true
+	@{ echo "$(1): BIST through the register port on the RTL with $(BIST_RTL_WORK)/fakeram_march.sv $(2), expecting $(3)"; \
+	  grep -E "^(march_faults|BIST)" $(BIST_RTL_WORK)/$(1).log; } >> $(BUILD)/bist_rtl.rpt
+	@grep -q "^BIST_TB PASS" $(BIST_RTL_WORK)/$(1).log || echo "bist-rtl: $(1) failed" >> $(BUILD)/bist_rtl.rpt
+endef
+
+bist-rtl: design.json tb/mvb_bist_tb.sv $(BIST_SRAM_MODEL) tests/faults/march_faults.py
+	rm -rf $(BIST_RTL_WORK) $(BUILD)/bist_rtl.rpt
+	mkdir -p $(BIST_RTL_WORK)
+	tests/faults/march_faults.py --model $(BIST_SRAM_MODEL) --out $(BIST_RTL_WORK)/fakeram_march.sv
+	taskset -c $(BIST_CPUS) verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module mvb_bist_tb --Mdir $(BIST_RTL_WORK)/obj -o Vmvb_bist_tb \
+	  $(BIST_RTL_FILES) tb/mvb_bist_tb.sv $(BIST_RTL_WORK)/fakeram_march.sv > $(BIST_RTL_WORK)/build.log 2>&1 || \
+	  { tail -40 $(BIST_RTL_WORK)/build.log; exit 1; }
+	$(call bist_rtl_run,good,,000)
+	$(call bist_rtl_run,march_faults,+march_faults,$(BIST_MARCH_RESULT))
+	@cat $(BUILD)/bist_rtl.rpt
+	@! grep -q "^bist-rtl: .* failed" $(BUILD)/bist_rtl.rpt
+	@echo "bist-rtl: BIST passes on good memories and reports the banks with March C- faults, 0x$(BIST_MARCH_RESULT)"

@@ -196,3 +196,14 @@ sources.VSS = [
   ["M9", 123.160, 275.000],
   ["M9", 123.160, 281.000],
 ]
+
+# deliberate faults: each must turn a passing item into a failing one
+[[fault]]
+patch = "tests/faults/bist_second_step.patch"
+fails = "bench:run/test=bist"
+
+[[fault]]
+name = "bist_second_step_rtl"
+patch = "tests/faults/bist_second_step.patch"
+command = "make bist-rtl"
+says = "bist-rtl: march_faults failed"

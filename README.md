@@ -50,6 +50,7 @@ power and IR drop are estimates, because the SRAM's timing and power views are t
 | Fetch latency, ready row, no conflict | at most 16 cycles | 15 cycles | pass |
 | Testbench on RTL, synthesized and final netlist | every run passes | bench 16 of 16 items, gatesim 24 of 24 items | pass |
 | Memory BIST on the final netlist | passes | `+test=bist` in gatesim; `make bist-final` passes (2,600 cycles), `make bist-fault` finds the stuck bit in bank 6 | pass |
+| Memory BIST faults on the RTL | each planted fault reported | `make bist-rtl` (records in `runs/bist-faults`, not part of run repair-2): `BIST_RESULT` 0xD2A for six faults in six banks, 0x000 on good memories; the bench and `make bist-rtl` fail on design review T1 | pass (own check) |
 | Mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 and 20 of 20 caught | pass |
 | Line and branch coverage | at least 90% | 100% lines, 99.5% branches | pass |
 | Size | at most 75,000 cells, 1.5 times the requirements' 50,000 | 88,859 cells synthesized, 82,536 logic cells in sign-off's count | miss |
@@ -101,13 +102,14 @@ needs Yosys (with read_slang), OpenROAD, Verilator, Icarus Verilog, KLayout, the
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci`, which runs the bench and lock checks, the flow through global placement, the early sign-off on the placed database and the floorplan check with its fault test |
+| `bash .ci/run` | the test command: `make ci`, which runs the lock, bench, mutant, coverage and planted-fault checks of sign-off, the memory BIST on the RTL with and without faults, the flow through global placement, the early sign-off on the placed database and the floorplan check with its fault test |
 | `make bench` | `signoff run signoff/mvb.toml --only lock,design,bench` |
 | `make synth`, `make place` | synthesis, then floorplan, power grid, scan swap, global and detailed placement |
 | `make cts` | the tree stage: clock gate clones and leaf buffers, the trunk with padding, leaf driver sizes, SRAM clocks hung for their targets, clock cells kept within the bump array's reach, scan chains reordered by clock arrival, and repair (`build/mvb/6_cts.odb`, about 20 minutes) |
 | `make groute`, `make route` | global route with timing repair (`build/mvb/7_groute.odb`), then the single detailed route, which starts only when the global route has no overflow and meets the margins in `flow/config.tcl` (`build/mvb/7_route.odb`, about 40 minutes and 39 GB) |
 | `make model` | the Murphi models of the window protocol (outside CI, a few minutes) |
 | `make signoff` | the whole flow to GDS, the full sign-off run at the virus load beside the power and IR checks at the scan shift load, and our own checks (scan shift simulation, SLVT share, clock skew, four-state reset simulation and its fault, memory BIST on the final netlist and its fault, IR maps, utilization) |
+| `make bist-rtl` | memory BIST through the register port on the RTL in Verilator, on good memories and with the six March C- faults that `tests/faults/march_faults.py` plants in six banks, which must read `BIST_RESULT` 0xD2A (report in `build/mvb/bist_rtl.rpt`) |
 | `make bist-final`, `make bist-fault` | memory BIST through the register port on `build/mvb/final.v` in Icarus Verilog, then the same with one data bit of bank 6 stuck, which BIST must report (logs and reports in `build/mvb/bist_*`) |
 | `make handoff` | after `make signoff`, the views for the decoder top in `build/mvb/handoff`: GDS, abstract LEF checked against the GDS, a setup and a hold timing model at each of SS, TT and FF, checked against flat timing at every port, boundary SDC, netlist, SPEF, virus activity as SAIF read back into OpenSTA, IR results with the hot spots of each rail and load, and a MANIFEST of sums and sizes |
 | `make handoff-views`, `make handoff-ir-view`, `make handoff-fault` | copy the abstract, timing models and boundary SDC to `views/`, which sign-off compares with the built ones, and after sign-off the IR summary; show the abstract check failing on a moved pin |
