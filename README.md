@@ -91,6 +91,8 @@ These items stand in `tb/pending` or are known weaknesses:
   are not met: hold is +7.4 ps at FF and the global route reads 68.1 ps over all `clk` sinks.
 - Sign-off's `rtl` check proves 58,109 of its 58,127 compare points; 18 lane registers (`select_factor_q`) rest on
   64 random runs of 20,000 cycles with no difference.
+- The bench's new BIST length bound (design review, T1) has run on the RTL and the synthesized netlist
+  (`runs/bist-faults`), not on a final netlist: run repair-2's gatesim used the bench before it.
 - The protocol models do not cover the spill frontier, the per-pass set copies or the 256x8 shape (protocol
   models, Not covered).
 
