@@ -32,3 +32,6 @@ bcf1f32 is ``ci_faults.txt``.
 ``gatesim_synth.txt`` holds the gate simulation of the bench of bcf1f32 on the synthesized netlist: all twelve runs
 pass, ``+test=bist`` with its new bound included. The bench of bcf1f32 has not been run on a final netlist, since
 no layout was built for it; run repair-2's gatesim used the bench before the bound.
+
+``bash .ci/run`` on a fresh clone of bcf1f32 with an empty HOME ended ``ci: 6 passed, 0 failed`` in 1,827 s, with
+``bist-rtl`` as the second step.
