@@ -65,7 +65,8 @@ PNR_THREADS = $(NUM_CORES)
 
 -include flow/hotspots.mk
 
-# continuous integration: bench and lock, the flow through global placement, early sign-off and the floorplan check
+# continuous integration: lock, bench, mutants, coverage and planted faults, memory BIST on the RTL with its faults,
+# the flow through global placement, early sign-off and the floorplan check
 CI_STEPS := ci-bench bist-rtl place_global ci-early check-floorplan check-floorplan-fault
 
 .PHONY: ci ci-early ci-bench
